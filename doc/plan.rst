@@ -1,0 +1,424 @@
+Stowe-SCR specification
+=======================
+
+Stowe-SCR routes frequency sub-channels between four receive beams and four
+transmit beams of a transparent satellite payload processor. Each receive
+beam is cut into overlapping blocks and transformed to a spectrum. Each
+transmit spectrum is assembled from 8-bin slots taken from any receive
+spectrum, scaled bin by bin and transformed back. The inverse blocks are
+trimmed by overlap-save and paced out at the input rate. One transform
+engine serves all eight transforms, and seven 256x32 SRAMs hold samples and
+spectra. The block is one flat level, ``stowe_scr``, in IHP SG13G2 at
+133 MHz (7.5 ns).
+
+The ports, registers and ring protocol are specified in the interface
+document. This document fixes the data formats, the schedule and the
+behaviour of each unit, and derives the sizes and margins.
+
+Sizes
+-----
+
+The transform length N is the package parameter ``POINTS`` (64 to 128). Every
+other size follows from it.
+
+========================= ================ =========
+Quantity                  Rule             N = 128
+========================= ================ =========
+Block length              N samples        128
+Block advance A           3N/4 samples     96
+Overlap dropped           N/4 samples      32
+Slots per transmit beam   N/8 of 8 bins    16
+Block period P            9N cycles        1152
+Sample interval           12 cycles        12
+========================= ================ =========
+
+P is 12 times A, so every beam delivers exactly one block advance per
+period, and P is a multiple of the 12-cycle frame.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs everything but the ring node, at 7.5 ns in functional mode
+and 40 ns in scan shift. ``ring_clk`` runs the ring node at 40 ns and is
+asynchronous to ``core_clk``.
+
+Both resets are active low, and both are synchronized on assertion and on
+release. Each reset pin feeds a two-flop synchronizer that has no reset of
+its own. Its output drives the asynchronous reset pins of the domain, so
+that every register of the domain enters and leaves reset just after the
+same clock edge, and the paths are timed as recovery and removal. Because
+the SRAM enables, addresses, data and masks are all driven by registers of
+the core domain, a core reset cannot change an address or an enable inside
+an SRAM's setup window. In scan mode (``scan_mode`` = 1) each reset wrapper
+passes its raw pin instead, so that a pattern shifted through a synchronizer
+cannot reset its domain.
+
+Timing of the core reset
+   Let E1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
+   sampled high. The internal reset is released just after the next edge,
+   E2. The cycle that starts at E2 is cycle 0 of the first period, and the
+   period counter advances at every edge from E3 on. An input sampled at E3,
+   that is, presented in the first cycle after the reset ends, is accepted.
+   The internal reset is asserted just after the second edge at which the pin
+   is sampled low.
+
+Minimum lengths
+   ``core_rst_n`` must be low for at least 3 rising edges of ``core_clk``, and
+   ``ring_rst_n`` for at least 3 rising edges of ``ring_clk``. The two-flop
+   synchronizer needs two edges, and the third covers a pin that changes
+   close to an edge. The ring handshake needs no longer reset in either
+   domain (see the interface document for the outcome of an access that
+   meets a reset).
+
+What a core reset alone does
+   It clears the schedule, the engine, the input and output buffer pointers,
+   the pacers, the beam enables, both map banks (every slot unrouted), the
+   commit request and the core side of the ring handshake. The contents of
+   the SRAMs are kept, the gain table included. After the reset no transmit
+   beam sends until a new block is complete and transformed, so old buffer
+   contents are never sent.
+
+What a ring reset alone does
+   It clears the ring node: frame parser, pending request, response
+   transmitter and its side of the handshake. Nothing in the core domain is
+   changed, and an access that the core has already accepted is completed.
+
+Block schedule
+--------------
+
+A free-running period counter c (0 to P - 1) starts at 0 after a core reset.
+The frame phase is c mod 12. The period is divided into nine slots of N
+cycles. Slot s holds the engine input cycles sN to sN + N - 1, so point j of
+the transform in slot s is at the engine input in cycle sN + j.
+
+====== ====================== =========================== ==============================
+Slot   Engine input           Memory read                 Engine output (two lanes)
+====== ====================== =========================== ==============================
+0      forward rx0            input buffer 0              inverse tx3 of the last period
+1      forward rx1            input buffer 0              forward rx0
+2      forward rx2            input buffer 1              forward rx1
+3      forward rx3            input buffer 1              forward rx2
+4      none                   none                        forward rx3
+5      inverse tx0            spectrum banks, gain table  none
+6 to 8 inverse tx1 to tx3     spectrum banks, gain table  inverse tx0 to tx2
+====== ====================== =========================== ==============================
+
+Beam enables
+   The beam enables of the ENABLE register are copied into the sampled
+   enables at the end of cycle P - 8 of each period. The sampled enables
+   decide the transforms of the next period. Each transform latches its
+   valid tag once, when its first memory read is issued: a forward transform
+   of rx r at cycle rN - 3, an inverse transform of tx t at cycle
+   (5 + t)N - 6. The tag then travels with every point, and every later
+   stage, bank write and output write follows the tag, never the current
+   enables. Inverse tx3 therefore leaves the engine in the next period's
+   slot 0 under the enable that it started with.
+
+Forward tag
+   The tag of forward rx r is its sampled enable AND its has-block flag at
+   cycle rN - 3. It also marks rx r's spectrum valid for the inverse slots of
+   the same period.
+
+Inverse tag
+   The tag of inverse tx t is its sampled enable.
+
+Schedule margin
+   The engine depth d is defined by the cycle of the last bank write of a
+   transform whose first point is at the engine input in cycle T0: that
+   write (address, data and write enable at the macro pins) is in cycle
+   T0 + 3N/2 - 1 + d. The crossbar latency L is the number of cycles from a
+   spectrum bank address at the macro pins to the bin at the engine input,
+   gain multiply included. The last forward write is that of rx3, in cycle
+   3N + 3N/2 - 1 + d. The first inverse read is that of tx0, in cycle
+   5N - L. Because a bank is single-port, the read must come at least one
+   cycle after the write::
+
+      5N - L >= 3N + 3N/2 - 1 + d + 1,   that is   d + L <= N/2
+
+   which is 64 at N = 128 and 32 at N = 64, and within the plan's bound of
+   N/2 + 1. This design has L = 5 and d as given in the engine section, so
+   the margin is N/2 - d - L cycles.
+
+Memory access frame
+   A free-running 12-cycle frame gives every beam its own access phase on
+   the two-port buffers. A completed sample pair of rx0 or rx2 is written at
+   phase 0, and one of rx1 or rx3 at phase 6. Transmit beam t reads its
+   next sample at phase 3t. No two beams meet on one port.
+
+Number formats
+--------------
+
+All data are two's complement, I and Q separately. A complex word is
+written {Q, I}, with I in the low half.
+
+============================= ==================================================
+Signal                        Format
+============================= ==================================================
+Receive sample                8-bit I and Q (``tdata[7:0]`` is I)
+Engine input                  16-bit I and Q
+Lane data                     17-bit I and Q in every stage
+Forward spectrum (banks)      16-bit I and Q, bits [15:0] of the lane output
+Twiddle                       12-bit signed cosine and sine, 1.0 = 1024
+Gain                          12-bit unsigned, 1.0 = 256 (0 to 15.996)
+Gained bin (inverse input)    16-bit I and Q, saturated
+Transmit sample               12-bit I and Q, saturated (``tdata[11:0]`` is I)
+============================= ==================================================
+
+Round half to even
+   ``rhe(v, s)`` is the integer v divided by 2^s and rounded to the nearest
+   integer, ties to the even one. With q = floor(v / 2^s) and
+   r = v - q * 2^s, the result is q + 1 if r > 2^(s-1), or if r = 2^(s-1)
+   and q is odd, and q otherwise.
+
+Saturation
+   ``sat(v, b)`` clamps v to the range -2^(b-1) to 2^(b-1) - 1.
+
+Twiddles
+   The twiddle table holds ``C[n] = rhe-round(1024 cos(2 pi n / 128))`` and
+   ``S[n] = rhe-round(1024 sin(2 pi n / 128))`` for n = 0 to 127 (no value
+   lies within 10^-9 of a tie). The twiddle W_N^e is
+   ``C[m] - j S[m]`` with m = (e * 128 / N) mod 128. The table is generated
+   into the RTL package ``scr_twiddle_pkg`` by ``model/gen_twiddle.py``.
+
+Complex multiply
+   For a point a + jb and twiddle c + jd (d = -S[m]), the result is
+   ``rhe(a c - b d, 10) + j rhe(a d + b c, 10)``. Each component is
+   computed exactly and rounded once. Any exact factorization (for example
+   three real products) gives the same result.
+
+Transform engine
+----------------
+
+The engine computes a decimation-in-frequency N-point transform: a radix-2
+first stage followed by two N/2-point lanes. Each lane is a radix-2^2
+single-path delay-feedback pipeline.
+
+Arithmetic
+   The engine is specified on whole blocks. Given a block x[0..N-1]:
+
+   1. For an inverse transform, swap I and Q of every input point.
+   2. Stage 1: for n = 0 to N/2 - 1, ``u[n] = x[n] + x[n + N/2]`` and
+      ``v[n] = (x[n] - x[n + N/2]) W_N^n``.
+   3. Lane E transforms u and lane O transforms v, each an M-point
+      transform with M = N/2, by the radix-2^2 procedure below.
+   4. Lane E's output at stream position m (0 to M - 1) is X[2 br(m)], lane
+      O's is X[2 br(m) + 1], where br reverses the log2(M) bits of m.
+   5. For an inverse transform, swap I and Q of every output.
+
+   The radix-2^2 procedure on a sequence y of length M (M >= 4) is one
+   pair of butterflies followed by a twiddle:
+
+   * BF I: for n < M/2, ``p[n] = y[n] + y[n + M/2]`` and
+     ``p[n + M/2] = y[n] - y[n + M/2]``.
+   * BF II, on each half h (0 or 1) of p, for n < M/4: with
+     ``a = p[hM/2 + n]`` and ``b = p[hM/2 + n + M/4]``, where b is first
+     multiplied by -j if h = 1, ``q[hM/2 + n] = a + b`` and
+     ``q[hM/2 + n + M/4] = a - b``.
+   * Twiddle, if M > 4: the quarter Q = 0 to 3 of q (positions QM/4 to
+     QM/4 + M/4 - 1) is multiplied by W_M^(n * R(Q)) with R = (0, 2, 1, 3)
+     for Q = (0, 1, 2, 3) and n the position within the quarter. Each
+     quarter is then transformed by the same procedure, with M/4 points.
+   * For M = 2 (the last stage when log2(M) is odd), one butterfly:
+     ``q[0] = y[0] + y[1]`` and ``q[1] = y[0] - y[1]``.
+
+   The output stream is the concatenation of the quarters' outputs in
+   order, which is the bit-reversed order of step 4. At N = 128 the lanes
+   have three pairs, with W64 after the first and W16 after the second, so
+   the engine has five general complex multipliers (W128 in stage 1 and
+   two in each lane).
+
+Scaling
+   A forward transform is not scaled. An input of 8 bits grows by at most
+   7 bits and the twiddle gain, so every value is bounded by
+   128 x 128 x sqrt(2) = 23,170 plus rounding, and a forward spectrum fits
+   16 bits. The bank keeps bits [15:0] of the 17-bit lane output.
+
+   An inverse transform halves the result of every butterfly (stage 1 sum
+   and difference, BF I, BF II and the final radix-2 butterfly) with
+   ``rhe(v, 1)``, before any twiddle multiply that follows. The inverse is
+   therefore scaled by 1/N. Its input is 16-bit, so the complex magnitude of
+   any value stays below 46,341 plus rounding, which fits 17 bits with a
+   factor of 1.4 to spare. The transmit sample is ``sat(y, 12)`` of the
+   lane output y, after the I/Q swap. With a gain of 1.0 and a map that
+   routes a receive beam to itself, the transmit samples equal the receive
+   samples of the kept part of the block (to within rounding), so a gain
+   of 16 reaches the full 12-bit range from a full-scale 8-bit input.
+
+Streaming
+   Stage 1 holds the first N/2 points of a block in a delay line and during
+   the second half sends u and v to the lanes. Each lane therefore takes new
+   points during N/2 cycles of every N and spends the other N/2 pushing out
+   the stored half of its results. Both lanes run in lockstep, share their
+   twiddle ROMs and present their outputs in the same cycle, with the
+   stream position m, the beam and the direction of the block.
+
+Valid tags and clock gates
+   Every point carries its valid tag from the engine input onwards. A
+   stage's delay line advances while a valid point enters it or while it
+   still holds a valid point, behind its own clock gate. Each multiplier
+   has registered operands that load only valid points, so idle and gap
+   cycles and unrouted bins do not toggle it. Every multiplier, the gain
+   multiply included, has one full clock cycle between registers. The
+   engine-wide clock gate stops the whole engine only when no beam is
+   enabled and no valid point remains anywhere in the engine, its output
+   registers included. A block that was started therefore always leaves
+   the engine within its schedule, even when every enable is cleared.
+
+Depth
+   The engine depth d is the package parameter ``ENGINE_DEPTH``, 16 cycles
+   (see the schedule margin). The first output of a block is presented at
+   the engine's output ports in cycle T0 + N - 2 + d and the last in cycle
+   T0 + 3N/2 - 2 + d, and each consumer writes it at the macro pins one
+   cycle later. With L = 5 the schedule margin is 43 cycles at N = 128 and
+   11 at N = 64.
+
+Input buffers
+-------------
+
+Each input buffer (two-port) serves two receive beams. Beam b of the pair
+uses words 128b to 128b + N - 1, with sample 2i of the beam's ring in bits
+[15:0] and sample 2i + 1 in bits [31:16] of word i, so the ring holds 2N
+samples.
+
+* A receive beam accepts a sample in every cycle where its tvalid is high,
+  its live enable (ENABLE register) is 1 and the core is out of reset. The
+  source must leave at least 12 cycles between samples.
+* Even samples wait in the beam's sample register. An odd sample completes
+  a pair, which waits in the pair register for the beam's write phase (0
+  for rx0 and rx2, 6 for rx1 and rx3), at most 12 cycles.
+* The first block after a reset or an enable is complete when 128 samples
+  (64 pairs) are written, and then one more after each 96 new samples. The
+  has-block flag is set by the first complete block. Clearing the live
+  enable stops acceptance, clears the flag and restarts the count.
+* The forward slot of rx r issues its first read at cycle rN - 3. At that
+  cycle it latches the tag and the end of the latest complete block, and
+  then reads the block's 64 words, oldest first, one every two cycles. Word
+  i is read in cycle rN - 3 + 2i, its even sample is at the engine input in
+  cycle rN + 2i and its odd sample one cycle later.
+
+Spectrum banks
+--------------
+
+The even bins of rx r are at words 64r + k/2 of bank E, and the odd bins at
+the same words of bank O (for N = 128; in general N/2 words per beam). A
+forward output at stream position m writes X[2 br(m)] to word
+r N/2 + br(m) of bank E and X[2 br(m) + 1] to the same word of bank O, in
+the same cycle. Writes follow the tag. A bank is written only during forward
+outputs and read only during inverse slots, which the schedule margin keeps
+apart.
+
+Crossbar and gain
+-----------------
+
+For inverse tx t and bin k, the slot is k/8. Its entry of the active map
+gives a route bit, a receive beam r and a receive slot s'. The source is bin
+b = 8s' + (k mod 8) of rx r, in bank E or O by the parity of k. The bin is
+routed when the transform's tag, the route bit and rx r's forward tag of the
+same period are all 1.
+
+============ ======================================================== =========
+Cycle        Step                                                     Relative
+============ ======================================================== =========
+e - 6        map look-up, bank and gain addresses                     -6
+e - 5        addresses and enables at the macro pins                  -L
+e - 4        SRAM read, data captured in registers beside the macros  -4
+e - 3        bank and gain field selected into the multiplier operands -3
+e - 2        gain multiply into the product registers                 -2
+e - 1        round, saturate and zero unrouted bins                   -1
+e            bin at the engine input                                  0
+============ ======================================================== =========
+
+Here e = (5 + t)N + k, so L = 5. The gained bin is
+``sat(rhe(X * g, 8), 16)`` for I and Q separately, where g is the 12-bit
+gain of tx t, bin k. A bin that is not routed reads no memory, loads no
+operand register and enters the engine as zero, with the transform's tag.
+
+The gain table holds the gains of tx0 and tx1 in words 0 to N - 1 (tx0 in
+bits [11:0], tx1 in bits [27:16]) and those of tx2 and tx3 in words 128 to
+128 + N - 1. The crossbar reads it in the cycles 5N - L to 9N - L - 1 (the
+inverse read window). A gain access from the ring waits for the first cycle
+outside that window, and a write uses the bit mask, so writing one beam's
+gain needs no read.
+
+Routing map
+   The map has a shadow bank and an active bank of 4 x N/8 entries. The ring
+   writes and reads the shadow bank. A commit request copies the whole
+   shadow bank into the active bank at the end of cycle P - 1, which lies
+   outside every inverse read window, so each inverse transform sees one
+   map. The shadow keeps the last committed map plus later edits, so a
+   small change needs only the changed entries.
+
+Output reorder and pacing
+-------------------------
+
+Output buffer E holds the even ring positions of tx0 to tx3, and buffer O
+the odd ones, at words t N/2 + p/2 for ring position p (one 24-bit sample
+{Q, I} per word, bits [31:24] zero).
+
+* An inverse output at stream position m carries the time indices
+  n = 2 br(m) (lane E) and n + 1 (lane O). Indices below N/4 are dropped.
+  The others go to ring position ``(base_t + n - N/4) mod N``, so both
+  lanes write the same word, one in each buffer, in the same cycle.
+* Each write of a valid block sets the beam's block-ready flag.
+* Beam t's pacer has a block start at cycle B_t of every period, the first
+  cycle at or after ((6 + t)N + N/2 + 64) mod P whose frame phase is 3t
+  (900, 1035, 6 and 129 at N = 128). At the block start it latches and
+  clears the block-ready flag. If the flag was set, it reads the block's 96
+  samples, ring positions base_t to base_t + 95, one at each phase 3t, the
+  first in the block start cycle itself, and then advances base_t by 96.
+* A read at cycle r is captured beside the macro at the end of cycle r + 1
+  and reaches the port register, so ``tx_t_tvalid`` is high for one cycle,
+  cycle r + 3, with the sample on ``tx_t_tdata``. The data output changes
+  only with tvalid.
+
+The pacer thus follows the tag of the block that it sends, not the current
+enable: a block started under an enable is sent in full after the enable
+is cleared, and no block is sent for a period in which the beam was
+disabled. A valid block follows the last one with exactly 12 cycles between
+samples.
+
+The next block of a beam is written one period after its predecessor,
+while the pacer still reads the predecessor. Its writes cover ring positions
+base_t - 32 to base_t + 63, and at least 86 of the predecessor's samples
+have been read by then, so no unread sample is overwritten.
+
+Register ring
+-------------
+
+The ring node runs on ``ring_clk``. Its frames, its acknowledgement and the
+host's spacing rule are in the interface document. Accesses reach the
+configuration registers in the core domain over a four-phase request and
+acknowledge handshake. Request and acknowledge each cross through a
+two-flop synchronizer. The request fields are held while the request is
+high, and the acknowledge fields while the acknowledge is high. A ready
+flag of the core domain, cleared by the core reset, crosses to the ring
+domain through a third synchronizer.
+
+Pass-through
+------------
+
+Two register stages carry the 128-bit demodulator bus and its valid from
+the west edge to the east edge. The data registers of each stage load only
+when the valid at their input is 1, behind their own clock gates. The valid
+registers load every cycle. Stage 1 sits at the west edge and stage 2 at the
+east edge, so the latency is two cycles.
+
+Clock gating and power
+----------------------
+
+Every register group has its own enable through a clock gate wrapper whose
+test enable is ``scan_en``: each delay line and pipeline stage of the
+engine (point valid), the memory capture and operand registers (SRAM read),
+the crossbar (inverse window), the pacers and transmit port registers
+(tvalid), the input buffers (beam enable and sample valid), the map banks,
+the configuration registers and the pass-through stages. At least 85% of the
+flip-flops are behind clock gates and fewer than 200 are ungated.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop and every clock gate has a test enable.
+There are eight chains, seven on ``core_clk`` and one on ``ring_clk``. No
+chain crosses domains or ends on a synchronizer's first stage. The scan
+ports stand in the RTL, with ``scan_out`` tied low until the flow stitches
+the chains.
