@@ -266,10 +266,10 @@ Valid tags and clock gates
 
 Depth
    The engine depth d is the package parameter ``ENGINE_DEPTH``, 16 cycles
-   (see the schedule margin). The first output of a block is presented at
-   the engine's output ports in cycle T0 + N - 2 + d and the last in cycle
-   T0 + 3N/2 - 2 + d, and each consumer writes it at the macro pins one
-   cycle later. With L = 5 the schedule margin is 43 cycles at N = 128 and
+   (see the schedule margin). Stream position m of a block is presented
+   at the engine's output ports in cycle T0 + N - 1 + d + m, so the first
+   in cycle T0 + N - 1 + d and the last in cycle T0 + 3N/2 - 2 + d, and
+   each consumer writes it at the macro pins one cycle later. With L = 5 the schedule margin is 43 cycles at N = 128 and
    11 at N = 64.
 
 Input buffers
@@ -286,13 +286,14 @@ samples.
 * Even samples wait in the beam's sample register. An odd sample completes
   a pair, which waits in the pair register for the beam's write phase (0
   for rx0 and rx2, 6 for rx1 and rx3), at most 12 cycles.
-* The first block after a reset or an enable is complete when 128 samples
-  (64 pairs) are written, and then one more after each 96 new samples. The
+* The first block after a reset or an enable is complete when N samples
+  (N/2 pairs) are written, and then one more after each 3N/4 new samples
+  (3N/8 pairs). The
   has-block flag is set by the first complete block. Clearing the live
   enable stops acceptance, clears the flag and restarts the count.
 * The forward slot of rx r issues its first read at cycle rN - 3. At that
   cycle it latches the tag and the end of the latest complete block, and
-  then reads the block's 64 words, oldest first, one every two cycles. Word
+  then reads the block's N/2 words, oldest first, one every two cycles. Word
   i is read in cycle rN - 3 + 2i, its even sample is at the engine input in
   cycle rN + 2i and its odd sample one cycle later.
 

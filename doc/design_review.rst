@@ -1,0 +1,212 @@
+Stowe-SCR design review
+=======================
+
+The plan of Stowe-SCR was reviewed before design work by working concrete
+cases through it. This table keeps each finding with its failing case, its
+severity, the fix that the specification now carries (or the reason for
+none) and the test or run that covers it. Bench runs are the runs of the
+top-level testbench in ``tb/``, listed in ``design.json``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Lane delay lines that advance only on valid input keep rx3's last
+       bins until tx0's points arrive, while tx0 already reads the banks.
+       tx0 then sends last period's rx3 bins, and writes collide with reads.
+     - Every stage advances while a valid point enters it or while it still
+       holds one. The valid tag travels with every point. The specification
+       derives d + L at most N/2.
+     - Bench run ``workload`` (rx3 routed to tx0 slot 0, checked against the
+       same period's data). Engine unit test of output timing against d.
+   * - R2
+     - serious
+     - tx0 and tx3 pace 3N cycles apart on one phase and need port B of one
+       output buffer together. Aligned rx0 and rx1 complete pairs in the
+       same cycle and need two writes on one input-buffer port.
+     - Free-running 12-cycle frame with a fixed access phase per beam
+       (writes at 0 and 6, transmit reads at 3t), held in pair and output
+       registers.
+     - Bench run ``workload`` with aligned receive samples. Assertions on
+       two accesses to one port in one cycle in the units that drive the
+       SRAM pins.
+   * - R3
+     - serious
+     - In shift, a 0 shifted through the core reset synchronizer resets the
+       core domain mid-shift. The ring domain fails the same way.
+     - Reset wrappers pass the raw pin when ``scan_mode`` is 1.
+     - Scan shift simulation through every chain, with 0s and 1s on the
+       synchronizer flip-flops (not written yet: chains are stitched with
+       the clock tree).
+   * - R4
+     - serious
+     - The first block after reset completes at 96 samples and reads 16
+       words never written, so tx0 sends 96 samples of old memory with
+       tvalid high. The same happens after an enable.
+     - The first block after a reset or an enable needs 128 samples. A beam
+       with no complete block gives zero bins and no valid tag.
+     - Bench reset and enable runs checking the first defined output.
+       Gate simulation from random starts (sign-off, later).
+   * - R5
+     - serious
+     - Enables sampled at period start cut blocks that cross it. Enabling
+       tx3 during a period sends 96 stale samples, and disabling it loses
+       the last block.
+     - Each transform latches its valid tag from the sampled enables. Each
+       pacer latches the block-ready flag of the block written for it, not
+       the current enable.
+     - Bench enable run toggling each transmit enable, tx3 included, at
+       several points of the period.
+   * - R6
+     - serious
+     - A commit that swaps the map banks leaves the shadow with the map from
+       two commits before. A full commit followed by a one-entry commit
+       brings back 63 old routes.
+     - A commit copies the whole shadow bank into the active bank at the
+       period boundary.
+     - Bench map run: full commit, then a one-entry commit, checking every
+       route.
+   * - R7
+     - serious
+     - About 920 ungated flip-flops make idle cost 16 to 22% of full load
+       (limit 15%) and one beam pair 38 to 43% (limit 40%).
+     - Every register group has its own clock gate, with an engine-wide gate
+       when the engine is empty and no beam is enabled. Fewer than 200
+       ungated flip-flops.
+     - Power of the three workloads from routed parasitics, and the
+       clock-gating count at the chosen N (not run yet: both need the
+       routed design).
+   * - R8
+     - serious
+     - The north band holds about 0.69 mm2 of cells in 0.8 to 0.9 mm2, 78 to
+       87% before repair, while the south band is nearly empty.
+     - Middle row placed low, south band about 180 um, north band density
+       at placement derived and kept at or below 60%.
+     - Placement density map and global-route congestion map in runs/.
+   * - R9
+     - serious
+     - At the slow corner the SRAM address and data hold times (0.85 to
+       0.98 ns) exceed a flip-flop's clock-to-output (about 0.46 ns), so
+       SRAM inputs miss hold with balanced clocks.
+     - SRAM clock pins clocked about 0.6 ns ahead of their driving
+       registers, or budgeted delay cells.
+     - Hold at slow and fast on every SRAM pin after the clock tree (not
+       run yet).
+   * - R10
+     - serious
+     - A cell ceiling of 64,000 lets synthesis reach 96,000 cells against
+       about 32,000.
+     - None. The size check is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The placed count is
+       measured against 32,000 and N is set from it.
+     - Cell counts at the first synthesis and at placement in runs/.
+   * - R11
+     - minor
+     - A gain write applies at once but a map commit waits for the period
+       boundary, so a new gain meets the old route for one block.
+     - The interface document states the outcome and the host's order
+       (unroute and commit, write gains, route and commit).
+     - Bench case with a gain write and a commit in one period.
+   * - R12
+     - minor
+     - A map write while a commit is pending edits the bank about to go
+       live.
+     - Commit-pending status bit, and the interface document states which
+       writes the copy includes.
+     - Bench case writing during a pending commit.
+   * - R13
+     - minor
+     - A gain write can wait about 97 ring cycles and the ring has no
+       back-pressure, so a following frame is lost.
+     - Every access is acknowledged by a response frame, the host keeps
+       one frame on the ring at a time, and a dropped frame shows as code
+       11.
+     - Bench bulk gain load during inverse windows.
+   * - R14
+     - minor
+     - An asynchronous core reset inside the gain table's write setup window
+       can corrupt a kept gain word.
+     - Both resets are synchronized on assertion as well as release, so
+       every SRAM pin register changes just after a clock edge.
+     - Bench core reset in mid gain write, gains read back. Recovery and
+       removal timing of the internal reset.
+   * - R15
+     - minor
+     - Dropping the first N/4 outputs to arrive discards kept samples,
+       since the lanes emit in bit-reversed order.
+     - Outputs are dropped by time index below N/4.
+     - Every transmit sample checked in bench run ``workload``.
+   * - R16
+     - minor
+     - The throughput goal set only a maximum, so a transmit stream faster
+       than the input rate would pass.
+     - The goal is exactly 12 cycles per sample.
+     - ``FIGURE tx_cycles_per_sample`` of bench run ``workload``.
+   * - R17
+     - minor
+     - The ring budget inside is 40 - 18 - 1.2 = 20.8 ns, not 22 ns. A clock
+       root at the die center falls inside the gain table. The slot table
+       showed an output in slot 5.
+     - Corrected in the specification.
+     - None needed.
+
+Findings from the second review
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - With only the SRAM enable registers reset at a clock edge, a core
+       reset that falls just before an edge during a gain read clears the
+       address register while the enable stays set, so the address moves
+       inside the macro's window. A reset during a gain write can land the
+       write in word 0, and the enable register samples an unsynchronized
+       edge.
+     - The core reset is synchronized on assertion as well as release, and
+       every core register is reset from that signal (see R14).
+     - As R14.
+   * - S2
+     - serious
+     - tx3's block leaves the engine only in the next period, so a pacer
+       that latched the beam enable would send 96 stale samples when tx3 is
+       enabled and drop its last block when it is disabled.
+     - Each inverse block's valid tag sets a block-ready flag at its output
+       writes, and the pacer latches that flag at its block start.
+     - Bench enable run with tx3.
+   * - S3
+     - serious
+     - An engine-wide gate that closes as soon as no beam is enabled freezes
+       tx3's last block in the delay lines, loses it, and writes it into the
+       output buffer when any beam is enabled later.
+     - The engine-wide gate closes only when no beam is enabled and no
+       valid point remains anywhere in the engine, output registers
+       included.
+     - Bench enable run clearing every enable during traffic and enabling
+       again later. Engine unit test of results pushed out with no block
+       following.
+   * - S4
+     - minor
+     - With the last forward bank write in cycle 3N + 3N/2 - 1 + d and the
+       first inverse read in cycle 5N - L, a bound of d + L at most N/2 + 1
+       lets the read fall in the cycle of the write on a single-port bank.
+     - The specification requires d + L at most N/2. The design has
+       d + L = 21.
+     - Engine unit test of output timing. Bench run ``workload``.
