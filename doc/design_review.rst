@@ -208,5 +208,5 @@ Findings from the second review
        first inverse read in cycle 5N - L, a bound of d + L at most N/2 + 1
        lets the read fall in the cycle of the write on a single-port bank.
      - The specification requires d + L at most N/2. The design has
-       d + L = 21.
+       d + L = 20.
      - Engine unit test of output timing. Bench run ``workload``.

@@ -265,12 +265,12 @@ Valid tags and clock gates
    the engine within its schedule, even when every enable is cleared.
 
 Depth
-   The engine depth d is the package parameter ``ENGINE_DEPTH``, 16 cycles
+   The engine depth d is the package parameter ``ENGINE_DEPTH``, 15 cycles
    (see the schedule margin). Stream position m of a block is presented
    at the engine's output ports in cycle T0 + N - 1 + d + m, so the first
    in cycle T0 + N - 1 + d and the last in cycle T0 + 3N/2 - 2 + d, and
-   each consumer writes it at the macro pins one cycle later. With L = 5 the schedule margin is 43 cycles at N = 128 and
-   11 at N = 64.
+   each consumer writes it at the macro pins one cycle later. With L = 5
+   the schedule margin is 44 cycles at N = 128 and 12 at N = 64.
 
 Input buffers
 -------------

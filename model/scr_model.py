@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gen_twiddle import TABLE_POINTS, table  # noqa: E402
 
-ENGINE_DEPTH = 16
+ENGINE_DEPTH = 15
 XBAR_LATENCY = 5
 LANE_BITS = 17
 BANK_BITS = 16

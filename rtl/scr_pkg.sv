@@ -27,7 +27,7 @@ package scr_pkg;
   localparam int XBAR_LATENCY = 5;
 
   // Engine depth beyond the delay lines
-  localparam int ENGINE_DEPTH = 16;
+  localparam int ENGINE_DEPTH = 15;
 
   // Input buffer latency, read address to engine input
   localparam int IBUF_LATENCY = 3;
