@@ -82,7 +82,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/stowe_scr_func.sdc"
     ]

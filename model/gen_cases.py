@@ -499,7 +499,7 @@ def case_map():
     p = enable // PERIOD + 3
 
     # Full map change, then a single entry
-    at = p * PERIOD + 20
+    seg.wait_until(p * PERIOD + 20)
     for t in range(4):
         for j in range(SLOTS):
             routes[(t, j)] = (rng.randrange(4), rng.randrange(SLOTS))
@@ -509,7 +509,6 @@ def case_map():
     p = seg.clock // PERIOD + 1
     seg.write_map(1, 6, 1, 3, 2, at=p * PERIOD + 100)
     seg.commit(p * PERIOD + 250)
-    del at
 
     # Read every entry back
     p += 1

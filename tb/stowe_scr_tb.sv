@@ -130,8 +130,8 @@ module stowe_scr_tb;
   int     high_edges;
   int     cycle;
   bit     core_known;
-  logic   core_sync1;
-  logic   core_sync2;
+  logic   core_sync1 = 1'b0;
+  logic   core_sync2 = 1'b0;
 
   initial begin
     tick = 0;
@@ -161,8 +161,8 @@ module stowe_scr_tb;
   longint ring_base;
   int     ring_high_edges;
   int     ring_cycle;
-  logic   ring_sync1;
-  logic   ring_sync2;
+  logic   ring_sync1 = 1'b0;
+  logic   ring_sync2 = 1'b0;
 
   initial begin
     ring_tick = 0;
