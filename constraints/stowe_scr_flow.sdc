@@ -1,0 +1,14 @@
+# Stowe-SCR flow constraints
+
+source constraints/stowe_scr_func.sdc
+
+# Free the scan controls so that their nets are buffered and held
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
+# Scan ports
+set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core_outside -max 2.0 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_output_delay {*}$core_outside -max 2.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,287 @@
+Stowe-SCR floorplan and clocking
+================================
+
+Stowe-SCR is placed as one flat level in IHP SG13G2. The die is a rectangle
+of aspect 1.6 with its long side east-west. The seven SRAMs stand in three
+rows: the input buffers along the north edge, the spectrum banks and the gain
+table in a middle row, and the output buffers along the south edge. The
+middle row sits low, so the core is split into a large north band, which
+holds the engine, the input buffers' logic, the crossbar and the
+configuration, and a south band of about 180 um for the output reorder, the
+transmit ports and the pass-through bus.
+
+Unless a table names another netlist, the figures come from the run in
+``build/flow`` whose netlist ``1_synth.v`` has the SHA-256 prefix
+``89a65fad`` (POINTS = 128).
+
+Synthesis
+---------
+
+Yosys reads the file list of design.json with read_slang, keeps the
+instantiated sg13g2_slgcp_1 clock gates and the SRAMs as black boxes, and
+maps to the slow Liberty (slow_1p08V_125C) with ABC at a 7.5 ns delay
+target. Flip-flops keep their register names with a ``_reg`` suffix. Every
+flip-flop is a sg13g2_dfrbpq_1, so one without a reset gets a tie cell on
+RESET_B. Buffers and tie cells are counted apart, and the buffers that ABC
+adds are removed at the start of the floorplan.
+
+================================= ==================== ==================
+Figure                            POINTS = 128         POINTS = 64
+================================= ==================== ==================
+Netlist SHA-256 prefix            89a65fad             e0e29e1d
+Cells, buffers and ties aside     45,684               37,033
+Their area                        849,987 um2          610,387 um2
+Cells with buffers and ties       96,885               52,601
+Their area                        1,282,872 um2        727,127 um2
+Flip-flops                        10,463               6,613
+Clock gates                       187                  153
+================================= ==================== ==================
+
+ABC's area script (``abc_area.script``) maps for delay when it is given a
+target, and it gave the faster logic here. The speed script was run once on
+the same RTL in a scratch folder (netlist ``4e4b409c``).
+
+================================= ==================== ==================
+Figure                            abc_area.script      abc_speed.script
+================================= ==================== ==================
+Cells, buffers and ties aside     45,684               54,942
+Their area                        849,987 um2          963,467 um2
+Worst setup slack at placement    -0.065 ns            -0.584 ns
+Violating endpoints               1                    28
+================================= ==================== ==================
+
+Die and core
+------------
+
+The core is sized so that the synthesized cells and the macros fill 52% of
+it. The cell area C is that of the netlist after the buffers that ABC adds
+for fanout are removed, tie cells and clock gates included. The macro area M
+is that of three single-port and four two-port 256x32 SRAMs.
+
+============================== =========================== ==============
+Quantity                       Rule                        Value
+============================== =========================== ==============
+Cells after buffer removal                                 55,570
+Cell area C                                                921,831 um2
+SRAM 1P 256x32                 416.64 x 118.78 um, 3 off   148,466 um2
+SRAM 2P 256x32                 702.83 x 136.97 um, 4 off   385,066 um2
+Macro area M                                               533,532 um2
+Core area target               (C + M) / 0.52              2,798,777 um2
+Core margin                    12 um, rounded to rows      12.00 x 15.12 um
+Die height H                   (1.6 H - 24)(H - 24) = core 1,345.68 um
+Die width                      1.6 H on the site grid      2,153.28 um
+Core                           die less the margins        2,129.28 x 1,315.44 um
+Utilization                    (C + M) / core              51.96%
+============================== =========================== ==============
+
+The die height is rounded up to whole rows (3.78 um) and the width to whole
+sites (0.48 um). No core ring is built, so the margin only has to hold the
+pins.
+
+Macros
+------
+
+Every SRAM is found by its wrapper instance and placed on the row and site
+grid. Its signal pins lie along one long edge, which faces the logic that
+drives it.
+
+=============== ============================== ======= ================ ====== ==========
+Wrapper         Master                         Row     Location (um)    Orient Pins face
+=============== ============================== ======= ================ ====== ==========
+u_ibuf0         RM_IHPSG13_2P_256x32_c2_bm_bist north   12.00, 1190.70   R0     south
+u_ibuf1         RM_IHPSG13_2P_256x32_c2_bm_bist north   1438.08, 1190.70 R0     south
+u_spec_even     RM_IHPSG13_1P_256x32_c2_bm_bist middle  351.36, 192.78   MX     north
+u_gain          RM_IHPSG13_1P_256x32_c2_bm_bist middle  867.84, 192.78   MX     north
+u_spec_odd      RM_IHPSG13_1P_256x32_c2_bm_bist middle  1384.80, 192.78  MX     north
+u_obuf_even     RM_IHPSG13_2P_256x32_c2_bm_bist south   12.00, 15.12     MX     north
+u_obuf_odd      RM_IHPSG13_2P_256x32_c2_bm_bist south   1438.08, 15.12   MX     north
+=============== ============================== ======= ================ ====== ==========
+
+The north and south macros sit flush with the core corners. The middle row
+is centred on the core, with 100 um between its macros, and its lower edge
+is 180 um above the core edge, rounded down to a row (177.66 um). Note that
+the gap has to be wider than the 75.6 um TopMetal1 pitch plus both halos,
+because a narrower gap can leave the rails inside it without a strap above
+them, and pdngen then stops with PDN-0179.
+
+Every macro carries a 10 um halo on all sides. The rows under each macro and
+its halo are cut (``cut_rows``), so no cell can be placed in a keep-out. The
+kit needs no tap cells. The channel between the output buffers and the
+middle row is 40.7 um tall, and the halos leave about 20 um of rows in it.
+
+Pins
+----
+
+Signal pins are placed on Metal2 along the north and south edges and on
+Metal3 along the west and east edges, one track apart.
+
+==================================================== ====== ====== ==========================
+Ports                                                Edge   Layer  Position (um)
+==================================================== ====== ====== ==========================
+rx0..3_tvalid, rx0..3_tdata, core_clk, ring_clk,     north  Metal2 x 1047 to 1106, centred
+core_rst_n, ring_rst_n, ring_in_valid, ring_in_data
+tx0..3_tvalid, tx0..3_tdata, ring_out_valid,         south  Metal2 x 1036 to 1117, centred
+ring_out_data, scan_en, scan_mode, scan_in, scan_out
+pt_in_valid, pt_in_data                              west   Metal3 y 190 to 244
+pt_out_valid, pt_out_data                            east   Metal3 y 190 to 244
+==================================================== ====== ====== ==========================
+
+The pass-through group starts above the output buffer keep-out (y = 162 um)
+and needs about 54 um for its 129 pins, so it reaches just above the top of
+the south band. The bus then runs east-west through the channel above the
+output buffers and across the south band. The route stage must keep those
+nets on Metal3.
+
+Bands and density
+-----------------
+
+The band edge is the lower edge of the middle row (y = 192.78 um). The north
+band is everything above it, the middle row included, and the south band is
+everything below it. Scan replacement and repair grow the cell area before
+placement: each of the 10,463 flip-flops grows from 49.0 um2
+(sg13g2_dfrbpq_1) to 63.5 um2 (sg13g2_sdfrbpq_1), which adds 152,000 um2, and
+repair_design adds about 95,000 um2 of buffers and larger cells.
+
+============================================ ================================ =============
+Quantity                                     Rule                             Value
+============================================ ================================ =============
+North band, gross                            2,129.28 x 1,137.78 um           2,422,650 um2
+Input buffer keep-outs                       2 x 712.83 x 146.97 um           209,530 um2
+Middle row keep-outs above the edge          3 x 436.64 x 128.78 um           168,690 um2
+North rows after cut_rows                    from the database                2,033,590 um2
+Placed cell area                             C + scan + repair                1,169,022 um2
+North density, derived                       0.90 x placed area / north rows  51.7%
+North density, placed                        from place_density.txt           53.9%
+South density, placed                        from place_density.txt           48.2%
+============================================ ================================ =============
+
+The north band holds 92.9% of the placed cells. Its density must stay at or
+below 60%, and the placement report fails if it does not. Global placement
+runs with a target density of 0.60, which keeps the cells from packing more
+tightly anywhere in the band.
+
+Power grid
+----------
+
+The grid has one domain (VDD and VSS). Its block pins are the TopMetal1
+straps, extended to the die edge, and nothing is drawn on TopMetal2.
+
+============ ========== ======== ======== ========= ===========================================
+Layer        Direction  Width    Pitch    Offset    Purpose
+============ ========== ======== ======== ========= ===========================================
+Metal1       horizontal 0.44 um  rows              cell rails
+Metal5       horizontal 2.2 um   75.6 um  13.23 um  core straps
+TopMetal1    vertical   2.2 um   75.6 um  13.6 um   core straps and block pins
+Metal5       horizontal 2.0 um   20 um    10 um     straps over each SRAM (macro grid)
+============ ========== ======== ======== ========= ===========================================
+
+The rails reach TopMetal1 through via stacks. The Metal5 straps are offset to
+lie midway between two rails, because a strap placed on a rail blocks that
+rail's stack and pdngen leaves the rail open. Over each SRAM, the Metal5
+straps cross its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and are
+joined to TopMetal1. The SRAM pins are tied to VDD and VSS by
+``global_connect``. The pdn stage fails if any supply pin has no net or if
+``check_power_grid`` finds an unconnected shape on either net.
+
+Clocks and modes
+----------------
+
+``core_clk`` and ``ring_clk`` are asynchronous. The sign-off constraints
+hold one mode each, and the flow reads a third file for repair.
+
+============================ ============== ============== ============================
+Item                         func           shift          flow
+============================ ============== ============== ============================
+File                         stowe_scr_func stowe_scr_shift stowe_scr_flow (sources func)
+core_clk period              7.5 ns         40 ns          7.5 ns
+ring_clk period              40 ns          40 ns          40 ns
+Setup and hold uncertainty   0.225 / 0.05   1.2 / 0.05     as func
+(core_clk), ns
+scan_en, scan_mode           0              1              free, 2.0 ns input delay
+rx, pt_in / tx / pt_out      3.0 / 3.75 /   10 ns          as func
+budgets                      3.4 ns
+ring_in, ring_out            18 ns          10 ns          as func
+scan_in[6:0], scan_out[6:0]  not timed      10 ns, core    2.0 ns, core
+scan_in[7], scan_out[7]      not timed      10 ns, ring    2.0 ns, core
+============================ ============== ============== ============================
+
+Every port budget counts from the mean clock arrival (``at_mean_arrival``),
+every input is driven by sg13g2_buf_4 and every output carries 20 fF. Cell
+and net delays are derated by 5% early and late, and the fanout limit is 8.
+
+The exceptions bound paths instead of cutting them. Both reset pins feed
+only their two-flop synchronizers in functional mode and are bounded to
+7.5 ns. In shift they drive their domains directly and are bounded to 10 ns.
+Paths between the two clocks are bounded to one core period in both
+directions, because the request fields are held while ``req`` is high, the
+acknowledge fields while ``ack`` is high, and ``req``, ``ack`` and
+``core_ready`` each cross through a synchronizer. Each bound has its hold
+check removed by ``set_false_path -hold``. No clock groups are used.
+
+The flow file leaves scan_en and scan_mode free. Under case analysis the
+scan enable net is a constant, and repair_design leaves it unbuffered,
+although it reaches every clock gate now and every flip-flop once the chains
+are stitched. The flow file is used for placement and repair, so that this
+net is buffered and the later hold repair sees the shift paths. Timing is
+reported with the func file.
+
+Running the flow
+----------------
+
+Run every target from the repository root. The build goes to
+``build/flow`` (``build/flow-64`` with ``POINTS=64``). A stage runs again
+only when the content of one of its inputs changes, and the thread count is
+fixed by ``THREADS`` (default 4) so that a run repeats.
+
+======================= ============================================================
+Target                  Result
+======================= ============================================================
+make synth              1_synth.v, synth_stat.txt and synth_stat_logic.txt
+make floorplan          2_floorplan.odb, floorplan.txt
+make pdn                3_pdn.odb
+make place              4_place.odb, place_worst.txt, place_paths.txt,
+                        place_drv.txt, place_density.txt, place_density_map.csv
+make images             4_place.png and 4_place_density.png
+make check-floorplan    checks the placed database against flow/settings.tcl
+make early              early sign-off, which must end in SIGNOFF PARTIAL
+make ci-flow            place, check-floorplan and early
+make cts, route, finish not written yet, and fail
+======================= ============================================================
+
+Two runs of the place stage from the same ``3_pdn.odb`` at 4 threads wrote
+identical DEF files.
+
+``make synth POINTS=64`` synthesizes a copy of ``rtl/scr_pkg.sv`` with the
+other transform length, so ``rtl/`` is never edited. ``STUBS=DIR`` takes a
+missing unit from DIR, and ``EXTRA_RTL`` adds files that design.json does not
+list yet.
+
+A stage fails when a constraint or query matches nothing (an STA "not found"
+warning in its log), when a macro lies outside the core, off the
+manufacturing grid or within another macro's halo, when a supply pin is
+unconnected after the grid or after repair, when an endpoint is
+unconstrained, and when the north band is denser than 60%. The unconstrained
+check passes the SCD and SCE pins of scan flip-flops that have no net yet,
+and endpoints that a ``set_max_delay`` times.
+
+Results at placement
+--------------------
+
+These figures come from the run named at the top, at the slow corner
+(slow_1p08V_125C) with ideal clocks and placement parasitics.
+
+============================= =================
+Figure                        Value
+============================= =================
+Placed cells                  62,547
+Flip-flops (scan)             10,463
+Clock gates                   187
+Worst setup slack             -0.065 ns
+Total negative slack          -0.065 ns
+Violating endpoints           1
+============================= =================
+
+The one failing path runs inside a twiddle multiplier of the engine
+(``u_engine.u_lanes.g_pair[1].g_twiddle.u_rotator.g_lane[1].u_cmul``), from
+a carry register to an output register. It is within the placement goal of
+-0.375 ns.

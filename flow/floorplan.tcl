@@ -1,0 +1,174 @@
+# Stowe-SCR floorplan
+
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Read views and netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $build/1_synth.v
+link_design stowe_scr
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Strip the buffers that ABC added for fanout
+remove_buffers
+
+# Sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: %d cells, %.0f um2 of cells, %.0f um2 in %d macros" \
+  [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area $macro_area [llength $macros]]
+
+# Size the die at the aspect ratio so that the core meets the utilization
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set margin $core_margin
+set aspect $die_aspect
+set linear [expr {2 * $margin * ($aspect + 1)}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
+set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
+set core_x1 [expr {$die_width - $core_x0}]
+set core_y1 [expr {$die_height - $core_y0}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Snap routing tracks to the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Find each SRAM by its wrapper
+proc find_macro {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${wrapper}.*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "floorplan: no SRAM inside $wrapper"
+}
+
+# Place the three macro rows
+set core [$block getCoreArea]
+set middle_width 0.0
+foreach {wrapper plan} $macro_plan {
+  if {[lindex $plan 0] eq "middle"} {
+    set master [[find_macro $wrapper] getMaster]
+    set middle_width [expr {$middle_width + double([$master getWidth]) / $dbu}]
+  }
+}
+set middle_count [llength [lsearch -all -index 0 [dict values $macro_plan] middle]]
+set middle_width [expr {$middle_width + ($middle_count - 1) * $middle_row_gap}]
+set middle_x [expr {($core_x0 + $core_x1 - $middle_width) / 2}]
+set middle_y [expr {$core_y0 + $south_band_height}]
+
+foreach {wrapper plan} $macro_plan {
+  lassign $plan row slot orientation
+  set inst [find_macro $wrapper]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  switch $row {
+    north { set y [expr {$core_y1 - $height}] }
+    south { set y $core_y0 }
+    middle { set y $middle_y }
+  }
+  if {$row eq "middle"} {
+    set x [expr {$middle_x + $slot * ($width + $middle_row_gap)}]
+  } elseif {$slot eq "west"} {
+    set x $core_x0
+  } else {
+    set x [expr {$core_x1 - $width}]
+  }
+  set x [expr {floor(($x - $core_x0) / $site_width) * $site_width + $core_x0}]
+  set y [expr {floor(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  puts [format "floorplan: %-12s %s at (%.2f, %.2f) %s" $wrapper [$inst getName] $x $y $orientation]
+}
+
+# Check macro legality
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  if {$x0 % $grid || $y0 % $grid} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $boxes {
+    lassign $other name ox0 oy0 ox1 oy1
+    if {$x0 - $halo < $ox1 && $ox0 < $x1 + $halo && $y0 - $halo < $oy1 && $oy0 < $y1 + $halo} {
+      error "floorplan: [$inst getName] and $name overlap within their halos"
+    }
+  }
+  lappend boxes [list [$inst getName] $x0 $y0 $x1 $y1]
+}
+
+# Remove rows under the macros and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Centre the north and south pins
+set die_mid [expr {$die_width / 2}]
+set north_names [get_ports $north_pins]
+set south_names [get_ports $south_pins]
+set west_names [get_ports $west_pins]
+set east_names [get_ports $east_pins]
+proc span {ports} {
+  return [expr {[llength $ports] * $::pin_tracks * 0.48 / 2 + 10}]
+}
+set north_half [span $north_names]
+set south_half [span $south_names]
+set_io_pin_constraint -region top:[expr {$die_mid - $north_half}]-[expr {$die_mid + $north_half}] -pin_names $north_names
+set_io_pin_constraint -region bottom:[expr {$die_mid - $south_half}]-[expr {$die_mid + $south_half}] -pin_names $south_names
+
+# Start the pass-through pins just above the output buffer keep-out
+set obuf [find_macro u_obuf_even]
+set pass_low [expr {double([[$obuf getBBox] yMax]) / $dbu + $macro_halo}]
+set pass_high [expr {$pass_low + 2 * [span $west_names]}]
+set_io_pin_constraint -region left:$pass_low-$pass_high -pin_names $west_names
+set_io_pin_constraint -region right:$pass_low-$pass_high -pin_names $east_names
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_tracks -min_distance_in_tracks
+
+# Replace the flip-flops by scan flip-flops here, because scan_replace
+# crashes on IHP once the power grid exists. Chains are stitched later.
+scan_replace
+
+# Record the floorplan
+set record [open $build/floorplan.txt w]
+puts $record [format "cell_area_um2 %.1f" $cell_area]
+puts $record [format "macro_area_um2 %.1f" $macro_area]
+puts $record [format "die_um %.2f %.2f" $die_width $die_height]
+puts $record [format "core_um %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+puts $record [format "utilization %.4f" [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
+close $record
+
+write_db $build/2_floorplan.odb.tmp
+file rename -force $build/2_floorplan.odb.tmp $build/2_floorplan.odb

@@ -1,0 +1,86 @@
+# Stowe-SCR flow settings
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set cell_slow_lib [lindex $slow_libs 0]
+
+# Synthesis
+set clock_period_ns 7.5
+# ABC's area script maps for delay with -D, and it placed with 0.5 ns more
+# slack than the speed script on this design, with fewer cells.
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set core_utilization 0.52
+set die_aspect 1.6
+set core_margin 12.0
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set macro_halo 10.0
+set south_band_height 180.0
+# The middle-row gap must exceed the TopMetal1 pitch plus both halos, or the
+# rails in it can miss every strap (PDN-0179).
+set middle_row_gap 100.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_tracks 1
+
+# Macros by wrapper instance: row, corner or slot, orientation
+set macro_plan {
+  u_ibuf0     {north west R0}
+  u_ibuf1     {north east R0}
+  u_spec_even {middle 0 MX}
+  u_gain      {middle 1 MX}
+  u_spec_odd  {middle 2 MX}
+  u_obuf_even {south west MX}
+  u_obuf_odd  {south east MX}
+}
+
+# Pins by edge
+set north_pins {rx* core_clk ring_clk core_rst_n ring_rst_n ring_in_*}
+set south_pins {tx* ring_out_* scan_*}
+set west_pins {pt_in_*}
+set east_pins {pt_out_*}
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.2
+set metal5_pitch 75.6
+# Keep the Metal5 straps midway between two rails, so that they do not block
+# the via stacks from the rails to TopMetal1.
+set metal5_offset 13.23
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Placement
+set flow_sdc constraints/stowe_scr_flow.sdc
+set place_density 0.60
+set buffer_gain 4.0
+set north_band_density_max 0.60
+
+# Routing layers
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# Timing goal at placement
+set setup_slack_goal -0.375

@@ -1,0 +1,187 @@
+# Stowe-SCR floorplan check
+
+source flow/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  source $::env(CHECK_SETTINGS)
+}
+set build $::env(BUILD_DIR)
+read_db $build/4_place.odb
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc result {name ok detail} {
+  puts [format "%-5s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Utilization at floorplan and die shape
+set record [dict create]
+set file [open $build/floorplan.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] >= 2} {
+    dict set record [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $file
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {([dict get $record cell_area_um2] + [dict get $record macro_area_um2]) / $core_area}]
+result utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
+  [format "%.3f against %.3f" $utilization $core_utilization]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result "die aspect" [expr {abs($aspect - $die_aspect) <= 0.01 && [$die dx] > [$die dy]}] \
+  [format "%.3f against %.3f, %.2f x %.2f um" $aspect $die_aspect [um [$die dx]] [um [$die dy]]]
+
+# Macro rows and orientations
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [lindex [split [$inst getName] .] 0] $inst
+  }
+}
+set middle_x0 1e12
+set middle_x1 -1e12
+set tolerance [expr {round($row_height * $dbu)}]
+foreach {wrapper plan} $macro_plan {
+  lassign $plan row slot orientation
+  if {![dict exists $macros $wrapper]} {
+    result "macro $wrapper" 0 "not found"
+    continue
+  }
+  set inst [dict get $macros $wrapper]
+  set box [$inst getBBox]
+  switch $row {
+    north { set placed [expr {[$core yMax] - [$box yMax] < $tolerance}] }
+    south { set placed [expr {[$box yMin] - [$core yMin] < $tolerance}] }
+    middle {
+      set target [expr {[$core yMin] + round($south_band_height * $dbu)}]
+      set placed [expr {abs([$box yMin] - $target) < $tolerance}]
+      set middle_x0 [expr {min($middle_x0, [$box xMin])}]
+      set middle_x1 [expr {max($middle_x1, [$box xMax])}]
+    }
+  }
+  if {$slot eq "west"} {
+    set placed [expr {$placed && [$box xMin] - [$core xMin] < $tolerance}]
+  } elseif {$slot eq "east"} {
+    set placed [expr {$placed && [$core xMax] - [$box xMax] < $tolerance}]
+  }
+  result "macro $wrapper" [expr {$placed && [$inst getOrient] eq $orientation}] \
+    [format "%s at (%.2f, %.2f), %s %s expected" [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $row $orientation]
+}
+set offset [expr {($middle_x0 + $middle_x1 - [$core xMin] - [$core xMax]) / 2}]
+result "middle row centred" [expr {abs($offset) < $tolerance}] [format "%.2f um off centre" [um $offset]]
+
+# Halos kept clear of cells
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+dict for {wrapper inst} $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list $wrapper [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set own [$inst getHalo]
+  result "halo $wrapper" [expr {$own ne "NULL" && [$own xMin] >= $halo && [$own yMin] >= $halo}] \
+    [format "%.1f um required" $macro_halo]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout wrapper x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      if {$intruders < 5} {
+        puts "      [$inst getName] lies inside the keep-out of $wrapper"
+      }
+      incr intruders
+    }
+  }
+}
+result keep-outs [expr {$intruders == 0}] "$intruders cells inside macro keep-outs"
+
+# Pin sides
+set obuf_top [[[dict get $macros u_obuf_even] getBBox] yMax]
+set middle_top [[[dict get $macros u_gain] getBBox] yMax]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side ""
+  foreach {edge patterns} [list north $north_pins south $south_pins west $west_pins east $east_pins] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $edge
+      }
+    }
+  }
+  switch $side {
+    north { set ok [expr {[$box yMax] == [$die yMax] && abs($x - $centre) < [$die dx] / 8}] }
+    south { set ok [expr {[$box yMin] == [$die yMin] && abs($x - $centre) < [$die dx] / 8}] }
+    west { set ok [expr {[$box xMin] == [$die xMin] && $y > $obuf_top && $y < $middle_top}] }
+    east { set ok [expr {[$box xMax] == [$die xMax] && $y > $obuf_top && $y < $middle_top}] }
+    default { set ok 0 }
+  }
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  set level [$layer getRoutingLevel]
+  set lowest [[$tech findLayer $signal_layer_min] getRoutingLevel]
+  set highest [[$tech findLayer $signal_layer_max] getRoutingLevel]
+  if {!$ok || $level < $lowest || $level > $highest} {
+    lappend misplaced "$name ($side, [$layer getName])"
+  }
+}
+result "pin sides" [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 4]"
+
+# Routing layers and supply layers
+set lowest [$tech findRoutingLayer [$block getMinRoutingLayer]]
+set highest [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+result "signal layers" [expr {[$lowest getName] eq $signal_layer_min && [$highest getName] eq $signal_layer_max}] \
+  "[$lowest getName] to [$highest getName], $signal_layer_min to $signal_layer_max expected"
+set top_shapes 0
+set supply_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+        incr top_shapes
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supply_pins [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_pins]
+result "supply layers" [expr {$top_shapes == 0 && $supply_layers eq "TopMetal1"}] \
+  "$top_shapes shapes on TopMetal2, block supply pins on $supply_layers"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
