@@ -67,6 +67,7 @@
       "+test=idle",
       "+test=one_beam",
       "+test=enable",
+      "+test=disable",
       "+test=map",
       "+test=reset_core",
       "+test=reset_ring",

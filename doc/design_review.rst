@@ -199,9 +199,9 @@ Findings from the second review
      - The engine-wide gate closes only when no beam is enabled and no
        valid point remains anywhere in the engine, output registers
        included.
-     - Bench enable run clearing every enable during traffic and enabling
-       again later. Engine unit test of results pushed out with no block
-       following.
+     - Bench run ``disable``, which clears every enable while blocks are in
+       flight and enables again later. Engine unit test of results pushed
+       out with no block following.
    * - S4
      - minor
      - With the last forward bank write in cycle 3N + 3N/2 - 1 + d and the

@@ -97,8 +97,8 @@ Command   Meaning
 ========= ===========================================================
 
 Forwarding
-   A request whose hop count is not 0 is passed on with the hop count
-   decremented. A response is passed on unchanged. Each byte leaves on
+   A frame with command 00, 01 or 11 whose hop count is not 0 is passed on
+   with the hop count decremented. A response is passed on unchanged. Each byte leaves on
    ``ring_out`` one ``ring_clk`` cycle after it arrived.
 
 Execution
@@ -119,10 +119,11 @@ Code Meaning
 ==== ==================================================================
 
 Acknowledgement and spacing rule
-   The node is busy from the last byte of a taken request until the last
-   byte of its response has left. Every frame that arrives while the node is
-   busy is dropped, whatever its hop count, and the response is given code
-   11. The host must therefore keep one frame on the ring at a time: it
+   The node is busy from the last byte of a taken request until the cycle
+   in which the last byte of its response leaves. Every byte that arrives
+   while the node is busy is dropped, whatever frame it belongs to, and the
+   response is given code 11 instead of 00. The overrun mark is cleared when
+   the next request is taken. The host must therefore keep one frame on the ring at a time: it
    sends the next frame only after the response to the previous one (or the
    forwarded frame itself) has come back. A response comes back within
    about 10 ``ring_clk`` cycles, or within about 110 for a gain access that
@@ -160,7 +161,7 @@ Address        Name      Access Content
                                 beams sending, [8] commit pending
 0x0100 + 16t+j MAP       RW     shadow entry of tx t, slot j (j < N/8): [6] route,
                                 [5:4] receive beam, [3:0] receive slot (bits
-                                above log2(N/8) - 1 are ignored)
+                                above log2(N/8) - 1 are ignored and read 0)
 0x0200 +128t+k GAIN      RW     gain of tx t, bin k (k < N): [11:0], 1.0 = 256
 ============== ========= ====== =====================================================
 
@@ -193,8 +194,8 @@ Commit request at the copy edge
 
 Enable changes
    The live enable of a receive beam takes effect at once: clearing it
-   stops acceptance and clears its has-block flag, and setting it restarts
-   the 128-sample count. The sampled enables are copied at the end of cycle
+   stops acceptance, discards a sample or pair not yet written and clears
+   the has-block flag, and setting it restarts the N-sample count. The sampled enables are copied at the end of cycle
    P - 8 and decide the transforms of the next period. A write at that edge
    or later is seen one period later. A transmit beam's output starts and
    stops only at its block start (cycle B_t), and a block started under an

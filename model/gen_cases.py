@@ -476,6 +476,63 @@ def case_enable():
     return case
 
 
+def case_disable():
+    """Every enable cleared at once in full traffic, an idle stretch, then every enable set again."""
+    case = Case("disable", 9)
+    rng = case.random
+    seg = case.segment()
+    for t in range(4):
+        for j in range(SLOTS):
+            seg.write_map(t, j, 1, rng.randrange(4), rng.randrange(SLOTS))
+    load_gains(seg, rng, range(4))
+    commit = period_at(seg.clock + 50, 100)
+    seg.commit(commit)
+    enable = commit + 200
+    seg.write_enable(0xFF, enable)
+
+    # Clear every enable after the sample edge, so this period's inverse blocks still run
+    p_off = enable // PERIOD + 4
+    off = p_off * PERIOD + 700
+    seg.write_enable(0x00, off)
+
+    # Check the idle state once every beam has gone quiet
+    p_idle = p_off + 3
+    seg.read(ENABLE, 0, at=p_idle * PERIOD + 200)
+    seg.read(STATUS, 0, mask=0x1FF)
+    on = (p_off + 4) * PERIOD + 300
+    seg.write_enable(0xFF, on)
+    seg.end = (p_off + 9) * PERIOD
+
+    # Stream every beam throughout, quiet around each ENABLE write
+    sources = [random_samples(rng) for _ in range(4)]
+    first = enable + EXEC_LAST + 20
+    quiet = [(enable - FRAME, enable + EXEC_LAST + FRAME), (off - FRAME, off + EXEC_LAST + FRAME),
+             (on - FRAME, on + EXEC_LAST + FRAME)]
+    for r in range(4):
+        index = 0
+        for cycle in range(first + 3 * r, seg.end + 1, FRAME):
+            if any(low <= cycle <= high for low, high in quiet):
+                continue
+            seg.rx[r].append((cycle, model.rx_word(sources[r](index))))
+            index += 1
+    case.write()
+
+    # Confirm that blocks were in flight at the clear and that the idle stretch is silent
+    result = seg.result
+    if result.inverse_tags[p_off] != [1] * 4 or any(result.inverse_tags[p_off + 1]):
+        raise ScheduleError("disable: the clear does not fall between two sample edges")
+    tail = [c for c, _ in seg.tx[3] if result.block_starts[p_off][3] <= c < on]
+    if len(tail) != 3 * N // 4 or any(result.blocks[p_off][t] is None for t in range(4)):
+        raise ScheduleError("disable: tx3 does not send its last block in full after the clear")
+    silent_from = max(c for t in range(4) for c, _ in seg.tx[t] if c < on)
+    again = min(c for t in range(4) for c, _ in seg.tx[t] if c > on)
+    if again - silent_from < PERIOD:
+        raise ScheduleError("disable: idle stretch shorter than one period")
+    print(f"gen_cases: disable: last sample before the idle stretch at {silent_from}, first after at {again}, "
+          f"{len(tail)} tx3 samples of the last block after the clear", flush=True)
+    return case
+
+
 def case_map():
     """Full commit then a one-entry commit, a gain write with a commit, a write while pending."""
     case = Case("map", 5)
@@ -648,6 +705,7 @@ BUILDERS = {
     "idle": case_idle,
     "one_beam": case_one_beam,
     "enable": case_enable,
+    "disable": case_disable,
     "map": case_map,
     "reset_core": case_reset_core,
     "reset_ring": case_reset_ring,

@@ -1193,7 +1193,7 @@ module stowe_scr_tb;
       "reset_min": begin
         test_reset_min();
       end
-      "idle", "one_beam", "enable", "map", "reset_core", "reset_ring": begin
+      "idle", "one_beam", "enable", "disable", "map", "reset_core", "reset_ring": begin
         start_up();
         pt_playing = 1'b1;
         play_case(test_name);
