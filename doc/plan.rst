@@ -18,19 +18,22 @@ behaviour of each unit, and derives the sizes and margins.
 Sizes
 -----
 
-The transform length N is the package parameter ``POINTS`` (64 to 128). Every
-other size follows from it.
+The transform length N is the package parameter ``POINTS``, a power of two
+from 64 to 128, because the lanes are radix-2^2 pipelines with bit-reversed
+output. Every other size follows from it. N is set to 64, the setting whose
+placed cell count comes nearest the planned 32,000 (the counts at both
+settings are in the run records).
 
-========================= ================ =========
-Quantity                  Rule             N = 128
-========================= ================ =========
-Block length              N samples        128
-Block advance A           3N/4 samples     96
-Overlap dropped           N/4 samples      32
-Slots per transmit beam   N/8 of 8 bins    16
-Block period P            9N cycles        1152
-Sample interval           12 cycles        12
-========================= ================ =========
+========================= ================ ======== =========
+Quantity                  Rule             N = 64   N = 128
+========================= ================ ======== =========
+Block length              N samples        64       128
+Block advance A           3N/4 samples     48       96
+Overlap dropped           N/4 samples      16       32
+Slots per transmit beam   N/8 of 8 bins    8        16
+Block period P            9N cycles        576      1152
+Sample interval           12 cycles        12       12
+========================= ================ ======== =========
 
 P is 12 times A, so every beam delivers exactly one block advance per
 period, and P is a multiple of the 12-cycle frame.
@@ -135,9 +138,8 @@ Schedule margin
 
       5N - L >= 3N + 3N/2 - 1 + d + 1,   that is   d + L <= N/2
 
-   which is 64 at N = 128 and 32 at N = 64, and within the plan's bound of
-   N/2 + 1. This design has L = 5 and d as given in the engine section, so
-   the margin is N/2 - d - L cycles.
+   which is 64 at N = 128 and 32 at N = 64. This design has L = 5 and d as
+   given in the engine section, so the margin is N/2 - d - L cycles.
 
 Memory access frame
    A free-running 12-cycle frame gives every beam its own access phase on
@@ -223,9 +225,10 @@ Arithmetic
 
    The output stream is the concatenation of the quarters' outputs in
    order, which is the bit-reversed order of step 4. At N = 128 the lanes
-   have three pairs, with W64 after the first and W16 after the second, so
-   the engine has five general complex multipliers (W128 in stage 1 and
-   two in each lane).
+   have three pairs, with W64 after the first and W16 after the second. At
+   N = 64 they have two pairs, with W32 and W8, and a final radix-2 stage.
+   Either way the engine has five general complex multipliers (one in
+   stage 1 and two in each lane).
 
 Scaling
    A forward transform is not scaled. An input of 8 bits grows by at most
@@ -363,7 +366,7 @@ the odd ones, at words t N/2 + p/2 for ring position p (one 24-bit sample
 * Each write of a valid block sets the beam's block-ready flag.
 * Beam t's pacer has a block start at cycle B_t of every period, the first
   cycle at or after ((6 + t)N + N/2 + 64) mod P whose frame phase is 3t
-  (900, 1035, 6 and 129 at N = 128). At the block start it latches and
+  (480, 555, 42 and 105 at N = 64, and 900, 1035, 6 and 129 at N = 128). At the block start it latches and
   clears the block-ready flag. If the flag was set, it reads the block's 96
   samples, ring positions base_t to base_t + 95, one at each phase 3t, the
   first in the block start cycle itself, and then advances base_t by 96.

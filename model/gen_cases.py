@@ -2,6 +2,7 @@
 """Stowe-SCR bench case generator"""
 
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -9,7 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import scr_model as model  # noqa: E402
 
-N = 128
+# Transform length, as the RTL package sets it
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "scr_pkg.sv"
+N = int(re.search(r"localparam int POINTS = (\d+);", PACKAGE.read_text()).group(1))
 PERIOD = model.period_length(N)
 SLOTS = N // 8
 FRAME = model.FRAME
@@ -294,6 +297,11 @@ def tone_samples(rng, amplitude, frequency):
     return lambda i: table[i % len(table)]
 
 
+def scaled(cycles):
+    """A period offset written for N = 128, scaled to the package's N."""
+    return cycles * N // 128
+
+
 def period_at(cycle, offset):
     """First cycle at or after cycle whose period phase is offset."""
     base = (cycle // PERIOD) * PERIOD + offset
@@ -392,7 +400,7 @@ def case_one_beam():
     # Read the setup back
     for j in range(SLOTS):
         seg.read(map_address(0, j), map_value(1, 0, j))
-    for k in (0, 1, 63, 64, 127):
+    for k in (0, 1, N // 2 - 1, N // 2, N - 1):
         seg.read(gain_address(0, k), 256)
     commit = period_at(seg.clock + 50, 100)
     seg.commit(commit)
@@ -447,16 +455,16 @@ def case_enable():
 
     p0 = first // PERIOD + 2
     steps = [
-        (p0 * PERIOD + 300, 0x1F),
+        (p0 * PERIOD + scaled(300), 0x1F),
         (p0 * PERIOD + SAMPLE_CYCLE - 140, 0x9F),
         (p0 * PERIOD + SAMPLE_CYCLE + 8, 0xBF),
-        ((p0 + 1) * PERIOD + 600, 0xFF),
-        ((p0 + 2) * PERIOD + 900, 0x7F),
+        ((p0 + 1) * PERIOD + scaled(600), 0xFF),
+        ((p0 + 2) * PERIOD + scaled(900), 0x7F),
         ((p0 + 3) * PERIOD + 40, 0x6F),
         ((p0 + 3) * PERIOD + SAMPLE_CYCLE - 120, 0x0F),
-        ((p0 + 5) * PERIOD + 200, 0xCF),
-        ((p0 + 6) * PERIOD + 1000, 0x3F),
-        ((p0 + 7) * PERIOD + 500, 0xFF),
+        ((p0 + 5) * PERIOD + scaled(200), 0xCF),
+        ((p0 + 6) * PERIOD + scaled(1000), 0x3F),
+        ((p0 + 7) * PERIOD + scaled(500), 0xFF),
     ]
     for cycle, value in steps:
         if (cycle % PERIOD) > SAMPLE_CYCLE - EXEC_LAST - 8 and (cycle % PERIOD) < SAMPLE_CYCLE + 8:
@@ -492,14 +500,14 @@ def case_disable():
 
     # Clear every enable after the sample edge, so this period's inverse blocks still run
     p_off = enable // PERIOD + 4
-    off = p_off * PERIOD + 700
+    off = p_off * PERIOD + scaled(700)
     seg.write_enable(0x00, off)
 
     # Check the idle state once every beam has gone quiet
     p_idle = p_off + 3
-    seg.read(ENABLE, 0, at=p_idle * PERIOD + 200)
+    seg.read(ENABLE, 0, at=p_idle * PERIOD + scaled(200))
     seg.read(STATUS, 0, mask=0x1FF)
-    on = (p_off + 4) * PERIOD + 300
+    on = (p_off + 4) * PERIOD + scaled(300)
     seg.write_enable(0xFF, on)
     seg.end = (p_off + 9) * PERIOD
 
@@ -579,18 +587,18 @@ def case_map():
 
     # Gain write and commit in one period
     seg.write_gain(2, 17, 1000, at=p * PERIOD + 60)
-    seg.write_map(2, 2, 1, 0, 9, at=p * PERIOD + 200)
+    seg.write_map(2, 2, 1, 0, 9 % SLOTS, at=p * PERIOD + 200)
     seg.commit(p * PERIOD + 320)
 
     # Map write while the commit is pending, then one after the copy
     p += 1
     seg.commit(p * PERIOD + 100)
     seg.read(STATUS, 0x100, mask=0x100, at=p * PERIOD + 240)
-    seg.write_map(3, 15, 1, 1, 1, at=p * PERIOD + 400)
+    seg.write_map(3, SLOTS - 1, 1, 1, 1, at=p * PERIOD + 400)
     seg.write_map(0, 4, 0, 0, 0, at=(p + 1) * PERIOD + 300)
     seg.read(COMMIT, 0, at=(p + 1) * PERIOD + 450)
     seg.read(map_address(0, 4), 0)
-    seg.read(map_address(3, 15), map_value(1, 1, 1))
+    seg.read(map_address(3, SLOTS - 1), map_value(1, 1, 1))
     seg.end = (p + 4) * PERIOD
     if seg.end > start + count * FRAME:
         raise ScheduleError("map case outlasts its receive streams")
@@ -686,8 +694,9 @@ def case_after_reset():
     seg.read(ENABLE, 0)
     seg.read(COMMIT, 0)
     seg.write_map(0, 2, 1, 0, 2)
-    seg.write_map(0, 9, 1, 0, 11)
-    for k in list(range(16, 24)) + list(range(72, 80)):
+    upper = SLOTS // 2 + 1
+    seg.write_map(0, upper, 1, 0, SLOTS * 11 // 16)
+    for k in list(range(16, 24)) + list(range(8 * upper, 8 * upper + 8)):
         seg.write_gain(0, k, rng.randrange(200, 300))
     commit = period_at(seg.clock + 50, 100)
     seg.commit(commit)

@@ -3,7 +3,7 @@
 package scr_pkg;
 
   // Transform length, 64 to 128
-  localparam int POINTS = 128;
+  localparam int POINTS = 64;
 
   // Sizes that follow from the transform length
   localparam int ADVANCE = 3 * POINTS / 4;

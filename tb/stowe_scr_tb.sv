@@ -21,6 +21,7 @@ module stowe_scr_tb;
   localparam logic [15:0] ADDR_COMMIT = 16'h0002;
   localparam logic [15:0] ADDR_STATUS = 16'h0003;
   localparam logic [15:0] ADDR_MAP = 16'h0100;
+  localparam logic [15:0] MAP_MASK = 16'h0070 | 16'((1 << SLOT_BITS) - 1);
   localparam logic [15:0] ADDR_GAIN = 16'h0200;
   localparam int KIND_ACCESS = 0;
   localparam int KIND_RING_RESET = 1;
@@ -828,16 +829,16 @@ module stowe_scr_tb;
     // Every map entry
     for (int t = 0; t < 4; t++) begin
       for (int j = 0; j < SLOTS; j++) begin
-        reg_write(map_address(t, j), 16'((j * 7 + t * 3) % 128));
+        reg_write(map_address(t, j), 16'((j * 7 + t * 3) % 128) & MAP_MASK);
       end
     end
     for (int t = 0; t < 4; t++) begin
       for (int j = 0; j < SLOTS; j++) begin
-        reg_read(map_address(t, j), 16'((j * 7 + t * 3) % 128));
+        reg_read(map_address(t, j), 16'((j * 7 + t * 3) % 128) & MAP_MASK);
       end
     end
-    ring_access(HEADER_WRITE, map_address(3, 15), 16'hffff, 4'b0001, 16'hffff, 16'hffff, code, value);
-    reg_read(map_address(3, 15), 16'h007f);
+    ring_access(HEADER_WRITE, map_address(3, SLOTS - 1), 16'hffff, 4'b0001, 16'hffff, 16'hffff, code, value);
+    reg_read(map_address(3, SLOTS - 1), MAP_MASK);
 
     // Gains, the two beams of a shared word kept apart
     foreach (gain_bins[i]) begin
@@ -850,9 +851,9 @@ module stowe_scr_tb;
         reg_read(gain_address(t, gain_bins[i]), 16'((gain_bins[i] * 29 + t * 1111) % 4096));
       end
     end
-    ring_access(HEADER_WRITE, gain_address(1, 64), 16'hffff, 4'b0001, 16'hffff, 16'hffff, code, value);
-    reg_read(gain_address(1, 64), 16'h0fff);
-    reg_read(gain_address(0, 64), 16'((64 * 29) % 4096));
+    ring_access(HEADER_WRITE, gain_address(1, POINTS / 2), 16'hffff, 4'b0001, 16'hffff, 16'hffff, code, value);
+    reg_read(gain_address(1, POINTS / 2), 16'h0fff);
+    reg_read(gain_address(0, POINTS / 2), 16'(((POINTS / 2) * 29) % 4096));
 
     // Commit pending until the period boundary
     wait_period_cycle(100);
@@ -862,7 +863,7 @@ module stowe_scr_tb;
     wait_period_cycle(100);
     reg_read(ADDR_COMMIT, 16'h0000);
     reg_read(ADDR_STATUS, 16'h0000);
-    reg_read(map_address(2, 9), 16'((9 * 7 + 2 * 3) % 128));
+    reg_read(map_address(2, SLOTS - 7), 16'(((SLOTS - 7) * 7 + 2 * 3) % 128) & MAP_MASK);
 
     // Rejected addresses and the reserved command
     $display("ring: rejected accesses");
@@ -964,7 +965,7 @@ module stowe_scr_tb;
       logic [15:0] data;
       longint request_tick;
       address = gain_access ? gain_address(0, 5) : map_address(0, 0);
-      data = gain_access ? 16'(12'h100 + delay) : 16'(delay % 128);
+      data = gain_access ? 16'(12'h100 + delay) : 16'(delay % 128) & MAP_MASK;
       if (gain_access) begin
         wait_period_cycle(40);
       end
@@ -1034,7 +1035,7 @@ module stowe_scr_tb;
     reg_write(map_address(1, 1), 16'h0);
     for (int delay = 0; delay < 28; delay++) begin
       logic [15:0] data;
-      data = 16'h40 + 16'(delay);
+      data = (16'h40 + 16'(delay)) & MAP_MASK;
       got = 1'b0;
       fork
         ring_drive(HEADER_WRITE, map_address(1, 1), data, 5);
@@ -1147,7 +1148,7 @@ module stowe_scr_tb;
     reg_read(ADDR_POINTS, 16'(POINTS));
   endtask
 
-    int gain_bins [7] = '{0, 1, 2, 63, 64, 126, 127};
+    int gain_bins [7] = '{0, 1, 2, POINTS / 2 - 1, POINTS / 2, POINTS - 2, POINTS - 1};
   logic [15:0] bad_addresses [8] = '{16'h0004, 16'h00ff, 16'h0140, 16'h01ff, 16'h0400, 16'h1000, 16'h8001, 16'hffff};
 
   // Watchdog
