@@ -1,0 +1,28 @@
+Stowe-SCR runs
+==============
+
+Each row is one run of the flow in ``build/flow`` (slow corner,
+slow_1p08V_125C, func constraints, ideal clocks and placement parasitics).
+Hold, overflow and DRC counts need the clock tree and routing, which are not
+built yet, so those columns are empty. The records beside this file give the
+cause and the decision of each run.
+
+======================= ======= ========== ========== ========= ======= ========= ========== ================================
+Run                     POINTS  Stage      WNS (ns)   TNS (ns)  Hold    Overflow  DRC        Area (cells, um2)
+======================= ======= ========== ========== ========== ======= ========= ========== ================================
+first-synthesis-128     128     synthesis                                                    45,684 cells, 849,987 (no buf/tie)
+first-synthesis-64      64      synthesis                                                    37,033 cells, 610,387 (no buf/tie)
+trial-placement-128     128     placement  -0.065     -0.065    not run not run   not run    62,547 placed, 1,169,022
+trial-placement-64      64      placement  -0.200     -0.481    not run not run   not run    48,952 placed, 832,590
+======================= ======= ========== ========== ========== ======= ========= ========== ================================
+
+Records:
+
+* ``first-synthesis.rst``: cell counts at both lengths and the choice of
+  POINTS = 64.
+* ``trial-placement.rst``: the designed floorplan, placed timing and band
+  densities at both lengths.
+
+Pictures: ``img/place_n64.png`` (placed layout at POINTS = 64),
+``img/place_density_n64.png`` (placement density map at POINTS = 64) and
+``img/place_n128.png`` (placed layout at POINTS = 128).

@@ -1,0 +1,61 @@
+Trial placement on the designed floorplan
+=========================================
+
+The flow (``make ci-flow``) synthesized the RTL, built the floorplan from
+52% utilization at 1.6:1, placed the macros in three rows by query, replaced
+every flip-flop by its scan version, built the Metal5 and TopMetal1 grid
+with Metal5 straps over the SRAMs, and ran global placement, repair and
+detailed placement. The timing report uses the func constraints at the slow
+corner with 5% derates and 0.225 ns setup uncertainty, ideal clocks and
+placement parasitics.
+
+Results
+-------
+
+================================ ================= =================
+Figure                           POINTS = 64       POINTS = 128
+================================ ================= =================
+Die                              1,947.84 x        2,153.28 x
+                                 1,217.16 um       1,345.68 um
+Utilization at the floorplan     52.22%            51.96%
+Placed cells                     48,952            62,547
+Worst setup slack                -0.200 ns         -0.065 ns
+Total negative slack             -0.481 ns         -0.065 ns
+Violating endpoints              3                 1
+North band share of cells        95.8%             92.9%
+North band density (limit 60%)   50.9%             53.9%
+South band density               36.4%             48.2%
+Early sign-off                   PARTIAL, 4 passed PARTIAL, 4 passed
+Floorplan check                  all passed        all passed
+================================ ================= =================
+
+Both settings are within the placement goal of -0.375 ns. The worst paths
+at POINTS = 64, from ``build/flow/place_worst.txt``::
+
+   -0.200   u_crossbar.operand_gain[3]_reg/Q -> u_crossbar.product_re[26]_reg/D
+   -0.176   u_crossbar.operand_gain[3]_reg/Q -> u_crossbar.product_re[27]_reg/D
+   -0.105   u_crossbar.operand_gain[3]_reg/Q -> u_crossbar.product_re[25]_reg/D
+    0.054   u_crossbar.operand_gain[3]_reg/Q -> u_crossbar.product_re[24]_reg/D
+    0.400   u_engine.u_lanes.g_pair[1].u_second.position[2]_reg/Q -> ...line_data[0][50]_reg/D
+
+The failing paths are the top bits of the crossbar's 16 x 12 gain multiply,
+whose final carry-propagate add still sits in the multiply cycle. The
+engine's multipliers already end in carry-save registers with the final add
+in the next cycle, and the same change in the crossbar (the round and
+saturate cycle has room for it) keeps L = 5 and removes these paths. It was
+not made in this run.
+
+Diagnosis during the run
+------------------------
+
+The buffers that placement repair adds had no supply nets at first (13,954
+open supply pins), which the early sign-off does not judge. The place stage
+now connects supplies after repair and fails if any pin is still open.
+
+What was not checked
+--------------------
+
+The clock tree, routing, hold, congestion and DRC are not built yet, so hold,
+overflow and DRC counts are not given. Scan chains are not stitched, so the
+scan pins of the flip-flops are still open, which only the early sign-off
+allows.
