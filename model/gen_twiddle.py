@@ -53,7 +53,9 @@ def render():
 
 
 def main():
-    target = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "rtl" / "scr_twiddle_pkg.sv"
+    arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
+    default = Path(__file__).resolve().parent.parent / "rtl" / "scr_twiddle_pkg.sv"
+    target = Path(arguments[0]) if arguments else default
     text = render()
     if "--check" in sys.argv:
         current = target.read_text() if target.exists() else ""
