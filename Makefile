@@ -145,7 +145,7 @@ unit-test:
 FUNCTION_OUT ?= build/signoff/function
 function:
 	@mkdir -p build
-	signoff run signoff/stowe_scr.toml --only lock,design,bench,mutants -j $(THREADS) --out $(FUNCTION_OUT) 2>&1 | tee build/function.log
+	signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FUNCTION_OUT) 2>&1 | tee build/function.log
 	tail -1 build/function.log | grep -q 'SIGNOFF PARTIAL'
 	! grep -qE '^(FAIL|ERROR)' build/function.log
 

@@ -167,6 +167,16 @@ module scr_crossbar
   end
 
   // Multiply by the gain
+  // Register two partial products, one for each half of the gain, and add
+  // them in the rounding cycle, so that the multiply cycle holds no carry
+  // chain across the full product.
+  localparam int SPLIT = GAIN_BITS / 2;
+  localparam int PARTIAL_BITS = IN_BITS + SPLIT + 1;
+
+  logic signed [PARTIAL_BITS-1:0] partial_re_high;
+  logic signed [PARTIAL_BITS-1:0] partial_re_low;
+  logic signed [PARTIAL_BITS-1:0] partial_im_high;
+  logic signed [PARTIAL_BITS-1:0] partial_im_low;
   logic signed [PRODUCT_BITS-1:0] product_re;
   logic signed [PRODUCT_BITS-1:0] product_im;
   logic                           product_clk;
@@ -179,9 +189,15 @@ module scr_crossbar
   );
 
   always_ff @(posedge product_clk) begin
-    product_re <= PRODUCT_BITS'($signed(operand_re) * $signed({1'b0, operand_gain}));
-    product_im <= PRODUCT_BITS'($signed(operand_im) * $signed({1'b0, operand_gain}));
+    partial_re_high <= $signed(operand_re) * $signed({1'b0, operand_gain[GAIN_BITS-1:SPLIT]});
+    partial_re_low  <= $signed(operand_re) * $signed({1'b0, operand_gain[SPLIT-1:0]});
+    partial_im_high <= $signed(operand_im) * $signed({1'b0, operand_gain[GAIN_BITS-1:SPLIT]});
+    partial_im_low  <= $signed(operand_im) * $signed({1'b0, operand_gain[SPLIT-1:0]});
   end
+
+  // Complete the products
+  assign product_re = (PRODUCT_BITS'(partial_re_high) <<< SPLIT) + PRODUCT_BITS'(partial_re_low);
+  assign product_im = (PRODUCT_BITS'(partial_im_high) <<< SPLIT) + PRODUCT_BITS'(partial_im_low);
 
   // Round half to even by 8 bits and saturate to 16
   function automatic logic [IN_BITS-1:0] round_saturate(input logic signed [PRODUCT_BITS-1:0] value);
