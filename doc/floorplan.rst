@@ -12,7 +12,7 @@ transmit ports and the pass-through bus.
 
 Unless a table names another netlist, the figures come from the run in
 ``build/flow`` whose netlist ``1_synth.v`` has the SHA-256 prefix
-``e0e29e1d`` (POINTS = 64), the trial placement recorded in runs/.
+``5488a2e6`` (POINTS = 64), the trial placement recorded in runs/.
 
 Synthesis
 ---------
@@ -61,17 +61,17 @@ is that of three single-port and four two-port 256x32 SRAMs.
 ============================== =========================== ==============
 Quantity                       Rule                        Value
 ============================== =========================== ==============
-Cells after buffer removal                                 43,709
-Cell area C                                                658,856 um2
+Cells after buffer removal                                 44,007
+Cell area C                                                664,785 um2
 SRAM 1P 256x32                 416.64 x 118.78 um, 3 off   148,466 um2
 SRAM 2P 256x32                 702.83 x 136.97 um, 4 off   385,066 um2
 Macro area M                                               533,532 um2
-Core area target               (C + M) / 0.52              2,293,054 um2
+Core area target               (C + M) / 0.52              2,304,456 um2
 Core margin                    12 um, rounded to rows      12.00 x 15.12 um
-Die height H                   (1.6 H - 24)(H - 24) = core 1,217.16 um
-Die width                      1.6 H on the site grid      1,947.84 um
-Core                           die less the margins        1,923.84 x 1,186.92 um
-Utilization                    (C + M) / core              52.22%
+Die height H                   (1.6 H - 24)(H - 24) = core 1,220.94 um
+Die width                      1.6 H on the site grid      1,953.60 um
+Core                           die less the margins        1,929.60 x 1,190.70 um
+Utilization                    (C + M) / core              52.16%
 ============================== =========================== ==============
 
 The die height is rounded up to whole rows (3.78 um) and the width to whole
@@ -88,13 +88,13 @@ drives it.
 =============== ============================== ======= ================ ====== ==========
 Wrapper         Master                         Row     Location (um)    Orient Pins face
 =============== ============================== ======= ================ ====== ==========
-u_ibuf0         RM_IHPSG13_2P_256x32_c2_bm_bist north   12.00, 1062.18   R0     south
-u_ibuf1         RM_IHPSG13_2P_256x32_c2_bm_bist north   1232.64, 1062.18 R0     south
-u_spec_even     RM_IHPSG13_1P_256x32_c2_bm_bist middle  248.64, 192.78   MX     north
-u_gain          RM_IHPSG13_1P_256x32_c2_bm_bist middle  765.12, 192.78   MX     north
-u_spec_odd      RM_IHPSG13_1P_256x32_c2_bm_bist middle  1282.08, 192.78  MX     north
+u_ibuf0         RM_IHPSG13_2P_256x32_c2_bm_bist north   12.00, 1065.96   R0     south
+u_ibuf1         RM_IHPSG13_2P_256x32_c2_bm_bist north   1238.40, 1065.96 R0     south
+u_spec_even     RM_IHPSG13_1P_256x32_c2_bm_bist middle  251.52, 192.78   MX     north
+u_gain          RM_IHPSG13_1P_256x32_c2_bm_bist middle  768.00, 192.78   MX     north
+u_spec_odd      RM_IHPSG13_1P_256x32_c2_bm_bist middle  1284.96, 192.78  MX     north
 u_obuf_even     RM_IHPSG13_2P_256x32_c2_bm_bist south   12.00, 15.12     MX     north
-u_obuf_odd      RM_IHPSG13_2P_256x32_c2_bm_bist south   1232.64, 15.12   MX     north
+u_obuf_odd      RM_IHPSG13_2P_256x32_c2_bm_bist south   1238.40, 15.12   MX     north
 =============== ============================== ======= ================ ====== ==========
 
 The north and south macros sit flush with the core corners. The middle row
@@ -138,24 +138,24 @@ Bands and density
 The band edge is the lower edge of the middle row (y = 192.78 um). The north
 band is everything above it, the middle row included, and the south band is
 everything below it. Scan replacement and repair grow the cell area before
-placement: each of the 6,613 flip-flops grows from 49.0 um2
-(sg13g2_dfrbpq_1) to 63.5 um2 (sg13g2_sdfrbpq_1), which adds 95,900 um2, and
+placement: each of the 6,645 flip-flops grows from 49.0 um2
+(sg13g2_dfrbpq_1) to 63.5 um2 (sg13g2_sdfrbpq_1), which adds 96,400 um2, and
 repair_design adds buffers and larger cells.
 
 ============================================ ================================ =============
 Quantity                                     Rule                             Value
 ============================================ ================================ =============
-North band, gross                            1,923.84 x 1,009.26 um           1,941,640 um2
+North band, gross                            1,929.60 x 1,013.04 um           1,954,752 um2
 Input buffer keep-outs                       2 x 712.83 x 146.97 um           209,530 um2
 Middle row keep-outs above the edge          3 x 436.64 x 128.78 um           168,690 um2
-North rows after cut_rows                    from the database                1,552,593 um2
-Placed cell area                             C + scan + repair                832,590 um2
-North density, derived                       0.90 x placed area / north rows  48.3%
-North density, placed                        from place_density.txt           50.9%
-South density, placed                        from place_density.txt           36.4%
+North rows after cut_rows                    from the database                1,565,700 um2
+Placed cell area                             C + scan + repair                831,987 um2
+North density, derived                       0.90 x placed area / north rows  47.8%
+North density, placed                        from place_density.txt           50.3%
+South density, placed                        from place_density.txt           38.3%
 ============================================ ================================ =============
 
-The north band holds 95.8% of the placed cells. Its density must stay at or
+The north band holds 95.3% of the placed cells. Its density must stay at or
 below 60%, and the placement report fails if it does not. Global placement
 runs with a target density of 0.60, which keeps the cells from packing more
 tightly anywhere in the band.
@@ -274,16 +274,16 @@ corner (slow_1p08V_125C) with ideal clocks and placement parasitics.
 ============================= ================= =================
 Figure                        POINTS = 64       POINTS = 128
 ============================= ================= =================
-Placed cells                  48,952            62,547
-Flip-flops (scan)             6,613             10,463
+Placed cells                  48,949            62,547
+Flip-flops (scan)             6,645             10,463
 Clock gates                   153               187
-Worst setup slack             -0.200 ns         -0.065 ns
-Total negative slack          -0.481 ns         -0.065 ns
-Violating endpoints           3                 1
+Worst setup slack             +0.478 ns         -0.065 ns
+Total negative slack          0                 -0.065 ns
+Violating endpoints           0                 1
 ============================= ================= =================
 
-At POINTS = 64 the three failing paths run through the crossbar's gain
-multiplier, from ``u_crossbar.operand_gain[3]`` to the top bits of
-``u_crossbar.product_re``. At POINTS = 128 the one failing path ran inside a
-twiddle multiplier of the engine. Both are within the placement goal of
+At POINTS = 64 the worst path (+0.478 ns) runs through the crossbar's gain
+multiplier, from ``u_crossbar.operand_gain[11]`` to
+``u_crossbar.partial_re_high[20]``. At POINTS = 128 the one failing path ran
+inside a twiddle multiplier of the engine, within the placement goal of
 -0.375 ns.

@@ -14,6 +14,7 @@ first-synthesis-128     128     synthesis                                       
 first-synthesis-64      64      synthesis                                                    37,033 cells, 610,387 (no buf/tie)
 trial-placement-128     128     placement  -0.065     -0.065    not run not run   not run    62,547 placed, 1,169,022
 trial-placement-64      64      placement  -0.200     -0.481    not run not run   not run    48,952 placed, 832,590
+gain-split-64           64      placement  +0.478     0         not run not run   not run    48,949 placed, 831,987
 ======================= ======= ========== ========== ========== ======= ========= ========== ================================
 
 Records:
@@ -21,7 +22,8 @@ Records:
 * ``first-synthesis.rst``: cell counts at both lengths and the choice of
   POINTS = 64.
 * ``trial-placement.rst``: the designed floorplan, placed timing and band
-  densities at both lengths.
+  densities at both lengths, and the gain multiplier split that closed
+  placed setup timing at POINTS = 64.
 
 Pictures: ``img/place_n64.png`` (placed layout at POINTS = 64),
 ``img/place_density_n64.png`` (placement density map at POINTS = 64) and

@@ -39,11 +39,33 @@ at POINTS = 64, from ``build/flow/place_worst.txt``::
     0.400   u_engine.u_lanes.g_pair[1].u_second.position[2]_reg/Q -> ...line_data[0][50]_reg/D
 
 The failing paths are the top bits of the crossbar's 16 x 12 gain multiply,
-whose final carry-propagate add still sits in the multiply cycle. The
-engine's multipliers already end in carry-save registers with the final add
-in the next cycle, and the same change in the crossbar (the round and
-saturate cycle has room for it) keeps L = 5 and removes these paths. It was
-not made in this run.
+whose final carry-propagate add sat in the multiply cycle.
+
+Gain multiplier split
+---------------------
+
+The crossbar now registers two partial products, the bin times the upper
+six gain bits and the bin times the lower six, and adds them in the
+rounding cycle, which had room for it. The latency stays at L = 5 (the
+crossbar latency check still measures 5 cycles), the result is bit for bit
+the same (the datapath unit tests and all ten bench runs pass), and the flow
+was rerun from synthesis (netlist ``5488a2e6``, run gain-split-64, commit `5fa75ec`).
+
+================================ ================= =================
+Figure at POINTS = 64            Before            After
+================================ ================= =================
+Worst setup slack                -0.200 ns         +0.478 ns
+Total negative slack             -0.481 ns         0
+Violating endpoints              3                 0
+Placed cells                     48,952            48,949
+Die                              1,947.84 x        1,953.60 x
+                                 1,217.16 um       1,220.94 um
+North band density               50.9%             50.3%
+================================ ================= =================
+
+The worst path after the split is still in the crossbar, from
+``u_crossbar.operand_gain[11]`` to ``u_crossbar.partial_re_high[20]``, with
+0.478 ns to spare. The pictures in ``img/`` are of this run.
 
 Diagnosis during the run
 ------------------------

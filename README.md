@@ -8,19 +8,20 @@ The design is **not signed off**. It is placed on its designed floorplan; the cl
 
 ## Targets and results
 
-Figures come from commit `f28456f` (RTL and flow as of the POINTS = 64 setting) and the runs named in the last column.
+Figures come from commit `5fa75ec` (POINTS = 64, gain multiplier split) and the runs named in the last column.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Transmit rate, sustained full load | exactly 12 cycles per sample | 12 | `signoff run --only lock,design,bench`, bench run `workload` |
 | Bench runs on the RTL | all pass | 10 of 10 pass | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| RTL line and branch coverage | 90% | passes (3 of 3 items) | `signoff run --only coverage` |
 | Crossbar latency, bank address to engine input | at most 7 cycles | 5 | `scripts/check_crossbar_latency.sh` |
 | Schedule margin d + L | at most N/2 = 32 | 20 | specification, engine unit test |
-| Placed cells | about 32,000 | 48,952 (POINTS = 64) | `runs/trial-placement.rst` |
-| Setup slack at placement, slow corner | -0.375 ns or better | -0.200 ns | `runs/trial-placement.rst` |
-| North band density at placement | at most 60% | 50.9% | `runs/trial-placement.rst` |
-| Utilization at the floorplan | 52% | 52.22% | `runs/trial-placement.rst` |
+| Placed cells | about 32,000 | 48,949 (POINTS = 64) | `runs/trial-placement.rst`, run gain-split-64 |
+| Setup slack at placement, slow corner | -0.375 ns or better | +0.478 ns | `runs/trial-placement.rst`, run gain-split-64 |
+| North band density at placement | at most 60% | 50.3% | `runs/trial-placement.rst`, run gain-split-64 |
+| Utilization at the floorplan | 52% | 52.16% | `runs/trial-placement.rst`, run gain-split-64 |
 | Early sign-off of the placed database | PARTIAL, nothing failing | PARTIAL, 4 passed | `make early` |
 | Setup and hold at slow and fast, routed | no negative slack | not run | |
 | Static IR drop | 3% per rail | not run | |
@@ -32,7 +33,7 @@ Figures come from commit `f28456f` (RTL and flow as of the POINTS = 64 setting) 
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the full RTL, the self-checking testbench with its generated cases, mutants in CI, the constraints for the `func` and `shift` modes, and the flow through placement on the floorplan of `doc/floorplan.rst`.
 
-Open: scan chain stitching, the clock tree, timing repair at both corners, routing, GDS and a whole `signoff run`; power, IR drop and the clock-gating share; coverage in CI. The gain multiplier in the crossbar holds the worst placed paths. Four surviving mutants change no port behaviour, as recorded in `doc/verification.rst`.
+Open: scan chain stitching, the clock tree, timing repair at both corners, routing, GDS and a whole `signoff run`; power, IR drop and the clock-gating share; gate-level, scan shift and four-state simulation; RTL freeze; the tie cells that make the placed count exceed the estimate. Four surviving mutants change no port behaviour, as recorded in `doc/verification.rst`.
 
 ## Tools
 
@@ -44,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It checks the generated twiddle table and test cases, runs the model's self-tests and the unit tests, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early` on the placed database. Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make check-floorplan`, `make early`, `make images`. Build products go to `build/`.
+It checks the generated twiddle table and test cases, runs the model's self-tests and the unit tests, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early` on the placed database. Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make check-floorplan`, `make early`, `make images`. Build products go to `build/`.
 
 ## Layout of the repository
 
