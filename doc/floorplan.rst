@@ -85,17 +85,17 @@ Every SRAM is found by its wrapper instance and placed on the row and site
 grid. Its signal pins lie along one long edge, which faces the logic that
 drives it.
 
-=============== ============================== ======= ================ ====== ==========
-Wrapper         Master                         Row     Location (um)    Orient Pins face
-=============== ============================== ======= ================ ====== ==========
-u_ibuf0         RM_IHPSG13_2P_256x32_c2_bm_bist north   12.00, 1065.96   R0     south
-u_ibuf1         RM_IHPSG13_2P_256x32_c2_bm_bist north   1238.40, 1065.96 R0     south
-u_spec_even     RM_IHPSG13_1P_256x32_c2_bm_bist middle  251.52, 192.78   MX     north
-u_gain          RM_IHPSG13_1P_256x32_c2_bm_bist middle  768.00, 192.78   MX     north
-u_spec_odd      RM_IHPSG13_1P_256x32_c2_bm_bist middle  1284.96, 192.78  MX     north
-u_obuf_even     RM_IHPSG13_2P_256x32_c2_bm_bist south   12.00, 15.12     MX     north
-u_obuf_odd      RM_IHPSG13_2P_256x32_c2_bm_bist south   1238.40, 15.12   MX     north
-=============== ============================== ======= ================ ====== ==========
+=========== =============================== ====== ================ ====== =========
+Wrapper     Master                          Row    Location (um)    Orient Pins face
+=========== =============================== ====== ================ ====== =========
+u_ibuf0     RM_IHPSG13_2P_256x32_c2_bm_bist north  12.00, 1065.96   R0     south
+u_ibuf1     RM_IHPSG13_2P_256x32_c2_bm_bist north  1238.40, 1065.96 R0     south
+u_spec_even RM_IHPSG13_1P_256x32_c2_bm_bist middle 251.52, 192.78   MX     north
+u_gain      RM_IHPSG13_1P_256x32_c2_bm_bist middle 768.00, 192.78   MX     north
+u_spec_odd  RM_IHPSG13_1P_256x32_c2_bm_bist middle 1284.96, 192.78  MX     north
+u_obuf_even RM_IHPSG13_2P_256x32_c2_bm_bist south  12.00, 15.12     MX     north
+u_obuf_odd  RM_IHPSG13_2P_256x32_c2_bm_bist south  1238.40, 15.12   MX     north
+=========== =============================== ====== ================ ====== =========
 
 The north and south macros sit flush with the core corners. The middle row
 is centred on the core, with 100 um between its macros, and its lower edge
@@ -169,7 +169,7 @@ straps, extended to the die edge, and nothing is drawn on TopMetal2.
 ============ ========== ======== ======== ========= ===========================================
 Layer        Direction  Width    Pitch    Offset    Purpose
 ============ ========== ======== ======== ========= ===========================================
-Metal1       horizontal 0.44 um  rows              cell rails
+Metal1       horizontal 0.44 um  rows     none      cell rails
 Metal5       horizontal 2.2 um   75.6 um  13.23 um  core straps
 TopMetal1    vertical   2.2 um   75.6 um  13.6 um   core straps and block pins
 Metal5       horizontal 2.0 um   20 um    10 um     straps over each SRAM (macro grid)

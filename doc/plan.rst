@@ -320,17 +320,17 @@ b = 8s' + (k mod 8) of rx r, in bank E or O by the parity of k. The bin is
 routed when the transform's tag, the route bit and rx r's forward tag of the
 same period are all 1.
 
-============ ======================================================== =========
-Cycle        Step                                                     Relative
-============ ======================================================== =========
-e - 6        map look-up, bank and gain addresses                     -6
-e - 5        addresses and enables at the macro pins                  -L
-e - 4        SRAM read, data captured in registers beside the macros  -4
-e - 3        bank and gain field selected into the multiplier operands -3
-e - 2        gain multiply into the product registers                 -2
-e - 1        round, saturate and zero unrouted bins                   -1
-e            bin at the engine input                                  0
-============ ======================================================== =========
+============ ========================================================== =========
+Cycle        Step                                                       Relative
+============ ========================================================== =========
+e - 6        map look-up, bank and gain addresses                       -6
+e - 5        addresses and enables at the macro pins                    -L
+e - 4        SRAM read, data captured in registers beside the macros    -4
+e - 3        bank and gain field selected into the multiplier operands  -3
+e - 2        gain multiply into two partial product registers           -2
+e - 1        add the partial products, round, saturate, zero unrouted   -1
+e            bin at the engine input                                    0
+============ ========================================================== =========
 
 Here e = (5 + t)N + k, so L = 5. The gained bin is
 ``sat(rhe(X * g, 8), 16)`` for I and Q separately, where g is the 12-bit

@@ -7,15 +7,15 @@ Hold, overflow and DRC counts need the clock tree and routing, which are not
 built yet, so those columns are empty. The records beside this file give the
 cause and the decision of each run.
 
-======================= ======= ========== ========== ========= ======= ========= ========== ================================
-Run                     POINTS  Stage      WNS (ns)   TNS (ns)  Hold    Overflow  DRC        Area (cells, um2)
-======================= ======= ========== ========== ========== ======= ========= ========== ================================
-first-synthesis-128     128     synthesis                                                    45,684 cells, 849,987 (no buf/tie)
-first-synthesis-64      64      synthesis                                                    37,033 cells, 610,387 (no buf/tie)
-trial-placement-128     128     placement  -0.065     -0.065    not run not run   not run    62,547 placed, 1,169,022
-trial-placement-64      64      placement  -0.200     -0.481    not run not run   not run    48,952 placed, 832,590
-gain-split-64           64      placement  +0.478     0         not run not run   not run    48,949 placed, 831,987
-======================= ======= ========== ========== ========== ======= ========= ========== ================================
+=================== ====== ========= ======== ======== ======= ======== ======= ==============================================
+Run                 POINTS Stage     WNS (ns) TNS (ns) Hold    Overflow DRC     Area
+=================== ====== ========= ======== ======== ======= ======== ======= ==============================================
+first-synthesis-128 128    synthesis                                            45,684 cells, 849,987 um2 (no buffers or ties)
+first-synthesis-64  64     synthesis                                            37,033 cells, 610,387 um2 (no buffers or ties)
+trial-placement-128 128    placement -0.065   -0.065   not run not run  not run 62,547 placed cells, 1,169,022 um2
+trial-placement-64  64     placement -0.200   -0.481   not run not run  not run 48,952 placed cells, 832,590 um2
+gain-split-64       64     placement +0.478   0        not run not run  not run 48,949 placed cells, 831,987 um2
+=================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 Records:
 
