@@ -39,7 +39,7 @@ Clock gates                       187                  153
 
 ABC's area script (``abc_area.script``) maps for delay when it is given a
 target, and it gave the faster logic here. The speed script was run once on
-the same RTL in a scratch folder (netlist ``4e4b409c``).
+the same RTL at POINTS = 128 in a scratch folder (netlist ``4e4b409c``).
 
 ================================= ==================== ==================
 Figure                            abc_area.script      abc_speed.script
@@ -189,21 +189,19 @@ Clocks and modes
 ``core_clk`` and ``ring_clk`` are asynchronous. The sign-off constraints
 hold one mode each, and the flow reads a third file for repair.
 
-============================ ============== ============== ============================
-Item                         func           shift          flow
-============================ ============== ============== ============================
-File                         stowe_scr_func stowe_scr_shift stowe_scr_flow (sources func)
-core_clk period              7.5 ns         40 ns          7.5 ns
-ring_clk period              40 ns          40 ns          40 ns
-Setup and hold uncertainty   0.225 / 0.05   1.2 / 0.05     as func
-(core_clk), ns
-scan_en, scan_mode           0              1              free, 2.0 ns input delay
-rx, pt_in / tx / pt_out      3.0 / 3.75 /   10 ns          as func
-budgets                      3.4 ns
-ring_in, ring_out            18 ns          10 ns          as func
-scan_in[6:0], scan_out[6:0]  not timed      10 ns, core    2.0 ns, core
-scan_in[7], scan_out[7]      not timed      10 ns, ring    2.0 ns, core
-============================ ============== ============== ============================
+=========================== ====================== =============== =============================
+Item                        func                   shift           flow
+=========================== ====================== =============== =============================
+File                        stowe_scr_func         stowe_scr_shift stowe_scr_flow (sources func)
+core_clk period             7.5 ns                 40 ns           7.5 ns
+ring_clk period             40 ns                  40 ns           40 ns
+core_clk uncertainty (ns)   0.225 / 0.05           1.2 / 0.05      as func
+scan_en, scan_mode          0                      1               free, 2.0 ns input delay
+rx, pt_in, tx, pt_out       3.0, 3.4, 3.75, 3.4 ns 10 ns           as func
+ring_in, ring_out           18 ns                  10 ns           as func
+scan_in[6:0], scan_out[6:0] not timed              10 ns, core     2.0 ns, core
+scan_in[7], scan_out[7]     not timed              10 ns, ring     2.0 ns, core
+=========================== ====================== =============== =============================
 
 Every port budget counts from the mean clock arrival (``at_mean_arrival``),
 every input is driven by sg13g2_buf_4 and every output carries 20 fF. Cell
