@@ -21,6 +21,57 @@ set dbu [$block getDbUnitsPerMicron]
 # Strip the buffers that ABC added for fanout
 remove_buffers
 
+# Share tie cells among up to eight pins, the library's fanout limit
+# Synthesis gives every constant pin a tie cell of its own, and most of them
+# hold the reset pin of a flip-flop without reset. Loads are grouped in name
+# order, so that one tie cell serves neighbouring bits of one register.
+proc share_ties {block master_name port limit} {
+  set ties {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lappend ties $inst
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+      }
+    }
+  }
+  set loads [lsort -index 0 $loads]
+
+  # Reconnect the loads to the first tie cells, a group of pins each
+  set count 0
+  foreach entry $loads {
+    set tie [lindex $ties [expr {$count / $limit}]]
+    set net [[$tie findITerm $port] getNet]
+    set iterm [lindex $entry 1]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr count
+  }
+
+  # Remove the tie cells left without loads
+  set kept [expr {($count + $limit - 1) / $limit}]
+  foreach tie [lrange $ties $kept end] {
+    set net [[$tie findITerm $port] getNet]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts [format "floorplan: %s shared, %d cells for %d pins, %d removed" \
+    $master_name $kept $count [expr {[llength $ties] - $kept}]]
+}
+
+share_ties $block [lindex $tie_high 0] [lindex $tie_high 1] 8
+share_ties $block [lindex $tie_low 0] [lindex $tie_low 1] 8
+
 # Sum cell and macro area
 set cell_area 0.0
 set macro_area 0.0
