@@ -12,7 +12,7 @@ transmit ports and the pass-through bus.
 
 Unless a table names another netlist, the figures come from the run in
 ``build/flow`` whose netlist ``1_synth.v`` has the SHA-256 prefix
-``5488a2e6`` (POINTS = 64), the trial placement recorded in runs/.
+``5488a2e6`` (POINTS = 64), run tie-sharing-64 in runs/.
 
 Synthesis
 ---------
@@ -61,17 +61,17 @@ is that of three single-port and four two-port 256x32 SRAMs.
 ============================== =========================== ==============
 Quantity                       Rule                        Value
 ============================== =========================== ==============
-Cells after buffer removal                                 44,007
-Cell area C                                                664,785 um2
+Cells after buffer removal and tie sharing                 38,145
+Cell area C                                                622,292 um2
 SRAM 1P 256x32                 416.64 x 118.78 um, 3 off   148,466 um2
 SRAM 2P 256x32                 702.83 x 136.97 um, 4 off   385,066 um2
 Macro area M                                               533,532 um2
-Core area target               (C + M) / 0.52              2,304,456 um2
+Core area target               (C + M) / 0.52              2,222,738 um2
 Core margin                    12 um, rounded to rows      12.00 x 15.12 um
-Die height H                   (1.6 H - 24)(H - 24) = core 1,220.94 um
-Die width                      1.6 H on the site grid      1,953.60 um
-Core                           die less the margins        1,929.60 x 1,190.70 um
-Utilization                    (C + M) / core              52.16%
+Die height H                   (1.6 H - 24)(H - 24) = core 1,198.26 um
+Die width                      1.6 H on the site grid      1,917.60 um
+Core                           die less the margins        1,893.60 x 1,168.02 um
+Utilization                    (C + M) / core              52.26%
 ============================== =========================== ==============
 
 The die height is rounded up to whole rows (3.78 um) and the width to whole
@@ -88,13 +88,13 @@ drives it.
 =========== =============================== ====== ================ ====== =========
 Wrapper     Master                          Row    Location (um)    Orient Pins face
 =========== =============================== ====== ================ ====== =========
-u_ibuf0     RM_IHPSG13_2P_256x32_c2_bm_bist north  12.00, 1065.96   R0     south
-u_ibuf1     RM_IHPSG13_2P_256x32_c2_bm_bist north  1238.40, 1065.96 R0     south
-u_spec_even RM_IHPSG13_1P_256x32_c2_bm_bist middle 251.52, 192.78   MX     north
-u_gain      RM_IHPSG13_1P_256x32_c2_bm_bist middle 768.00, 192.78   MX     north
-u_spec_odd  RM_IHPSG13_1P_256x32_c2_bm_bist middle 1284.96, 192.78  MX     north
+u_ibuf0     RM_IHPSG13_2P_256x32_c2_bm_bist north  12.00, 1043.28   R0     south
+u_ibuf1     RM_IHPSG13_2P_256x32_c2_bm_bist north  1202.40, 1043.28 R0     south
+u_spec_even RM_IHPSG13_1P_256x32_c2_bm_bist middle 233.76, 192.78   MX     north
+u_gain      RM_IHPSG13_1P_256x32_c2_bm_bist middle 750.24, 192.78   MX     north
+u_spec_odd  RM_IHPSG13_1P_256x32_c2_bm_bist middle 1266.72, 192.78  MX     north
 u_obuf_even RM_IHPSG13_2P_256x32_c2_bm_bist south  12.00, 15.12     MX     north
-u_obuf_odd  RM_IHPSG13_2P_256x32_c2_bm_bist south  1238.40, 15.12   MX     north
+u_obuf_odd  RM_IHPSG13_2P_256x32_c2_bm_bist south  1202.40, 15.12   MX     north
 =========== =============================== ====== ================ ====== =========
 
 The north and south macros sit flush with the core corners. The middle row
@@ -118,9 +118,9 @@ Metal3 along the west and east edges, one track apart.
 ==================================================== ====== ====== ==========================
 Ports                                                Edge   Layer  Position (um)
 ==================================================== ====== ====== ==========================
-rx0..3_tvalid, rx0..3_tdata, core_clk, ring_clk,     north  Metal2 x 944 to 1003, centred
+rx0..3_tvalid, rx0..3_tdata, core_clk, ring_clk,     north  Metal2 x 929 to 988, centred
 core_rst_n, ring_rst_n, ring_in_valid, ring_in_data
-tx0..3_tvalid, tx0..3_tdata, ring_out_valid,         south  Metal2 x 933 to 1014, centred
+tx0..3_tvalid, tx0..3_tdata, ring_out_valid,         south  Metal2 x 918 to 999, centred
 ring_out_data, scan_en, scan_mode, scan_in, scan_out
 pt_in_valid, pt_in_data                              west   Metal3 y 190 to 244
 pt_out_valid, pt_out_data                            east   Metal3 y 190 to 244
@@ -145,14 +145,14 @@ repair_design adds buffers and larger cells.
 ============================================ ================================ =============
 Quantity                                     Rule                             Value
 ============================================ ================================ =============
-North band, gross                            1,929.60 x 1,013.04 um           1,954,752 um2
+North band, gross                            1,893.60 x 990.36 um             1,875,346 um2
 Input buffer keep-outs                       2 x 712.83 x 146.97 um           209,530 um2
 Middle row keep-outs above the edge          3 x 436.64 x 128.78 um           168,690 um2
-North rows after cut_rows                    from the database                1,565,700 um2
-Placed cell area                             C + scan + repair                831,987 um2
-North density, derived                       0.90 x placed area / north rows  47.8%
-North density, placed                        from place_density.txt           50.3%
-South density, placed                        from place_density.txt           38.3%
+North rows after cut_rows                    from the database                1,486,284 um2
+Placed cell area                             C + scan + repair                792,309 um2
+North density, derived                       0.90 x placed area / north rows  48.0%
+North density, placed                        from place_density.txt           49.9%
+South density, placed                        from place_density.txt           45.5%
 ============================================ ================================ =============
 
 The north band holds 95.3% of the placed cells. Its density must stay at or
@@ -272,16 +272,22 @@ corner (slow_1p08V_125C) with ideal clocks and placement parasitics.
 ============================= ================= =================
 Figure                        POINTS = 64       POINTS = 128
 ============================= ================= =================
-Placed cells                  48,949            62,547
+Placed cells                  43,147            62,547
 Flip-flops (scan)             6,645             10,463
 Clock gates                   153               187
-Worst setup slack             +0.478 ns         -0.065 ns
+Worst setup slack             +0.371 ns         -0.065 ns
 Total negative slack          0                 -0.065 ns
 Violating endpoints           0                 1
 ============================= ================= =================
 
-At POINTS = 64 the worst path (+0.478 ns) runs through the crossbar's gain
-multiplier, from ``u_crossbar.operand_gain[11]`` to
-``u_crossbar.partial_re_high[20]``. At POINTS = 128 the one failing path ran
-inside a twiddle multiplier of the engine, within the placement goal of
--0.375 ns.
+At POINTS = 64 the worst path (+0.371 ns) runs inside a twiddle multiplier
+of the engine (``u_engine.u_lanes.g_pair[0].g_twiddle.u_rotator``), from a
+carry-save register to the rounded output, and the next ones through the
+crossbar's gain multiplier. At POINTS = 128 the one failing path ran inside
+a twiddle multiplier of the engine, within the placement goal of -0.375 ns.
+
+Synthesis gives every constant pin its own tie cell, and most of them hold
+the reset pin of a flip-flop that has no reset. The floorplan stage
+therefore shares each tie cell among up to eight pins, the library's fanout
+limit, grouped by pin name so that one cell serves neighbouring bits of a
+register. At POINTS = 64 this replaces 6,693 tie cells by 838.

@@ -15,6 +15,7 @@ first-synthesis-64  64     synthesis                                            
 trial-placement-128 128    placement -0.065   -0.065   not run not run  not run 62,547 placed cells, 1,169,022 um2
 trial-placement-64  64     placement -0.200   -0.481   not run not run  not run 48,952 placed cells, 832,590 um2
 gain-split-64       64     placement +0.478   0        not run not run  not run 48,949 placed cells, 831,987 um2
+tie-sharing-64      64     placement +0.371   0        not run not run  not run 43,147 placed cells, 792,309 um2
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 Records:
@@ -22,8 +23,8 @@ Records:
 * ``first-synthesis.rst``: cell counts at both lengths and the choice of
   POINTS = 64.
 * ``trial-placement.rst``: the designed floorplan, placed timing and band
-  densities at both lengths, and the gain multiplier split that closed
-  placed setup timing at POINTS = 64.
+  densities at both lengths, the gain multiplier split that closed placed
+  setup timing at POINTS = 64, and the shared tie cells.
 
 Pictures: ``img/place_n64.png`` (placed layout at POINTS = 64),
 ``img/place_density_n64.png`` (placement density map at POINTS = 64) and

@@ -31,6 +31,6 @@ Both counts exceed the estimate. The synthesis log shows why:
   N = 128 and 5,507 at N = 64 in the synthesized netlist.
 * Placement repair adds about 7,000 buffers at N = 128.
 
-The tie cells are the cheapest place to cut cells next: sharing one tie cell
-among several reset pins within the fanout limit would remove most of them.
-That was not tried in this run.
+The tie cells were the cheapest place to cut cells: the floorplan stage now
+shares each tie cell among up to eight pins, which brings the placed count
+at POINTS = 64 to 43,147 (run tie-sharing-64 in ``trial-placement.rst``).

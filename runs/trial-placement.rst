@@ -65,7 +65,37 @@ North band density               50.9%             50.3%
 
 The worst path after the split is still in the crossbar, from
 ``u_crossbar.operand_gain[11]`` to ``u_crossbar.partial_re_high[20]``, with
-0.478 ns to spare. The pictures in ``img/`` are of this run.
+0.478 ns to spare.
+
+Shared tie cells
+----------------
+
+Synthesis gives every constant pin a tie cell of its own: 5,539 tiehi and
+1,154 tielo cells at POINTS = 64, most of them on the reset pins of datapath
+flip-flops that have no reset. The floorplan stage now gives each tie cell
+up to eight pins (the library's fanout limit), grouped in pin-name order so
+that one cell serves neighbouring bits of one register. The log of the run::
+
+   floorplan: sg13g2_tiehi shared, 693 cells for 5539 pins, 4846 removed
+   floorplan: sg13g2_tielo shared, 145 cells for 1154 pins, 1009 removed
+
+================================ ================= =================
+Figure at POINTS = 64            Gain split        Tie sharing
+================================ ================= =================
+Placed cells                     48,949            43,147
+Placed cell area                 831,987 um2       792,309 um2
+Die                              1,953.60 x        1,917.60 x
+                                 1,220.94 um       1,198.26 um
+Worst setup slack                +0.478 ns         +0.371 ns
+Violating endpoints              0                 0
+North band density               50.3%             49.9%
+South band density               38.3%             45.5%
+================================ ================= =================
+
+The smaller die brings the worst path back into the engine's twiddle
+multiplier (``u_engine.u_lanes.g_pair[0].g_twiddle.u_rotator.g_lane[0]``,
++0.371 ns), still with margin. The floorplan check and the early sign-off
+pass. The pictures in ``img/`` are of this run (tie-sharing-64, commit ``3a2ae90``).
 
 Diagnosis during the run
 ------------------------

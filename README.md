@@ -8,7 +8,7 @@ The design is **not signed off**. It is placed on its designed floorplan; the cl
 
 ## Targets and results
 
-Figures come from commit `5fa75ec` (POINTS = 64, gain multiplier split) and the runs named in the last column.
+Figures come from commit `3a2ae90` (POINTS = 64, gain multiplier split and shared tie cells) and the runs named in the last column.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,10 +18,10 @@ Figures come from commit `5fa75ec` (POINTS = 64, gain multiplier split) and the 
 | RTL line and branch coverage | 90% | passes (3 of 3 items) | `signoff run --only coverage` |
 | Crossbar latency, bank address to engine input | at most 7 cycles | 5 | `scripts/check_crossbar_latency.sh` |
 | Schedule margin d + L | at most N/2 = 32 | 20 | specification, engine unit test |
-| Placed cells | about 32,000 | 48,949 (POINTS = 64) | `runs/trial-placement.rst`, run gain-split-64 |
-| Setup slack at placement, slow corner | -0.375 ns or better | +0.478 ns | `runs/trial-placement.rst`, run gain-split-64 |
-| North band density at placement | at most 60% | 50.3% | `runs/trial-placement.rst`, run gain-split-64 |
-| Utilization at the floorplan | 52% | 52.16% | `runs/trial-placement.rst`, run gain-split-64 |
+| Placed cells | about 32,000 | 43,147 (POINTS = 64) | `runs/trial-placement.rst`, run tie-sharing-64 |
+| Setup slack at placement, slow corner | -0.375 ns or better | +0.371 ns | `runs/trial-placement.rst`, run tie-sharing-64 |
+| North band density at placement | at most 60% | 49.9% | `runs/trial-placement.rst`, run tie-sharing-64 |
+| Utilization at the floorplan | 52% | 52.26% | `runs/trial-placement.rst`, run tie-sharing-64 |
 | Early sign-off of the placed database | PARTIAL, nothing failing | PARTIAL, 4 passed | `make early` |
 | Setup and hold at slow and fast, routed | no negative slack | not run | |
 | Static IR drop | 3% per rail | not run | |
@@ -33,7 +33,7 @@ Figures come from commit `5fa75ec` (POINTS = 64, gain multiplier split) and the 
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the full RTL, the self-checking testbench with its generated cases, mutants in CI, the constraints for the `func` and `shift` modes, and the flow through placement on the floorplan of `doc/floorplan.rst`.
 
-Open: scan chain stitching, the clock tree, timing repair at both corners, routing, GDS and a whole `signoff run`; power, IR drop and the clock-gating share; gate-level, scan shift and four-state simulation; RTL freeze; the tie cells that make the placed count exceed the estimate. Four surviving mutants change no port behaviour, as recorded in `doc/verification.rst`.
+Open: scan chain stitching, the clock tree, timing repair at both corners, routing, GDS and a whole `signoff run`; power, IR drop and the clock-gating share; gate-level, scan shift and four-state simulation; RTL freeze. The placed count (43,147) stays above the estimate of 32,000, mostly because of the five Booth multipliers and the flip-flop count. Four surviving mutants change no port behaviour, as recorded in `doc/verification.rst`.
 
 ## Tools
 
