@@ -37,10 +37,12 @@ def render():
         "",
         f"  localparam int TWIDDLE_POINTS = {TABLE_POINTS};",
         "",
-        "  // Cosine and sine of 2 pi n / 128, 1.0 = 1024, rounded half to even",
+        "  // Cosine and sine of 2 pi n / 128, 1.0 = 1024, rounded half to even.",
+        "  // Each table is packed with entry 0 in its top 12 bits, because Icarus 13",
+        "  // cannot read array parameters.",
     ]
     for name, values in (("TWIDDLE_COS", cosines), ("TWIDDLE_SIN", sines)):
-        lines.append(f"  localparam logic signed [11:0] {name} [TWIDDLE_POINTS] = '{{")
+        lines.append(f"  localparam logic [TWIDDLE_POINTS*12-1:0] {name} = {{")
         rows = []
         for start in range(0, TABLE_POINTS, 8):
             chunk = values[start:start + 8]

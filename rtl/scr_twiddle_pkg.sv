@@ -5,8 +5,10 @@ package scr_twiddle_pkg;
 
   localparam int TWIDDLE_POINTS = 128;
 
-  // Cosine and sine of 2 pi n / 128, 1.0 = 1024, rounded half to even
-  localparam logic signed [11:0] TWIDDLE_COS [TWIDDLE_POINTS] = '{
+  // Cosine and sine of 2 pi n / 128, 1.0 = 1024, rounded half to even.
+  // Each table is packed with entry 0 in its top 12 bits, because Icarus 13
+  // cannot read array parameters.
+  localparam logic [TWIDDLE_POINTS*12-1:0] TWIDDLE_COS = {
     12'sd1024, 12'sd1023, 12'sd1019, 12'sd1013, 12'sd1004, 12'sd993, 12'sd980, 12'sd964,
     12'sd946, 12'sd926, 12'sd903, 12'sd878, 12'sd851, 12'sd822, 12'sd792, 12'sd759,
     12'sd724, 12'sd688, 12'sd650, 12'sd610, 12'sd569, 12'sd526, 12'sd483, 12'sd438,
@@ -25,7 +27,7 @@ package scr_twiddle_pkg;
     12'sd946, 12'sd964, 12'sd980, 12'sd993, 12'sd1004, 12'sd1013, 12'sd1019, 12'sd1023
   };
 
-  localparam logic signed [11:0] TWIDDLE_SIN [TWIDDLE_POINTS] = '{
+  localparam logic [TWIDDLE_POINTS*12-1:0] TWIDDLE_SIN = {
     12'sd0, 12'sd50, 12'sd100, 12'sd150, 12'sd200, 12'sd249, 12'sd297, 12'sd345,
     12'sd392, 12'sd438, 12'sd483, 12'sd526, 12'sd569, 12'sd610, 12'sd650, 12'sd688,
     12'sd724, 12'sd759, 12'sd792, 12'sd822, 12'sd851, 12'sd878, 12'sd903, 12'sd926,
