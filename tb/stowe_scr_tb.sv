@@ -190,7 +190,7 @@ module stowe_scr_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= error_limit) begin
-      $display("ERROR at %0t ns, core cycle %0d: %s", $realtime, cycle, message);
+      $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
     end
     if (errors == error_limit) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
@@ -221,10 +221,12 @@ module stowe_scr_tb;
   int          rx_next [4];
   bit          rx_playing;
   bit          rx_random_valid;
+  bit          rx_repeat;
 
   initial begin
     rx_playing = 1'b0;
     rx_random_valid = 1'b0;
+    rx_repeat = 1'b0;
     for (int r = 0; r < 4; r++) begin
       rx_next[r] = 0;
       rx_events[r][0] = {24'hffffff, 16'h0};
@@ -248,6 +250,9 @@ module stowe_scr_tb;
           rx_tdata[r] <= event_word[15:0];
           rx_next[r] = rx_next[r] + 1;
         end
+      end else if (rx_repeat && rx_events[r][0][39:16] != SENTINEL &&
+                   cycle % FRAME_CYCLES == int'(rx_events[r][0][39:16]) % FRAME_CYCLES) begin
+        rx_tvalid[r] <= 1'b1;
       end
     end
   end
@@ -733,7 +738,7 @@ module stowe_scr_tb;
     wait_release();
   endtask
 
-  // Output rate and the power window of the sustained load
+  // Output rate of the sustained load
   task automatic report_rate();
     real rate [4];
     longint start;
@@ -756,6 +761,66 @@ module stowe_scr_tb;
       fail($sformatf("transmit rate %0.3f cycles per sample, expected 12", rate[0]));
     end
     $display("FIGURE tx_cycles_per_sample %0.3f", rate[0]);
+  endtask
+
+  // Power window
+  localparam int WINDOW_SETTLE_PERIODS = 2;
+  localparam int WINDOW_PERIODS = 8;
+
+  bit window_closed = 1'b0;
+
+  // Open the window on a period boundary at least two periods after the first
+  // receive sample, once the beams in use have filled the engine, and keep it
+  // open for whole periods so that every period phase counts equally.
+  task automatic power_window();
+    int first;
+    int last;
+    int start;
+    int stop;
+    wait (rx_playing);
+    first = SENTINEL;
+    last = 0;
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < MAX_RX && rx_events[r][i][39:16] != SENTINEL; i++) begin
+        first = int'(rx_events[r][i][39:16]) < first ? int'(rx_events[r][i][39:16]) : first;
+        last = int'(rx_events[r][i][39:16]) > last ? int'(rx_events[r][i][39:16]) : last;
+      end
+    end
+    if (first == SENTINEL) begin
+      fail("power window: the case has no receive samples");
+      return;
+    end
+    start = (first + WINDOW_SETTLE_PERIODS * PERIOD + PERIOD - 1) / PERIOD * PERIOD;
+    stop = start + WINDOW_PERIODS * PERIOD;
+    $display("power window: core cycles %0d to %0d, receive samples from %0d to %0d", start, stop, first, last);
+
+    wait_core_cycle(start);
+    $display("FIGURE window_start_ns %0.3f", $realtime);
+    wait_core_cycle(stop);
+    $display("FIGURE window_end_ns %0.3f", $realtime);
+
+    // Refuse a window that outlasts the traffic
+    if (stop > last && !rx_repeat) begin
+      fail($sformatf("power window ends at core cycle %0d, after the last receive sample at %0d", stop, last));
+    end
+    window_closed = 1'b1;
+  endtask
+
+  // Hold the idle state past the case until the window closes: the receive
+  // streams go on at their phases, and any transmit sample fails.
+  task automatic hold_idle();
+    rx_repeat = 1'b1;
+    tx_checking = 1'b1;
+    wait (window_closed);
+    @(negedge core_clk);
+    rx_repeat = 1'b0;
+    tx_checking = 1'b0;
+  endtask
+
+  task automatic check_window();
+    if (!window_closed) begin
+      fail("power window still open at the end of the run");
+    end
   endtask
 
 
@@ -1183,8 +1248,31 @@ module stowe_scr_tb;
       "workload": begin
         start_up();
         pt_playing = 1'b1;
+        fork
+          power_window();
+        join_none
         play_case("workload");
         report_rate();
+        check_window();
+      end
+      "idle": begin
+        start_up();
+        pt_playing = 1'b1;
+        fork
+          power_window();
+        join_none
+        play_case("idle");
+        hold_idle();
+        check_window();
+      end
+      "one_beam": begin
+        start_up();
+        pt_playing = 1'b1;
+        fork
+          power_window();
+        join_none
+        play_case("one_beam");
+        check_window();
       end
       "ring": begin
         start_up();
@@ -1194,7 +1282,7 @@ module stowe_scr_tb;
       "reset_min": begin
         test_reset_min();
       end
-      "idle", "one_beam", "enable", "disable", "map", "reset_core", "reset_ring": begin
+      "enable", "disable", "map", "reset_core", "reset_ring": begin
         start_up();
         pt_playing = 1'b1;
         play_case(test_name);
