@@ -4,8 +4,17 @@ source flow/settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} {
   source $::env(CHECK_SETTINGS)
 }
-set build $::env(BUILD_DIR)
-read_db $build/4_place.odb
+
+# Read the placed database, or a later one that CHECK_ODB names
+set at_placement [expr {![info exists ::env(CHECK_ODB)]}]
+if {$at_placement} {
+  set build $::env(BUILD_DIR)
+  set database $build/4_place.odb
+} else {
+  set database $::env(CHECK_ODB)
+}
+puts "check_floorplan: reading $database"
+read_db $database
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,19 +34,37 @@ proc result {name ok detail} {
   }
 }
 
-# Utilization at floorplan and die shape
-set record [dict create]
-set file [open $build/floorplan.txt]
-foreach line [split [read $file] "\n"] {
-  if {[llength $line] >= 2} {
-    dict set record [lindex $line 0] [lrange $line 1 end]
-  }
+proc figure {name detail} {
+  puts [format "%-5s %-22s %s" info $name $detail]
 }
-close $file
+
+# Utilization at floorplan and die shape
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {([dict get $record cell_area_um2] + [dict get $record macro_area_um2]) / $core_area}]
-result utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
-  [format "%.3f against %.3f" $utilization $core_utilization]
+if {$at_placement} {
+  set record [dict create]
+  set file [open $build/floorplan.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] >= 2} {
+      dict set record [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  set utilization [expr {([dict get $record cell_area_um2] + [dict get $record macro_area_um2]) / $core_area}]
+  result utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
+    [format "%.3f against %.3f" $utilization $core_utilization]
+} else {
+  # Report the later utilization only, because the clock tree and repair
+  # grow the cell area past the floorplan's figure.
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller]} {
+      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  figure utilization [format "%.3f of the core, fill aside, %.3f at the floorplan" \
+    [expr {$used / $core_area}] $core_utilization]
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result "die aspect" [expr {abs($aspect - $die_aspect) <= 0.01 && [$die dx] > [$die dy]}] \
   [format "%.3f against %.3f, %.2f x %.2f um" $aspect $die_aspect [um [$die dx]] [um [$die dy]]]
@@ -80,6 +107,38 @@ foreach {wrapper plan} $macro_plan {
 }
 set offset [expr {($middle_x0 + $middle_x1 - [$core xMin] - [$core xMax]) / 2}]
 result "middle row centred" [expr {abs($offset) < $tolerance}] [format "%.2f um off centre" [um $offset]]
+
+# Density of the north and south bands
+set band_y 1e12
+foreach {wrapper plan} $macro_plan {
+  if {[lindex $plan 0] eq "middle" && [dict exists $macros $wrapper]} {
+    set band_y [expr {min($band_y, [[[dict get $macros $wrapper] getBBox] yMin])}]
+  }
+}
+set row_area [dict create north 0.0 south 0.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band [expr {[$box yMin] >= $band_y ? "north" : "south"}]
+  dict set row_area $band [expr {[dict get $row_area $band] + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_area [dict create north 0.0 south 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set band [expr {[lindex [$inst getLocation] 1] >= $band_y ? "north" : "south"}]
+  dict set cell_area $band [expr {[dict get $cell_area $band] + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach band {north south} {
+  set rows [dict get $row_area $band]
+  set density($band) [expr {$rows > 0 ? [dict get $cell_area $band] / $rows : 1.0}]
+  set detail($band) [format "%.1f%%, %.0f um2 of cells on %.0f um2 of rows" \
+    [expr {100 * $density($band)}] [dict get $cell_area $band] $rows]
+}
+result "north band density" [expr {$band_y < 1e12 && $density(north) <= $north_band_density_max}] \
+  [format "%s, at most %.0f%%" $detail(north) [expr {100 * $north_band_density_max}]]
+figure "south band density" $detail(south)
 
 # Halos kept clear of cells
 set halo [expr {round($macro_halo * $dbu)}]
