@@ -38,6 +38,11 @@ PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 REPORT_INPUTS := $(BUILD_DIR)/4_place.odb flow/place_report.tcl flow/settings.tcl $(SDC_FILE)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
+  $(SDC_FILE)
+ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
+FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/finish.tcl flow/settings.tcl
+GDS_INPUTS := $(BUILD_DIR)/7_final.odb flow/settings.tcl
 
 # Replace the hash file only when the inputs' content changed
 define hash_inputs
@@ -56,8 +61,8 @@ define run_stage
 @echo "== $(1): done $$(date +%T)"
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish check-floorplan early images ci-flow clean FORCE \
-  test model-test unit-test function
+.PHONY: all synth floorplan pdn place cts route finish gds check-floorplan early images ci-flow clean FORCE \
+  test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency signoff
 
 all: place
 
@@ -106,10 +111,53 @@ $(BUILD_DIR)/4_report.hash: $(REPORT_INPUTS) FORCE
 $(BUILD_DIR)/place_worst.txt: $(BUILD_DIR)/4_report.hash
 	$(call run_stage,4_report,$(OPENROAD) flow/place_report.tcl)
 
-# Later stages
-cts route finish:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+# Scan chains, clock tree and repair at both corners
+$(BUILD_DIR)/5_cts.hash: $(CTS_INPUTS) FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.hash
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
+
+# Global and detailed routing
+$(BUILD_DIR)/6_route.hash: $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
+	$(call run_stage,6_route,$(OPENROAD) flow/route.tcl)
+
+# Final database, netlist, abstract and parasitics
+$(BUILD_DIR)/7_final.hash: $(FINISH_INPUTS) FORCE
+	$(call hash_inputs,$(FINISH_INPUTS))
+
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
+	$(call run_stage,7_final,$(OPENROAD) flow/finish.tcl)
+
+# GDS from the final DEF with the kit's cell and SRAM layouts
+# The layer technology is copied at run time with LEF paths that count from
+# the DEF's folder, as KLayout expects.
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(BUILD_DIR)/final.hash: $(GDS_INPUTS) FORCE
+	$(call hash_inputs,$(GDS_INPUTS))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash $(BUILD_DIR)/7_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR) \
+	  --map-files $(KIT_PLATFORM)/sg13g2.map
+	$(call run_stage,8_gds,klayout -zz -rd design_name=stowe_scr -rd in_def=$(BUILD_DIR)/7_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.gds.tmp \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+	mv $(BUILD_DIR)/final.gds.tmp $@
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/7_final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Checks
 check-floorplan: place
@@ -127,6 +175,39 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
+
+# Own checks on the final layout
+check-final: finish
+	CHECK_ODB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_final.log
+
+check-gating: finish
+	CHECK_ODB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_gating.tcl 2>&1 | tee $(BUILD_DIR)/check_gating.log
+
+scan-sim: finish
+	scripts/scan_shift_sim.sh --work $(BUILD_DIR)/scan_sim $(BUILD_DIR)/7_final.v $(BUILD_DIR)/scan_chains.txt 2>&1 | \
+	  tee $(BUILD_DIR)/scan_sim.log
+
+four-state:
+	@mkdir -p build
+	WORK_DIR=$(abspath build/four_state) scripts/sim_four_state.sh 2>&1 | tee build/four_state.log
+
+power: gds
+	scripts/power_workloads.sh --out build/power --jobs $(THREADS) 2>&1 | tee build/power.log
+
+OWN_CHECKS := check-final check-gating scan-sim four-state power crossbar-latency
+
+crossbar-latency:
+	scripts/check_crossbar_latency.sh
+
+# Whole sign-off run and the own checks, each run to its end
+SIGNOFF_OUT ?= build/signoff/stowe_scr
+signoff: gds
+	@mkdir -p build
+	-signoff run signoff/stowe_scr.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
+	@status=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/$$check.out 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check (build/$$check.out)"; status=1; fi; done; \
+	  tail -1 build/signoff.log; grep -q 'SIGNOFF PASS' build/signoff.log && exit $$status || exit 1
 
 # Model, generated files and unit tests
 model-test:
@@ -150,7 +231,7 @@ function:
 	! grep -qE '^(FAIL|ERROR)' build/function.log
 
 # Everything that CI runs
-test: model-test unit-test function ci-flow
+test: model-test unit-test four-state function ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)

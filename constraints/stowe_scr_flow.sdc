@@ -6,9 +6,6 @@ source constraints/stowe_scr_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
-# Scan ports
-set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$core_outside -max 2.0 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max 2.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# Time the scan controls like core inputs
+set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]

@@ -49,6 +49,21 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_valid ring_in_data
 set_output_delay {*}$ring_outside -max 18.0 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
+# Scan ports
+# Each scan_out is driven by a functional register, so it switches in this
+# mode too. Scan ports are timed like the functional ports of their clock on
+# the south edge: the transmit budget for core_clk, the ring budget for chain 7.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 3.75 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 3.75 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$ring_outside -max 18.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 18.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
+
 # Asynchronous resets
 # Each reset pin only feeds its domain's two-flop synchronizer here, so it is
 # bounded to one core period and its hold check is dropped.

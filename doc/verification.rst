@@ -70,6 +70,80 @@ Stage-1 round-stage clock gate stuck enabled      A power-saving enable: the rou
 stuck at 1                                        in cycles whose data is never loaded.
 ================================================= =============================================
 
+Power windows
+-------------
+
+The workload, idle and one_beam runs print ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns`` around eight block periods (4,608 core cycles) of
+steady traffic, which starts two periods after the first receive sample and
+so after the ring has loaded the maps and gains. The sign-off tool's power
+check and ``scripts/power_workloads.sh`` integrate activity over that window
+only. The idle case keeps the receive streams and the pass-through going until
+the window closes, and fails on any transmit sample. A run fails if its window
+is still open at its end, or if the window ends after the last receive sample.
+
+Scan chains
+-----------
+
+The floorplan replaces every flip-flop with sg13g2_sdfrbpq, and
+``flow/scan.tcl`` stitches them into eight chains at the start of the clock
+tree stage. Each flip-flop's clock pin is traced back through buffers,
+inverters and clock gates to ``core_clk`` or ``ring_clk``. The core clock
+flip-flops are sorted from west to east and cut into seven strips of equal
+count (chains 0 to 6), and the ring clock flip-flops form chain 7. Within a
+strip the chain runs north through the west half and back south through the
+east half in 20 um bands, so that it starts and ends near the scan pins on the
+south edge. A synchronizer's first stage is placed directly ahead of its
+second stage, and no chain ends on a flip-flop whose Q already drives a port.
+The chains are written in shift order to ``scan_chains.txt`` in the build
+folder.
+
+``scripts/scan_shift_sim.sh NETLIST CHAIN_FILE`` (``make scan-sim`` on the
+final netlist) checks a stitched netlist. Yosys makes the cell models from the
+kit's Liberty, the clock gate has its own model in ``tests/scan/``, and the
+SRAMs are empty shells. The testbench holds scan_mode and scan_en at 1 and
+both resets high, runs both clocks at 40 ns and shifts all chains at once: a
+0011 run that fills the longest chain, then random bits, so that every
+flip-flop and every synchronizer stage takes both values. Every scan_out bit
+must equal its chain's scan_in bit delayed by exactly the chain length, and
+every scan flip-flop of the netlist must be on exactly one chain. It was seen
+to fail on a netlist with two SCD connections swapped, on a chain file with a
+flip-flop moved to another chain or missing, and on the unstitched netlist.
+The simulation has no delays, so shift-mode hold rests on the timing analysis.
+
+Four-state simulation
+---------------------
+
+``scripts/sim_four_state.sh`` (``make four-state``) runs
+``tests/four_state/four_state_tb.sv`` in Icarus Verilog 13 with the kit's cell
+and SRAM models, and every register and SRAM word starts at X. Both clocks
+run, every input is held at a known value, and each reset pin is held low for
+its minimum of three rising edges and then released. From each release on,
+for 400 core cycles, the run fails on any X or Z on ``tx0_tvalid`` to
+``tx3_tvalid``, ``pt_out_valid``, ``ring_out_valid`` and ``scan_out``, on the
+enables of any SRAM macro (and its address while enabled) and on any RTL
+assertion. The macros are checked because the kit's SRAM model treats an X
+enable as no access. Data outputs with X bits are listed as warnings. It was
+seen to fail on a copy of the RTL with the reset removed from ``tx_valid``.
+
+Icarus 13 cannot read three engine files (continuous assignments into arrays
+that are also written in a procedure in ``scr_engine.sv``, a loop variable
+indexing packed arrays inside a concatenation in ``scr_engine_butterfly.sv``,
+and void functions with array outputs in ``scr_engine_cmul.sv``). The script
+therefore simulates a Yosys translation of the engine, which passes the engine
+unit test in Verilator. That translation passes X through multiplexers where
+the RTL's ``if`` would choose a branch, so it is pessimistic. No beam is
+enabled in this run, and X that never reaches a checked signal is not seen.
+
+Clock gating share
+------------------
+
+``scripts/check_gating.tcl`` (``make check-gating``) counts the flip-flops
+whose clock pin is reached from a clock gate through clock buffers and
+inverters, and fails below 85% or when it finds no flip-flop or no gate. It
+was seen to fail with the limit raised above the measured share and on a
+database with the gates removed.
+
 Not run yet
 -----------
 

@@ -24,10 +24,12 @@ remove_buffers
 # Share tie cells among up to eight pins, the library's fanout limit
 # Synthesis gives every constant pin a tie cell of its own, and most of them
 # hold the reset pin of a flip-flop without reset. Loads are grouped in name
-# order, so that one tie cell serves neighbouring bits of one register.
+# order, so that one tie cell serves neighbouring bits of one register, and
+# an SRAM's pins share only among themselves, since a tie cell that reaches
+# two SRAMs gets a net across the die.
 proc share_ties {block master_name port limit} {
   set ties {}
-  set loads {}
+  set groups {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {
       continue
@@ -38,22 +40,37 @@ proc share_ties {block master_name port limit} {
     }
     lappend ties $inst
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
       }
+      set group [expr {[[$load getMaster] isBlock] ? [$load getName] : ""}]
+      dict lappend groups $group [list [$load getName]/[[$iterm getMTerm] getName] $iterm]
     }
   }
-  set loads [lsort -index 0 $loads]
+  set loads {}
+  foreach group [lsort [dict keys $groups]] {
+    set members [lsort -index 0 [dict get $groups $group]]
+    lappend loads {*}$members
+    set padding [expr {($limit - [llength $members] % $limit) % $limit}]
+    for {set index 0} {$index < $padding} {incr index} {
+      lappend loads {}
+    }
+  }
 
   # Reconnect the loads to the first tie cells, a group of pins each
   set count 0
+  set pins 0
   foreach entry $loads {
-    set tie [lindex $ties [expr {$count / $limit}]]
-    set net [[$tie findITerm $port] getNet]
-    set iterm [lindex $entry 1]
-    if {[$iterm getNet] ne $net} {
-      $iterm disconnect
-      $iterm connect $net
+    if {$entry ne {}} {
+      set tie [lindex $ties [expr {$count / $limit}]]
+      set net [[$tie findITerm $port] getNet]
+      set iterm [lindex $entry 1]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr pins
     }
     incr count
   }
@@ -66,7 +83,7 @@ proc share_ties {block master_name port limit} {
     odb::dbNet_destroy $net
   }
   puts [format "floorplan: %s shared, %d cells for %d pins, %d removed" \
-    $master_name $kept $count [expr {[llength $ties] - $kept}]]
+    $master_name $kept $pins [expr {[llength $ties] - $kept}]]
 }
 
 share_ties $block [lindex $tie_high 0] [lindex $tie_high 1] 8

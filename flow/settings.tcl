@@ -84,3 +84,37 @@ set signal_layer_max Metal5
 
 # Timing goal at placement
 set setup_slack_goal -0.375
+
+# Clock tree
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set clock_root_cell sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 250
+
+# SRAM clock branches and their lead over the registers
+set sram_leaf_cell sg13g2_buf_8
+set sram_regions {
+  u_ibuf0 west u_obuf_even west
+  u_spec_even middle u_gain middle u_spec_odd middle
+  u_ibuf1 east u_obuf_odd east
+}
+set sram_clock_lead 0.6
+set sram_delay_cell sg13g2_buf_4
+set sram_delay_step 0.13
+
+# Timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.05
+# Keep the slowest delay cells out of hold repair, since their output slew
+# exceeds the SRAM input limit at the slow corner.
+set hold_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

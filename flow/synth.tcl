@@ -46,7 +46,7 @@ abc -D $period_ps -script $abc_script -liberty $cell_slow_lib {*}$dont_use -cons
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
+splitnets
 opt_clean
 
 # Check and count

@@ -1,0 +1,270 @@
+# Stowe-SCR scan chains, clock tree and timing repair
+
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the placed database at both corners
+read_db $build/4_place.odb
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Stitch the scan chains, then buffer every port and the scan enable
+source flow/scan.tcl
+buffer_ports
+repair_design
+detailed_placement
+
+# Create a placed clock buffer that drives a new net
+proc add_clock_buffer {input_net master_name name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Move pins to another net
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Take the SRAM clock pins off the core clock
+# The SRAMs' hold times at the slow corner exceed a flip-flop's clock to
+# output, so their pins get a tree of their own after the register tree,
+# timed to arrive ahead of the registers.
+set core_net [$block findNet core_clk]
+set sram_pins {}
+set register_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# Root the register tree at the engine, midway up the north band
+set core [$block getCoreArea]
+set middle_top [[[$block findInst u_gain.u_macro] getBBox] yMax]
+set root_x [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
+set root_y [expr {double($middle_top + [$core yMax]) / 2 / $dbu}]
+set register_root [add_clock_buffer $core_net $clock_root_cell clock_root_core $root_x $root_y]
+move_pins $register_pins $register_root
+puts [format "cts: %d register and gate clock pins below the root, %d SRAM clock pins apart" \
+  [llength $register_pins] [llength $sram_pins]]
+detailed_placement
+
+# Build the register trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Split tree buffers that drive more sinks than the fanout limit
+# The tree builder leaves a single level below a gate with few sinks, which
+# can exceed the library's fanout of 8.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {[llength $sinks] <= $clock_cluster_size} {
+    continue
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set groups [expr {([llength $sinks] + $clock_cluster_size - 1) / $clock_cluster_size}]
+  if {$groups > $clock_cluster_size} {
+    error "cts: [$inst getName] drives [llength $sinks] sinks"
+  }
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $clock_cluster_size}] [expr {($group + 1) * $clock_cluster_size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign [[lindex $member 1] getAvgXY] found member_x member_y
+      set x [expr {$x + double($member_x) / $dbu / [llength $members]}]
+      set y [expr {$y + double($member_y) / $dbu / [llength $members]}]
+    }
+    set split_net [add_clock_buffer $net [[$inst getMaster] getName] [$inst getName]_split_$group $x $y]
+    move_pins [lmap member $members {lindex $member 1}] $split_net
+  }
+  puts [format "cts: %s split into %d buffers for %d sinks" [$inst getName] $groups [llength $sinks]]
+}
+detailed_placement
+
+# Build the SRAM tree by hand
+# Each SRAM gets a leaf buffer beside its clock pins, each third of the die a
+# branch buffer, and one root beside the register root drives the branches.
+set sram_root [add_clock_buffer $core_net $clock_root_cell clock_root_sram $root_x [expr {$root_y - 2 * $row_height}]]
+set regions {}
+foreach iterm $sram_pins {
+  dict lappend regions [[$iterm getInst] getName] $iterm
+}
+set branches {}
+foreach {wrapper region} $sram_regions {
+  dict set branches $region {}
+}
+dict for {name pins} $regions {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x 0.0
+  foreach iterm $pins {
+    set x [expr {$x + double([[$iterm getBBox] xMin]) / $dbu / [llength $pins]}]
+  }
+  if {[$inst getOrient] eq "MX"} {
+    set y [expr {double([$box yMax]) / $dbu + $macro_halo + $row_height}]
+  } else {
+    set y [expr {double([$box yMin]) / $dbu - $macro_halo - 2 * $row_height}]
+  }
+  set wrapper [lindex [split $name .] 0]
+  dict lappend branches [dict get $sram_regions $wrapper] [list $name $pins $x $y]
+}
+set branch_index 0
+dict for {region leaves} $branches {
+  set x 0.0
+  set y 0.0
+  foreach leaf $leaves {
+    set x [expr {$x + [lindex $leaf 2] / [llength $leaves]}]
+    set y [expr {$y + [lindex $leaf 3] / [llength $leaves]}]
+  }
+  set branch_net [add_clock_buffer $sram_root $clock_root_cell clock_branch_sram_$region $x $y]
+  foreach leaf $leaves {
+    lassign $leaf name pins x y
+    set leaf_net [add_clock_buffer $branch_net $sram_leaf_cell clock_leaf_sram_$branch_index $x $y]
+    move_pins $pins $leaf_net
+    incr branch_index
+  }
+}
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Measure the latest SRAM clock arrival at the slow corner
+proc sram_latest {sram_pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach iterm $sram_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+    set latest [expr {max($latest, [sta::time_sta_ui [dict get $corners slow]])}]
+  }
+  return $latest
+}
+
+# Insert delay cells after the SRAM root
+proc add_sram_delay {count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set loads [$::sram_root getITerms]
+    set delay_net [add_clock_buffer $::sram_root $::sram_delay_cell clock_delay_sram_$::delay_count \
+      [expr {$::root_x + 2.0 * ($::delay_count % 20)}] [expr {$::root_y - (3 + $::delay_count / 20) * $::row_height}]]
+    foreach iterm $loads {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    incr ::delay_count
+  }
+}
+
+# Reread the constraints so that port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+# Delay the SRAM root until its pins lead the registers by the planned margin
+# The delay is sized from the nominal step, then trimmed a cell at a time.
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk slow]
+set target [expr {$register_mean - $sram_clock_lead}]
+set latest [sram_latest $sram_pins]
+puts [format "cts: registers at %.3f ns, SRAM pins by %.3f ns" $register_mean $latest]
+set delay_count 0
+set start $latest
+set count [expr {int(($target - $latest) / $sram_delay_step / 2)}]
+if {$count > 0} {
+  add_sram_delay $count
+  set latest [sram_latest $sram_pins]
+  set step [expr {($latest - $start) / $count}]
+  set more [expr {int(floor(($target - $latest) / $step))}]
+  if {$more > 0} {
+    add_sram_delay $more
+    set latest [sram_latest $sram_pins]
+  }
+}
+while {$target - $latest > $sram_delay_step / 2 && $delay_count < 64} {
+  add_sram_delay 1
+  set latest [sram_latest $sram_pins]
+}
+puts [format "cts: %d delay cells, SRAM pins by %.3f ns, %.3f ns ahead of the registers" \
+  $delay_count $latest [expr {$register_mean - $latest}]]
+if {abs($target - $latest) > $sram_delay_step} {
+  error "cts: the SRAM clock lead is off its target by more than one delay cell"
+}
+detailed_placement
+write_db $build/5_1_tree.odb
+if {[info exists ::env(STOP_AFTER_TREE)]} {
+  exit
+}
+
+# Report the skew at both corners
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_skew -setup -corner $corner
+}
+
+# Repair setup, then hold at the fast corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Connect the supplies of the new cells
+global_connect
+
+write_db $build/5_cts.odb.tmp
+file rename -force $build/5_cts.odb.tmp $build/5_cts.odb
