@@ -199,8 +199,8 @@ core_clk uncertainty (ns)   0.225 / 0.05           1.2 / 0.05      as func
 scan_en, scan_mode          0                      1               free, 2.0 ns input delay
 rx, pt_in, tx, pt_out       3.0, 3.4, 3.75, 3.4 ns 10 ns           as func
 ring_in, ring_out           18 ns                  10 ns           as func
-scan_in[6:0], scan_out[6:0] not timed              10 ns, core     2.0 ns, core
-scan_in[7], scan_out[7]     not timed              10 ns, ring     2.0 ns, core
+scan_in[6:0], scan_out[6:0] 3.75 ns, core           10 ns, core     as func
+scan_in[7], scan_out[7]     18 ns, ring            10 ns, ring     as func
 =========================== ====================== =============== =============================
 
 Every port budget counts from the mean clock arrival (``at_mean_arrival``),
@@ -216,12 +216,54 @@ acknowledge fields while ``ack`` is high, and ``req``, ``ack`` and
 ``core_ready`` each cross through a synchronizer. Each bound has its hold
 check removed by ``set_false_path -hold``. No clock groups are used.
 
+Each scan_out is driven by a functional register once the chains are
+stitched, so it switches in func mode too. The scan ports are therefore timed
+in func mode like the functional ports of their clock on the south edge.
+
 The flow file leaves scan_en and scan_mode free. Under case analysis the
 scan enable net is a constant, and repair_design leaves it unbuffered,
 although it reaches every clock gate now and every flip-flop once the chains
 are stitched. The flow file is used for placement and repair, so that this
 net is buffered and the later hold repair sees the shift paths. Timing is
 reported with the func file.
+
+Scan chains and clock trees
+---------------------------
+
+The clock tree stage first stitches the scan chains (``flow/scan.tcl``, see
+the verification document), then buffers every port and the scan enable.
+
+The register tree of ``core_clk`` starts at a root buffer placed at the
+centre of the north band, where the engine is, and OpenROAD's tree builder
+grows it below that root with clusters of at most 8 sinks and a buffer every
+250 um. A tree buffer whose net still drives more than 8 sinks (the tree
+builder leaves a single level below a gate with few sinks) is split into
+groups of 8 by location. The tree builder balances the gated branches
+against the free ones by inserting delay ahead of the gates, so that the
+registers end between 3.5 and 4.25 ns at the slow corner. ``ring_clk`` gets a
+tree of its own from the same builder.
+
+The SRAM clock pins are taken off the core clock before the register tree is
+built. They get a tree of their own after it, built in the script: one root
+beside the register root, a branch buffer for each third of the die (west,
+middle, east) and a leaf buffer beside each SRAM's clock pins. A chain of
+sg13g2_buf_4 cells after the SRAM root delays it until the SRAM pins arrive
+0.6 ns ahead of the registers' mean at the slow corner. That lead covers the
+SRAMs' slow-corner hold times (0.85 to 0.98 ns) against a flip-flop's clock
+to output, and read data gain the same time.
+
+============================================ ===========================
+Figure (run first-pass-64, slow corner)      Value
+============================================ ===========================
+Mean register clock arrival                  3.58 ns
+SRAM clock pins, before the delay chain      0.97 ns
+Delay cells after the SRAM root              14
+SRAM clock pins, after the delay chain       2.93 ns (0.65 ns ahead)
+Tree buffers split for fanout                7
+Hold buffers inserted at this stage          687
+============================================ ===========================
+
+These figures rest on placement parasitics.
 
 Running the flow
 ----------------
@@ -243,7 +285,14 @@ make images             4_place.png and 4_place_density.png
 make check-floorplan    checks the placed database against flow/settings.tcl
 make early              early sign-off, which must end in SIGNOFF PARTIAL
 make ci-flow            place, check-floorplan and early
-make cts, route, finish not written yet, and fail
+make cts                scan chains, port buffers, clock trees, repair at both
+                        corners: 5_cts.odb, scan_chains.txt
+make route              global route, repair, antennas, fill, detailed route:
+                        6_route.odb
+make finish             7_final.odb, 7_final.def, 7_final.v, stowe_scr.lef,
+                        stowe_scr.spef
+make gds                final.gds from the DEF and the kit's layouts
+make signoff            the whole sign-off run and every own check
 ======================= ============================================================
 
 Two runs of the place stage from the same ``3_pdn.odb`` at 4 threads wrote

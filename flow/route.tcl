@@ -20,7 +20,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 
 # Leave room on the lower layers for pin access
-foreach {layer adjustment} $route_adjustments {
+# Reductions of 0.65 on Metal2 and 0.5 on Metal3 left overflow that 30 extra
+# iterations did not clear, where 0.4 and 0.3 routed without overflow.
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -115,6 +115,5 @@ set hold_margin 0.05
 set hold_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,6 +1,9 @@
 include = "signoff/stowe_scr.limits.toml"
 design = "design.json"
 
+# Allow the gate-level and proof steps of a 45,000-cell block more time
+patience = 3
+
 [vars]
 workload = "workload"
 
