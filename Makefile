@@ -40,7 +40,8 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl constrai
 REPORT_INPUTS := $(BUILD_DIR)/4_place.odb flow/place_report.tcl flow/settings.tcl $(SDC_FILE)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
-ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
+ROUTE_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/settings.tcl
 FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/finish.tcl flow/settings.tcl
 GDS_INPUTS := $(BUILD_DIR)/7_final.odb flow/settings.tcl
 
@@ -61,7 +62,7 @@ define run_stage
 @echo "== $(1): done $$(date +%T)"
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish gds check-floorplan early images ci-flow clean FORCE \
+.PHONY: all synth floorplan pdn place cts grt route finish gds check-floorplan early images final-image ci-flow clean FORCE \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency signoff
 
 all: place
@@ -118,12 +119,19 @@ $(BUILD_DIR)/5_cts.hash: $(CTS_INPUTS) FORCE
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.hash
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
 
-# Global and detailed routing
+# Global routing, repair, antennas and fill
+$(BUILD_DIR)/6_1_grt.hash: $(GRT_INPUTS) FORCE
+	$(call hash_inputs,$(GRT_INPUTS))
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.hash
+	$(call run_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing
 $(BUILD_DIR)/6_route.hash: $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
-	$(call run_stage,6_route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,6_route,$(OPENROAD) flow/detail_route.tcl)
 
 # Final database, netlist, abstract and parasitics
 $(BUILD_DIR)/7_final.hash: $(FINISH_INPUTS) FORCE
@@ -134,7 +142,9 @@ $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
 
 # GDS from the final DEF with the kit's cell and SRAM layouts
 # The layer technology is copied at run time with LEF paths that count from
-# the DEF's folder, as KLayout expects.
+# the DEF's folder, as KLayout expects. The SRAM LEFs name bit-cell kit
+# cells that have no layout of their own, which the merge may leave empty.
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -150,11 +160,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash $(BUILD_DIR)/7_final.odb
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR) \
 	  --map-files $(KIT_PLATFORM)/sg13g2.map
 	$(call run_stage,8_gds,klayout -zz -rd design_name=stowe_scr -rd in_def=$(BUILD_DIR)/7_final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.gds.tmp \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.tmp.gds \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
-	mv $(BUILD_DIR)/final.gds.tmp $@
+	mv $(BUILD_DIR)/final.tmp.gds $@
 
 cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/7_final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -170,6 +181,9 @@ early: place
 
 images: place
 	klayout -zz -r flow/layout_image.py -rd build=$(BUILD_DIR)
+
+final-image: gds
+	klayout -zz -r flow/route_image.py -rd build=$(BUILD_DIR)
 
 ci-flow:
 	$(MAKE) place

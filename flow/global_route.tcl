@@ -1,4 +1,4 @@
-# Stowe-SCR routing
+# Stowe-SCR global routing
 
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
@@ -28,7 +28,7 @@ foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
 
 # Route globally
 pin_access
-global_route -congestion_report_file $build/6_congestion.rpt -allow_congestion
+global_route -congestion_report_file $build/6_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -60,12 +60,6 @@ check_antennas
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-write_db $build/6_1_grt.odb
+write_db $build/6_1_grt.odb.tmp
+file rename -force $build/6_1_grt.odb.tmp $build/6_1_grt.odb
 
-# Route in detail
-detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max -save_guide_updates -verbose 1
-check_antennas
-
-write_db $build/6_route.odb.tmp
-file rename -force $build/6_route.odb.tmp $build/6_route.odb
