@@ -62,7 +62,7 @@ define run_stage
 @echo "== $(1): done $$(date +%T)"
 endef
 
-.PHONY: all synth floorplan pdn place cts grt route finish gds check-floorplan early images final-image ci-flow clean FORCE \
+.PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image views check-views ci-flow clean FORCE \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency signoff
 
 all: place
@@ -133,6 +133,20 @@ $(BUILD_DIR)/6_route.hash: $(ROUTE_INPUTS) FORCE
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
 	$(call run_stage,6_route,$(OPENROAD) flow/detail_route.tcl)
 
+# Routed ECO: extraction in a session of its own, then repair, diodes and
+# a reroute of the touched nets
+ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/settings.tcl \
+  constraints/stowe_scr_flow.sdc $(SDC_FILE)
+
+$(BUILD_DIR)/6_3_eco.hash: $(ECO_INPUTS) FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.hash
+	$(call run_stage,6_2_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
+
+eco: $(BUILD_DIR)/6_3_eco.odb
+
 # Final database, netlist, abstract and parasitics
 $(BUILD_DIR)/7_final.hash: $(FINISH_INPUTS) FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
@@ -163,6 +177,25 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash $(BUILD_DIR)/7_final.odb
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.tmp.gds \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 	mv $(BUILD_DIR)/final.tmp.gds $@
+
+# Timing views, one corner a session, and the hand-off copies
+VIEW_CORNERS := slow typ fast
+VIEWS_INPUTS := $(BUILD_DIR)/7_final.odb flow/views.tcl flow/settings.tcl constraints/stowe_scr_func.sdc
+
+$(BUILD_DIR)/views.hash: $(VIEWS_INPUTS) FORCE
+	$(call hash_inputs,$(VIEWS_INPUTS))
+
+$(BUILD_DIR)/views/stowe_scr_%.lib: $(BUILD_DIR)/views.hash
+	$(call run_stage,9_views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+views: gds $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/stowe_scr_$(corner).lib)
+	cp constraints/stowe_scr_func.sdc constraints/stowe_scr_shift.sdc $(BUILD_DIR)/views/
+	cp $(BUILD_DIR)/7_final.v $(BUILD_DIR)/views/stowe_scr.v
+	cp $(BUILD_DIR)/stowe_scr.lef $(BUILD_DIR)/views/stowe_scr.lef
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/stowe_scr.gds
+
+check-views: views gds
+	scripts/check_views.sh --work $(BUILD_DIR)/views_check $(BUILD_DIR)/views 2>&1 | tee $(BUILD_DIR)/check_views.log
 
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_1_grt.odb
@@ -208,7 +241,7 @@ four-state:
 power: gds
 	scripts/power_workloads.sh --out build/power --jobs $(THREADS) 2>&1 | tee build/power.log
 
-OWN_CHECKS := check-final check-gating scan-sim four-state power crossbar-latency
+OWN_CHECKS := check-final check-gating scan-sim four-state power crossbar-latency check-views
 
 crossbar-latency:
 	scripts/check_crossbar_latency.sh

@@ -287,8 +287,8 @@ make early              early sign-off, which must end in SIGNOFF PARTIAL
 make ci-flow            place, check-floorplan and early
 make cts                scan chains, port buffers, clock trees, repair at both
                         corners: 5_cts.odb, scan_chains.txt
-make route              global route, repair, antennas, fill, detailed route:
-                        6_route.odb
+make grt                global route, repair, antennas, fill: 6_1_grt.odb
+make route              detailed route: 6_route.odb
 make finish             7_final.odb, 7_final.def, 7_final.v, stowe_scr.lef,
                         stowe_scr.spef
 make gds                final.gds from the DEF and the kit's layouts

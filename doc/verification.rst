@@ -144,9 +144,17 @@ inverters, and fails below 85% or when it finds no flip-flop or no gate. It
 was seen to fail with the limit raised above the measured share and on a
 database with the gates removed.
 
-Not run yet
------------
+Gate-level and whole-run results
+--------------------------------
 
-Coverage, gate-level simulation, the scan shift simulation, the four-state
-simulation in Icarus (Icarus 13 cannot read the unpacked array parameters of
-``scr_twiddle_pkg.sv`` yet) and power.
+The whole sign-off run of run first-pass-64 (``runs/first-pass.rst``) passed
+the bench on the synthesized and the routed netlist from three random starts
+and from all ones (gatesim, 20 of 20 items), proved the routed netlist equal
+to the synthesized one and to the RTL with scan held off, and found every
+clock-domain crossing listed. Coverage and mutants run in CI on every
+change. The scan shift simulation passed on the routed netlist
+(``7_final.v``, 120 s).
+
+The power check of that run integrates the workload run's window on the
+routed netlist. ``scripts/power_workloads.sh`` runs the same check on the
+idle and one_beam windows and compares them with full load.

@@ -28,6 +28,21 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Scan ports in func mode
+# Each scan_out is driven by a functional register, so the scan ports are
+# timed in func mode like the south-edge functional ports of their clock.
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,168 @@
+# Stowe-SCR routed ECO
+
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the routed database at both corners with extracted parasitics
+read_db $build/6_route.odb
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Record each net's pins and each instance's place and master
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# Take the fill out and open the global routes
+remove_fillers
+global_route -start_incremental
+
+# Drop the tree's spacing rule on the clock port nets
+# Their doubled spacing met the neighbouring pins at the north edge.
+foreach name {core_clk ring_clk} {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    dict set before $name {}
+  }
+}
+
+# Buffer gated clocks that reach far from their gate
+# A gate that drives its registers over a long wire gives them a clock slew
+# over 150 ps at the typical corner, so a buffer is placed among them.
+set gate_reach_max 60.0
+set far_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set sinks {}
+  set reach 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $sinks] == 0 || $reach < $gate_reach_max * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_gate_buffer_$far_gates]
+  set buffered [odb::dbNet_create $block eco_gate_buffer_${far_gates}_clk]
+  $buffered setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  incr far_gates
+}
+puts "eco: $far_gates gated clocks buffered near their registers"
+
+# Repair slew and capacitance, then hold and setup, with the extracted parasitics
+# Routed wires load the SRAM outputs beyond their 64 fF limit.
+repair_design
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin 0.02
+repair_timing -setup -setup_margin 0.0
+
+# Put a diode beside each gate of the nets over the antenna ratio
+check_antennas -report_file $build/6_3_eco_antenna.rpt
+set report [open $build/6_3_eco_antenna.rpt]
+set antenna_nets {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    lappend antenna_nets $name
+  }
+}
+close $report
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach name [lsort -unique $antenna_nets] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
+    [$diode findITerm A] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diode_count
+  }
+}
+puts "eco: [llength [lsort -unique $antenna_nets]] antenna nets, $diode_count diodes"
+detailed_placement
+global_connect
+
+# Reroute every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to reroute"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build/6_3_eco_drc.rpt -save_guide_updates -verbose 1
+check_antennas
+
+# Fill again and connect the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/6_3_eco.odb.tmp
+file rename -force $build/6_3_eco.odb.tmp $build/6_3_eco.odb
