@@ -1,10 +1,11 @@
 Stowe-SCR runs
 ==============
 
-Each row is one run of the flow in ``build/flow`` (slow corner,
-slow_1p08V_125C, func constraints, ideal clocks and placement parasitics).
-Hold, overflow and DRC counts need the clock tree and routing, which are not
-built yet, so those columns are empty. The records beside this file give the
+Each row is one run of the flow in ``build/flow``. Placement rows are at the
+slow corner (slow_1p08V_125C) with the func constraints, ideal clocks and
+placement parasitics. Routed rows come from the sign-off tool's timing with
+extracted parasitics, worst over both modes; their DRC column gives the
+detailed router's remaining markers. The records beside this file give the
 cause and the decision of each run.
 
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
@@ -16,16 +17,26 @@ trial-placement-128 128    placement -0.065   -0.065   not run not run  not run 
 trial-placement-64  64     placement -0.200   -0.481   not run not run  not run 48,952 placed cells, 832,590 um2
 gain-split-64       64     placement +0.478   0        not run not run  not run 48,949 placed cells, 831,987 um2
 tie-sharing-64      64     placement +0.371   0        not run not run  not run 43,147 placed cells, 792,309 um2
+first-pass-64 slow  64     routed    -0.070   -0.129   -0.106  0        2       65.2% of the core, fill aside
+first-pass-64 typ   64     routed    passes            -0.119  0        2
+first-pass-64 fast  64     routed    passes            -0.176  0        2
+routed-eco-1 slow   64     ECO       -0.073   -0.133   passes  0        0
+routed-eco-1 fast   64     ECO       passes            -0.020  0        0
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 Records:
 
+* ``first-pass.rst``: the first pass to GDS and the whole sign-off run, with
+  its misses, worst paths, own checks and the three power results.
+* ``routed-eco-1.rst``: the first scripted ECO on the routed database and
+  what it closed.
 * ``first-synthesis.rst``: cell counts at both lengths and the choice of
   POINTS = 64.
 * ``trial-placement.rst``: the designed floorplan, placed timing and band
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/place_n64.png`` (placed layout at POINTS = 64),
+Pictures: ``img/route_n64.png`` (routed layout of first-pass-64),
+``img/place_n64.png`` (placed layout at POINTS = 64),
 ``img/place_density_n64.png`` (placement density map at POINTS = 64) and
 ``img/place_n128.png`` (placed layout at POINTS = 128).
