@@ -38,11 +38,11 @@ PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 REPORT_INPUTS := $(BUILD_DIR)/4_place.odb flow/place_report.tcl flow/settings.tcl $(SDC_FILE)
-CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/sram_pins.tcl flow/clock_balance.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
 ROUTE_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/settings.tcl
-FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/finish.tcl flow/settings.tcl
+FINISH_INPUTS := $(BUILD_DIR)/6_3_eco.odb flow/finish.tcl flow/settings.tcl
 GDS_INPUTS := $(BUILD_DIR)/7_final.odb flow/settings.tcl
 
 # Replace the hash file only when the inputs' content changed
@@ -133,16 +133,22 @@ $(BUILD_DIR)/6_route.hash: $(ROUTE_INPUTS) FORCE
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
 	$(call run_stage,6_route,$(OPENROAD) flow/detail_route.tcl)
 
-# Routed ECO: extraction in a session of its own, then repair, diodes and
-# a reroute of the touched nets
-ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/settings.tcl \
+# Routed ECO: the sign-off parasitics of the routed database at the slow and
+# fast corners, from the sign-off command's extraction alone, then repair,
+# diodes and a reroute of the touched nets. The run-time configuration differs
+# from signoff/stowe_scr.toml only in the database that it reads.
+ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/settings.tcl signoff/stowe_scr.toml \
   constraints/stowe_scr_flow.sdc $(SDC_FILE)
 
 $(BUILD_DIR)/6_3_eco.hash: $(ECO_INPUTS) FORCE
 	$(call hash_inputs,$(ECO_INPUTS))
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.hash
-	$(call run_stage,6_2_extract,$(OPENROAD) flow/eco_extract.tcl)
+	sed -e 's#^odb = .*#odb = "$(BUILD_DIR)/6_route.odb"#' signoff/stowe_scr.toml > $(BUILD_DIR)/6_route.toml
+	grep -q '^odb = "$(BUILD_DIR)/6_route.odb"' $(BUILD_DIR)/6_route.toml
+	$(call run_stage,6_2_parasitics,signoff run $(BUILD_DIR)/6_route.toml --only parasitics -j $(THREADS) \
+	  --out $(BUILD_DIR)/6_2_parasitics)
+	grep -q '^PASS  parasitics' $(BUILD_DIR)/6_2_parasitics.log
 	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
 
 eco: $(BUILD_DIR)/6_3_eco.odb

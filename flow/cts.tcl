@@ -22,6 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Stitch the scan chains, then buffer every port and the scan enable
 source flow/scan.tcl
 buffer_ports
+source flow/sram_pins.tcl
 repair_design
 detailed_placement
 
@@ -68,6 +69,45 @@ foreach iterm $sram_pins {
   $iterm disconnect
 }
 
+# Place each clock gate among its registers
+# Where placement left it, one gate drove its register over 274 um of wire,
+# at 251 ps of clock slew at the typical corner (run first-pass-64). A gate
+# farther than the reach from the centre of its registers moves there; its
+# enable, a data net, takes the longer wire.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  if {abs($x - $gate_x) + abs($y - $gate_y) > $clock_gate_reach * $dbu} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates clock gates moved among their registers"
+
 # Root the register tree at the engine, midway up the north band
 set core [$block getCoreArea]
 set middle_top [[[$block findInst u_gain.u_macro] getBBox] yMax]
@@ -80,11 +120,23 @@ puts [format "cts: %d register and gate clock pins below the root, %d SRAM clock
 detailed_placement
 
 # Build the register trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tree_root_cell \
+  -sink_clustering_buffer $clock_sink_cell \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Route the clock port nets at the LEF's spacing
+# With the tree's doubled spacing they met the neighbouring pins at the north
+# edge, and the detailed router kept two markers there for 60 iterations
+# (run first-pass-64).
+foreach name {core_clk ring_clk} {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Split tree buffers that drive more sinks than the fanout limit
 # The tree builder leaves a single level below a gate with few sinks, which
@@ -122,6 +174,9 @@ foreach inst [$block getInsts] {
   }
   puts [format "cts: %s split into %d buffers for %d sinks" [$inst getName] $groups [llength $sinks]]
 }
+
+# Balance the gated branches behind their gates
+source flow/clock_balance.tcl
 detailed_placement
 
 # Build the SRAM tree by hand

@@ -19,9 +19,11 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route.spef
-}
+# The sign-off command's extraction, with its via resistances and its
+# capacitance scale at each corner: a nominal extraction read at both
+# corners gave 0.26 ns more setup slack than sign-off (run routed-eco-1).
+read_spef -corner slow $build/6_2_parasitics/parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $build/6_2_parasitics/parasitics/fast_1p32V_m40C.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -102,12 +104,98 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $far_gates gated clocks buffered near their registers"
 
+# Move delay cells ahead of clock gates whose enable misses setup
+# The clock tree stage puts each gate's balancing delay behind the gate, so
+# that it toggles only while the gate is open (flow/clock_balance.tcl). A gate
+# whose enable arrives late then has too little time: after the tree stage
+# one enable missed by 0.25 ns (run second-pass-64). Such a gate takes the
+# delay cells next to its output, one at a time, ahead of its clock pin, where
+# they delay the gate's clock and leave its registers' clock where it was,
+# until the cells moved cover the miss and a margin. The last cell of a chain,
+# a buffer that drives the registers, stays behind the gate.
+set gate_enable_margin 0.15
+set gate_cell_delay [dict create sg13g2_dlygate4sd3_1 0.55 sg13g2_buf_4 0.10]
+proc gate_chain_head {gate} {
+  # The delay cell that the gate drives alone, if another delay cell follows
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set head [[lindex $loads 0] getInst]
+  if {![string match clock_balance_* [$head getName]]} {
+    return ""
+  }
+  foreach iterm [[[$head findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clock_balance_* [[$iterm getInst] getName]]} {
+      return ""
+    }
+  }
+  return $head
+}
+set moved_cells 0
+set moved_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+  if {$slack >= $gate_enable_margin} {
+    continue
+  }
+  set need [expr {$gate_enable_margin - $slack}]
+  set moved 0.0
+  while {$moved < $need} {
+    set head [gate_chain_head $inst]
+    if {$head eq ""} {
+      break
+    }
+    # Take the head out of the chain
+    set gate_out [[$inst findITerm GCLK] getNet]
+    set head_out [[$head findITerm X] getNet]
+    set loads {}
+    foreach iterm [$head_out getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    [$head findITerm A] disconnect
+    [$head findITerm X] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $gate_out
+    }
+    odb::dbNet_destroy $head_out
+    # Put it ahead of the gate's clock pin
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set ahead [odb::dbNet_create $block [$head getName]_ahead]
+    $ahead setSigType CLOCK
+    [$head findITerm A] connect $clock_net
+    [$head findITerm X] connect $ahead
+    $clock_pin disconnect
+    $clock_pin connect $ahead
+    set moved [expr {$moved + [dict get $gate_cell_delay [[$head getMaster] getName]]}]
+    incr moved_cells
+  }
+  lappend moved_gates [format "%s %.3f ns, %.2f ns moved" [$inst getName] $slack $moved]
+}
+puts "eco: $moved_cells delay cells moved ahead of [llength $moved_gates] clock gates"
+foreach line $moved_gates {
+  puts "eco:   $line"
+}
+
 # Repair slew and capacitance, then hold and setup, with the extracted parasitics
 # Routed wires load the SRAM outputs beyond their 64 fF limit.
 repair_design
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin 0.02
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Put a diode beside each gate of the nets over the antenna ratio
 check_antennas -report_file $build/6_3_eco_antenna.rpt
@@ -156,7 +244,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to reroute"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/6_3_eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $build/6_3_eco_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter $droute_end_iter
 check_antennas
 
 # Fill again and connect the supplies

@@ -23,10 +23,12 @@ remove_buffers
 
 # Share tie cells among up to eight pins, the library's fanout limit
 # Synthesis gives every constant pin a tie cell of its own, and most of them
-# hold the reset pin of a flip-flop without reset. Loads are grouped in name
-# order, so that one tie cell serves neighbouring bits of one register, and
-# an SRAM's pins share only among themselves, since a tie cell that reaches
-# two SRAMs gets a net across the die.
+# hold the reset pin of a flip-flop without reset. Register loads are grouped
+# in name order, so that one tie cell serves neighbouring bits of one
+# register. An SRAM's pins share only among themselves, since a tie cell that
+# reaches two SRAMs gets a net across the die, and in order along the SRAM's
+# edge: grouped by name, bits of one bus lie up to 660 um apart, and their
+# long tie nets broke the SRAM input slew limit (run first-pass-64).
 proc share_ties {block master_name port limit} {
   set ties {}
   set groups {}
@@ -44,8 +46,14 @@ proc share_ties {block master_name port limit} {
       if {$load eq $inst} {
         continue
       }
-      set group [expr {[[$load getMaster] isBlock] ? [$load getName] : ""}]
-      dict lappend groups $group [list [$load getName]/[[$iterm getMTerm] getName] $iterm]
+      if {[[$load getMaster] isBlock]} {
+        # An SRAM's pins are grouped by their place along its edge
+        set box [[$iterm getMTerm] getBBox]
+        set key [format %012d [expr {([$box xMin] + [$box xMax]) / 2}]]
+        dict lappend groups [$load getName] [list $key $iterm]
+      } else {
+        dict lappend groups "" [list [$load getName]/[[$iterm getMTerm] getName] $iterm]
+      }
     }
   }
   set loads {}

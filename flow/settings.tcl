@@ -91,10 +91,26 @@ foreach master $sram_masters {
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 set clock_root_cell sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree builder's own root and leaf buffers, and its buffer list: with
+# sg13g2_buf_16 at every level the core_clk network drew 30.1 mW at the slow
+# corner, and 17.2 mW with these (report_power on the tree, default activity)
+set clock_tree_root_cell sg13g2_buf_8
+set clock_sink_cell sg13g2_buf_8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 250
+# Clock gates farther than this from the centre of their registers move there
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_reach 20.0
+# Delay cells behind the clock gates (flow/clock_balance.tcl): slow delay
+# cells for the bulk, each chain ending on a buffer, and first delays per
+# cell at the slow corner above the cells' own (0.55 ns and 0.12 ns), so that
+# the first round stays short of the target
+set clock_balance_delay_cell sg13g2_dlygate4sd3_1
+set clock_balance_delay_step 0.70
+set clock_balance_cell sg13g2_buf_4
+set clock_balance_step 0.15
 
 # SRAM clock branches and their lead over the registers
 set sram_leaf_cell sg13g2_buf_8
@@ -107,6 +123,10 @@ set sram_clock_lead 0.6
 set sram_delay_cell sg13g2_buf_4
 set sram_delay_step 0.13
 
+# Buffers beside the SRAM pins (flow/sram_pins.tcl)
+set sram_output_buffer sg13g2_buf_4
+set sram_input_buffer sg13g2_buf_2
+
 # Timing repair after the tree
 set setup_margin 0.05
 set hold_margin 0.05
@@ -115,5 +135,10 @@ set hold_margin 0.05
 set hold_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Routing
+# Detailed routing stops at this iteration, in the main route and the ECO
+set droute_end_iter 24
+# Routed ECO margins, judged with the sign-off parasitics
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
 set antenna_margin 30
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
