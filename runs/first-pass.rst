@@ -42,13 +42,18 @@ Final database       47,765 cells (908,265 um2, fill aside), 65.2% utilization
 Whole sign-off run
 ------------------
 
-``signoff run signoff/stowe_scr.toml -j 12 --record`` on ``7_final.odb`` and
-``final.gds``. Every check but drc ended, and five failed, so the verdict
-can only be a failure. The kit's DRC deck had not finished when these
-results were recorded: its front-end, back-end and well decks and four of
-its six extra rule sets had written their result databases with no marker,
-and extra rule sets 0 and 4 were still running after 85 minutes. The
-failing checks, with the figures that the tool printed:
+A first ``signoff run signoff/stowe_scr.toml -j 12 --record`` on
+``7_final.odb`` and ``final.gds`` ended every check but drc, whose extra
+rule sets 0 and 4 were still running after 85 minutes when the session that
+ran it ended. The whole run was then repeated on the same database and GDS,
+``signoff run signoff/stowe_scr.toml -j 6`` (build/signoff/first-pass), and
+every check ran to its end in 98 minutes, drc in 91 of them: 862 KLayout
+rules of the kit's deck, its extra rule sets included, with no marker, and
+the GDS held to the database (no missing shape, no differing cell). The
+verdict is SIGNOFF FAIL: the four misses below stand in
+``signoff/pending``, and the record check failed because this repeat was run
+without ``--record``, so ``runs/signoff.csv`` has no row for it. The failing
+checks, with the figures that the tool printed:
 
 =========== ==================================================================
 Check       Figure and cause
@@ -63,20 +68,25 @@ electrical  SRAM data outputs load 80 to 102 fF against 64 fF (29 pins at the
 antenna     9 nets over the ratio of 200 on Metal2 or Metal3 (worst 237)
 clocks      9 register clock pins at 251 ps slew at the typical corner (limit
             150 ps); the worst sits 274 um from the clock gate that drives it
-sdc         the func SDC times the scan ports, and no port entry gave them a
-            budget in func mode
+sdc         in the first attempt only: the func SDC times the scan ports,
+            and no port entry gave them a budget in func mode; with the port
+            entries for the scan ports in ``signoff/stowe_scr.toml`` (commit
+            ``72f113a``) the repeat passed it
 =========== ==================================================================
 
-Every other check passed: lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, ir, lvs, corners, parasitics, constrained and exceptions. The
+Every other check passed in the repeat: lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+exceptions and goals; frozen, rebuilt, levels and faults had nothing to
+judge. The repeat's figures match the first attempt's: setup -0.070 ns,
+hold -0.176 ns, 78.963 mW in the power check, 2,813 mm of wire. The
 routing check held the nets with a non-default rule to the LEF's spacing, so
 the two router markers do not count there.
 
 Worst paths
 -----------
 
-From ``build/signoff/stowe_scr/timing/func/``::
+From ``build/signoff/first-pass/timing/func/``::
 
    setup, slow   -0.070  u_engine.u_lanes.g_pair[0].g_twiddle.u_rotator.sine[1]_reg/Q
                          -> ...g_lane[0].u_cmul.im_sum[10]_reg/D

@@ -4,7 +4,7 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ![Routed layout, run first-pass-64](runs/img/route_n64.png)
 
-The design is **not signed off**. It is routed to GDS, and the whole `signoff run` of run first-pass-64 fails on slack, electrical, antenna and clock-slew misses, and the idle and one-beam power ratios miss their limits. Each miss is listed in `signoff/pending`. The kit DRC deck of that run had not finished when these results were landed. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. It is routed to GDS, and the whole `signoff run` of run first-pass-64, run to its end in both modes, fails on slack, electrical, antenna and clock-slew misses; the idle and one-beam power ratios miss their limits too. Each miss is listed in `signoff/pending`. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Figures come from run first-pass-64 (RTL of commit `813e196`, flow of commits `f
 | Antennas | none | 9 nets | whole sign-off run |
 | Static IR drop | 3% per rail | passes | whole sign-off run |
 | Routing, LVS | clean | pass | whole sign-off run |
-| DRC (kit deck) | clean | not finished: no marker in the front, back and well decks or in four of six extra rule sets; sets 0 and 4 still ran after 85 minutes at landing | whole sign-off run |
+| DRC (kit deck, extra rule sets included) | clean | no marker in 862 rules (91 minutes) | whole sign-off run, repeated to its end |
 | Power at typical: full / idle / one beam pair | idle at most 15%, one pair at most 40% of full | 78.96 mW / 15.90 mW (20.1%) / 33.76 mW (42.7%) | `scripts/power_workloads.sh` |
 | Flip-flops behind clock gates | at least 85% | 99.0% | `scripts/check_gating.tcl` |
 | Scan shift, 8 chains | exact lengths | passes | `scripts/scan_shift_sim.sh` |
