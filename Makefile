@@ -256,7 +256,7 @@ crossbar-latency:
 SIGNOFF_OUT ?= build/signoff/stowe_scr
 signoff: gds
 	@mkdir -p build
-	-signoff run signoff/stowe_scr.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
+	-signoff run signoff/stowe_scr.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
 	@status=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/$$check.out 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check (build/$$check.out)"; status=1; fi; done; \

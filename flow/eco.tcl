@@ -37,6 +37,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set before [dict create]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set before [$net getName] [net_pins $net]
@@ -224,7 +228,25 @@ foreach name [lsort -unique $antenna_nets] {
   }
 }
 puts "eco: [llength [lsort -unique $antenna_nets]] antenna nets, $diode_count diodes"
+# Legalize only the new and resized cells
+# With every cell free, legalizing the 167 hold buffers and 32 diodes of run
+# second-pass-64 moved neighbours enough that 1,462 nets were rerouted, and
+# some came back with detours: a 14 fF net rose to 272 fF, with 4.6 ns of
+# slew at the slow corner. Unchanged cells are locked around the legalizer.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] unchanged cells held in place while legalizing"
 global_connect
 
 # Reroute every net whose pins changed or moved
