@@ -234,14 +234,37 @@ The clock tree stage first stitches the scan chains (``flow/scan.tcl``, see
 the verification document), then buffers every port and the scan enable.
 
 The register tree of ``core_clk`` starts at a root buffer placed at the
-centre of the north band, where the engine is, and OpenROAD's tree builder
-grows it below that root with clusters of at most 8 sinks and a buffer every
-250 um. A tree buffer whose net still drives more than 8 sinks (the tree
-builder leaves a single level below a gate with few sinks) is split into
-groups of 8 by location. The tree builder balances the gated branches
-against the free ones by inserting delay ahead of the gates, so that the
-registers end between 3.5 and 4.25 ns at the slow corner. ``ring_clk`` gets a
-tree of its own from the same builder.
+centre of the north band, where the engine is. Before the tree is built,
+every clock gate farther than 20 um from the centre of its registers moves
+there, so that no gate drives its registers over a long wire. OpenROAD's
+tree builder then grows the tree below the root with clusters of at most 8
+sinks and a buffer every 250 um, from sg13g2_buf_2, buf_4 and buf_8 cells,
+with buf_8 at its roots and leaves. A tree buffer whose net still drives more
+than 8 sinks (the tree builder leaves a single level below a gate with few
+sinks) is split into groups of 8 by location. ``ring_clk`` gets a tree of
+its own from the same builder.
+
+The tree builder balances the gated branches against each other with chains
+of delay buffers ahead of the gates, where they toggle on every cycle
+whether a gate is open or not. ``flow/clock_balance.tcl`` takes those chains
+out and puts the latency back behind each gate: from the outermost gate in,
+each gate gets sg13g2_dlygate4sd3_1 delay cells and a closing sg13g2_buf_4
+between its output and its registers, as many as fit in the gap between the
+latest register under it and the latest register of the clock, and then
+buffers for what is left, with the delays per cell measured on the chains
+already placed. Registers under no gate get their chain ahead of the tree
+buffer that serves them alone. A gate whose enable then arrives too late
+takes delay cells from behind it to ahead of its clock pin in the routed ECO
+(``flow/eco.tcl``).
+
+Before repair, the clock tree stage also puts a buffer beside every SRAM
+output that has loads, driving all of them, and beside every SRAM input that
+logic drives, driving that pin alone (``flow/sram_pins.tcl``). Routed across
+the die, the SRAM outputs otherwise drove up to 101.5 fF against their
+64 fF limit, and three inputs slewed at up to 0.90 ns against 0.60 ns (run
+first-pass-64); the short wire left on each pin also keeps the SRAM's input
+gates clear of the antenna rule. Tie-driven SRAM pins share a tie cell with
+their neighbours along the SRAM's edge (``flow/floorplan.tcl``).
 
 The SRAM clock pins are taken off the core clock before the register tree is
 built. They get a tree of their own after it, built in the script: one root
@@ -253,14 +276,18 @@ SRAMs' slow-corner hold times (0.85 to 0.98 ns) against a flip-flop's clock
 to output, and read data gain the same time.
 
 ============================================ ===========================
-Figure (run first-pass-64, slow corner)      Value
+Figure (run second-pass-64, slow corner)     Value
 ============================================ ===========================
-Mean register clock arrival                  3.58 ns
+Clock gates moved among their registers      130 of 153
+Tree builder's delay buffers removed         262
+Delay cells behind the gates                 761 (4 rounds)
+Register arrivals at 10%, 50%, 90%, max      3.43 / 3.49 / 3.62 / 3.70 ns
+Mean register clock arrival                  3.55 ns
 SRAM clock pins, before the delay chain      0.97 ns
 Delay cells after the SRAM root              14
-SRAM clock pins, after the delay chain       2.93 ns (0.65 ns ahead)
-Tree buffers split for fanout                7
-Hold buffers inserted at this stage          687
+SRAM clock pins, after the delay chain       2.93 ns (0.62 ns ahead)
+Tree buffers split for fanout                6
+Hold buffers inserted at this stage          905
 ============================================ ===========================
 
 These figures rest on placement parasitics.
@@ -285,12 +312,16 @@ make images             4_place.png and 4_place_density.png
 make check-floorplan    checks the placed database against flow/settings.tcl
 make early              early sign-off, which must end in SIGNOFF PARTIAL
 make ci-flow            place, check-floorplan and early
-make cts                scan chains, port buffers, clock trees, repair at both
-                        corners: 5_cts.odb, scan_chains.txt
+make cts                scan chains, port buffers, SRAM pin buffers, clock
+                        trees, repair at both corners: 5_cts.odb,
+                        scan_chains.txt
 make grt                global route, repair, antennas, fill: 6_1_grt.odb
-make route              detailed route: 6_route.odb
-make finish             7_final.odb, 7_final.def, 7_final.v, stowe_scr.lef,
-                        stowe_scr.spef
+make route              detailed route, at most 24 iterations: 6_route.odb
+make eco                the sign-off command's parasitics of 6_route.odb at the
+                        slow and fast corners, then the routed ECO:
+                        6_3_eco.odb
+make finish             from 6_3_eco.odb: 7_final.odb, 7_final.def, 7_final.v,
+                        stowe_scr.lef, stowe_scr.spef
 make gds                final.gds from the DEF and the kit's layouts
 make signoff            the whole sign-off run and every own check
 ======================= ============================================================

@@ -22,9 +22,17 @@ first-pass-64 typ   64     routed    passes            -0.119  0        2
 first-pass-64 fast  64     routed    passes            -0.176  0        2
 routed-eco-1 slow   64     ECO       -0.073   -0.133   passes  0        0
 routed-eco-1 fast   64     ECO       passes            -0.020  0        0
+second-pass ECO 1   64     ECO       -0.978   -3.016   passes  0        0
+second-pass-64 slow 64     routed    +0.037   0        +0.066  0        0       64.2% of the core, fill aside
+second-pass-64 typ  64     routed    passes            +0.040  0        0
+second-pass-64 fast 64     routed    passes            -0.007  0        0
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 Records:
+
+* ``second-pass.rst``: the second pass to GDS, with the clock balance
+  behind the gates, the SRAM pin buffers, the two routed ECOs, the whole
+  sign-off run and the three power results.
 
 * ``first-pass.rst``: the first pass to GDS and the whole sign-off run, with
   its misses, worst paths, own checks and the three power results.
@@ -36,7 +44,8 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64.png`` (routed layout of first-pass-64),
+Pictures: ``img/route_n64_second.png`` (routed layout of second-pass-64),
+``img/route_n64.png`` (routed layout of first-pass-64),
 ``img/place_n64.png`` (placed layout at POINTS = 64),
 ``img/place_density_n64.png`` (placement density map at POINTS = 64) and
 ``img/place_n128.png`` (placed layout at POINTS = 128).
