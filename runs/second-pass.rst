@@ -90,18 +90,17 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/stowe_scr.toml -j 8 --record`` on ECO 2's
-``7_final.odb`` and ``final.gds`` (build/signoff/stowe_scr). When these
-results were landed every check had ended but drc, whose extra rule set 4
-(the latch-up rules) was still running after 100 minutes; the result
-databases of its front-end, back-end and well decks and of extra rule sets
-0, 1, 2, 3 and 5 held no marker. The verdict line and the row of
-``runs/signoff.csv`` are written only at the run's end, so neither is part
-of this record.
+``7_final.odb`` and ``final.gds`` (build/signoff/stowe_scr) ran every check
+to its end in about 110 minutes, drc in 106 of them: the kit's deck, extra
+rule sets included, with no marker, and the GDS held to the database. The
+verdict is SIGNOFF OPEN: every failing item is listed in
+``signoff/pending``. The run wrote its 16 figures to ``runs/signoff.csv``.
 
 Passed: lock, design, size, structure, bench (14 of 14), coverage,
 crossings, parasitics, equiv, placement, corners, grid, constrained,
 exceptions, macros, sdc, routing, power, gatesim (20 of 20), rtl, ir,
-mutants and lvs. Open, each listed in ``signoff/pending``:
+mutants, lvs, drc and goals; frozen, rebuilt, levels, faults and record had
+nothing to judge. Open, each listed in ``signoff/pending``:
 
 =========== ==================================================================
 Check       Figure

@@ -4,7 +4,7 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ![Routed layout, run second-pass-64](runs/img/route_n64_second.png)
 
-The design is **not signed off**. It is routed to GDS, and the whole `signoff run` of run second-pass-64 in both modes (every check ended but drc, still in its latch-up rule set at landing) leaves four small misses open: one fast-corner hold endpoint (-0.007 ns), one slew and one load over their limits, two antenna nets, and the port-register clock skew (0.519 ns of 0.5) with four clock pins over the slew limit. Each stands in `signoff/pending`. Setup closes, and the idle and one-beam power ratios now meet their limits. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. It is routed to GDS, and the whole `signoff run` of run second-pass-64, run to its end in both modes (SIGNOFF OPEN; drc, LVS and 23 other checks pass), leaves four small misses open: one fast-corner hold endpoint (-0.007 ns), one slew and one load over their limits, two antenna nets, and the port-register clock skew (0.519 ns of 0.5) with four clock pins over the slew limit. Each stands in `signoff/pending`. Setup closes, and the idle and one-beam power ratios now meet their limits. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Figures come from run second-pass-64 (RTL of commit `813e196`, flow of commits `
 | Antennas | none | 2 nets | whole sign-off run |
 | Static IR drop | 3% per rail | passes | whole sign-off run |
 | Routing, LVS | clean | pass | whole sign-off run |
-| DRC (kit deck, extra rule sets included) | clean | not finished at landing: the result databases of the front, back and well decks and of extra rule sets 0, 1, 2, 3 and 5 hold no marker; set 4 (latch-up) still ran after 100 minutes (first-pass-64: clean in 862 rules) | whole sign-off run |
+| DRC (kit deck, extra rule sets included) | clean | no marker in 862 rules (106 minutes) | whole sign-off run |
 | Power at typical: full / idle / one beam pair | idle at most 15%, one pair at most 40% of full | 64.11 mW / 8.79 mW (13.7%) / 23.52 mW (36.7%) | `scripts/power_workloads.sh` |
 | Flip-flops behind clock gates | at least 85% | 99.0% | `scripts/check_gating.tcl` |
 | Scan shift, 8 chains | exact lengths | passes | `scripts/scan_shift_sim.sh` |
