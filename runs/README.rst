@@ -28,6 +28,9 @@ second-pass-64 typ  64     routed    passes            +0.040  0        0
 second-pass-64 fast 64     routed    passes            -0.007  0        0
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
+holds the figures of the last whole sign-off run, run second-pass-64.
+
 Records:
 
 * ``second-pass.rst``: the second pass to GDS, with the clock balance
