@@ -35,14 +35,14 @@ export BUILD_DIR THREADS SDC_FILE RTL_FILES
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/pass_through.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/pass_through.tcl flow/place_bands.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 REPORT_INPUTS := $(BUILD_DIR)/4_place.odb flow/place_report.tcl flow/settings.tcl $(SDC_FILE)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/sram_pins.tcl flow/clock_balance.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
 ROUTE_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/settings.tcl
-FINISH_INPUTS := $(BUILD_DIR)/6_3_eco.odb flow/finish.tcl flow/settings.tcl
+FINISH_INPUTS := $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl flow/settings.tcl
 GDS_INPUTS := $(BUILD_DIR)/7_final.odb flow/settings.tcl
 
 # Replace the hash file only when the inputs' content changed
@@ -151,7 +151,23 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.hash
 	grep -q '^PASS  parasitics' $(BUILD_DIR)/6_2_parasitics.log
 	$(call run_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
 
-eco: $(BUILD_DIR)/6_3_eco.odb
+# Second ECO round: the sign-off command's extraction of the first round's
+# database, then repair again only where a figure is under the recheck margin
+ECO_TIMING_INPUTS := $(BUILD_DIR)/6_3_eco.odb flow/eco_timing.tcl flow/settings.tcl signoff/stowe_scr.toml \
+  constraints/stowe_scr_flow.sdc $(SDC_FILE)
+
+$(BUILD_DIR)/6_5_eco.hash: $(ECO_TIMING_INPUTS) FORCE
+	$(call hash_inputs,$(ECO_TIMING_INPUTS))
+
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_eco.hash
+	sed -e 's#^odb = .*#odb = "$(BUILD_DIR)/6_3_eco.odb"#' signoff/stowe_scr.toml > $(BUILD_DIR)/6_3_eco.toml
+	grep -q '^odb = "$(BUILD_DIR)/6_3_eco.odb"' $(BUILD_DIR)/6_3_eco.toml
+	$(call run_stage,6_4_parasitics,signoff run $(BUILD_DIR)/6_3_eco.toml --only parasitics -j $(THREADS) \
+	  --out $(BUILD_DIR)/6_4_parasitics)
+	grep -q '^PASS  parasitics' $(BUILD_DIR)/6_4_parasitics.log
+	$(call run_stage,6_5_eco,$(OPENROAD) flow/eco_timing.tcl)
+
+eco: $(BUILD_DIR)/6_5_eco.odb
 
 # Final database, netlist, abstract and parasitics
 $(BUILD_DIR)/7_final.hash: $(FINISH_INPUTS) FORCE

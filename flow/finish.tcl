@@ -4,8 +4,8 @@ source flow/settings.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# Read the routed database after the ECO
-read_db $build/6_3_eco.odb
+# Read the routed database after the second ECO round
+read_db $build/6_5_eco.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }

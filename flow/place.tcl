@@ -16,8 +16,12 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 # Fix the pass-through stages and their repeaters
 source flow/pass_through.tcl
 
+# Fence the north band's logic out of the south band for global placement
+source flow/place_bands.tcl
+
 # Global placement
 global_placement -density $place_density -timing_driven
+release_bands
 
 # Free the pass-through registers, so that repair can size them
 foreach inst $pass_stage_insts {

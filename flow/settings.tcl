@@ -155,5 +155,11 @@ set droute_end_iter 24
 set eco_setup_margin 0.08
 set eco_hold_margin 0.08
 set eco_electrical_margin 15
+# A second round (flow/eco_timing.tcl) repairs again if the sign-off
+# extraction of the first round's database leaves setup or hold under this
+# margin, or any slew or load violation: the first round times the nets
+# that it creates on placement estimates (run closure-64: +0.092 ns
+# estimated, -0.017 ns extracted at the same endpoint).
+set eco_recheck_margin 0.03
 set antenna_margin 30
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,198 @@
+# Stowe-SCR second ECO round: timing and electrical repair on fresh parasitics
+#
+# The first ECO (flow/eco.tcl) repairs on the sign-off command's extraction
+# of the routed database, but the nets that its repair creates or changes
+# are timed on placement estimates, which draw a straight wire where the
+# router must go round an SRAM. In run closure-64 that ECO reported +0.092 ns
+# at u_engine...g_lane[1].u_cmul.re_sum[8]_reg/D and sign-off read -0.017 ns
+# there. This round reads the sign-off command's extraction of the first
+# ECO's database. If setup (scan controls held off), hold (scan controls
+# free), slew and load all keep the recheck margin, it writes that database
+# unchanged. Otherwise it repairs once more with the ECO margins, reroutes
+# the touched nets and repairs their antennas, as the first round does.
+
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build/6_3_eco.odb
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set block [ord::get_db_block]
+read_spef -corner slow $build/6_4_parasitics/parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $build/6_4_parasitics/parasitics/fast_1p32V_m40C.spef
+
+# Judge the first ECO's result
+proc eco_timing_figures {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  # worst_slack_cmd gives seconds
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  return [list $setup $hold $slew $cap]
+}
+lassign [eco_timing_figures] setup hold slew cap
+puts [format "eco_timing: before, setup %.3f ns, hold %.3f ns, %d slew and %d load violations" $setup $hold $slew $cap]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_checks -path_delay min -digits 3
+
+if {$setup >= $eco_recheck_margin && $hold >= $eco_recheck_margin && $slew == 0 && $cap == 0} {
+  puts "eco_timing: every figure keeps the recheck margin of $eco_recheck_margin ns, the database is unchanged"
+  write_db $build/6_5_eco.odb.tmp
+  file rename -force $build/6_5_eco.odb.tmp $build/6_5_eco.odb
+  exit
+}
+
+# Record each net's pins and each instance's master
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair as the first round does, with the same margins
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+set_dont_use $hold_dont_use
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $eco_hold_margin
+lassign [eco_timing_figures] setup hold slew cap
+puts [format "eco_timing: after repair (new nets estimated), setup %.3f ns, hold %.3f ns, %d slew and %d load violations" \
+  $setup $hold $slew $cap]
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Reroute every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco_timing: $rerouted nets to reroute"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build/6_5_eco_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter $droute_end_iter
+
+# Repair antennas on the final wires, then check, as the first round does
+proc eco_antenna_nets {report_file} {
+  file delete -force $report_file
+  check_antennas -report_file $report_file
+  set nets {}
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} {
+        lappend nets $name
+      }
+    }
+    close $report
+  }
+  return [lsort -unique $nets]
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+set antenna_round 0
+while {[llength [set antenna_nets [eco_antenna_nets $build/6_5_eco_antenna.rpt]]] > 0 && $antenna_round < 3} {
+  global_route -start_incremental
+  set diodes {}
+  foreach name $antenna_nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $diode_master} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_timing_diode_$diode_count]
+      [$diode findITerm A] connect $net
+      lassign [$iterm getAvgXY] found x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend diodes $diode
+      incr diode_count
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build/6_5_eco_drc.rpt -save_guide_updates -verbose 1 \
+    -droute_end_iter $droute_end_iter
+  incr antenna_round
+  puts "eco_timing: antenna round $antenna_round, [llength $antenna_nets] nets, [llength $diodes] diodes"
+}
+puts "eco_timing: $antenna_round rounds of antenna repair on the routed wires, [llength $antenna_nets] nets left"
+
+# Fill again and connect the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/6_5_eco.odb.tmp
+file rename -force $build/6_5_eco.odb.tmp $build/6_5_eco.odb
