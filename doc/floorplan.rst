@@ -195,6 +195,32 @@ below 60%, and the placement report fails if it does not. Global placement
 runs with a target density of 0.60, which keeps the cells from packing more
 tightly anywhere in the band.
 
+South band fence
+~~~~~~~~~~~~~~~~
+
+The middle row blocks Metal2 to Metal4, so a vertical wire can cross it
+only in the two gaps between its SRAMs. In run closure-64 the placer drew
+the engine's last stages (``g_pair[1]`` and ``g_tail``) toward the output
+reorder and left 135 engine cells below the gain SRAM. A multiplier net
+from a cell above the SRAM to a register below it was routed round the SRAM
+(163 fF, 2.08 ns of slew at the slow corner) and missed setup by 0.017 ns.
+
+``flow/place_bands.tcl`` fences the south band's own logic during global
+placement: the cells of ``u_output`` and ``u_pass``, the pass-through
+repeaters, and every cell whose loads all lie among them or at output ports
+on the south edge. They form a group in an exclusive region below the band
+edge, so every other cell is kept above it. The fence is taken away after
+global placement, so that repair, legalization and the clock tree may
+place buffers anywhere.
+
+A fence the other way round, with the 37,000 north cells as the group and
+the north band as its region, did not converge: the 753 cells left outside
+still had an overflow of 0.76 after the placer's 5,000 iterations. With the
+south set as the group, a trial placement at 8 threads (trial-r2, the flow
+of commit ``11a8c60``) converged in 454 iterations and left no engine cell
+below the band edge, at +0.243 ns of setup slack (+0.276 ns in closure-64,
+without the fence).
+
 Power grid
 ----------
 
@@ -354,8 +380,10 @@ make grt                global route, repair, antennas, fill: 6_1_grt.odb
 make route              detailed route, at most 24 iterations: 6_route.odb
 make eco                the sign-off command's parasitics of 6_route.odb at the
                         slow and fast corners, then the routed ECO:
-                        6_3_eco.odb
-make finish             from 6_3_eco.odb: 7_final.odb, 7_final.def, 7_final.v,
+                        6_3_eco.odb; the sign-off command's parasitics of
+                        that, then a second round that repairs only below
+                        the recheck margin: 6_5_eco.odb
+make finish             from 6_5_eco.odb: 7_final.odb, 7_final.def, 7_final.v,
                         stowe_scr.lef, stowe_scr.spef
 make gds                final.gds from the DEF and the kit's layouts
 make signoff            the whole sign-off run and every own check
