@@ -293,10 +293,13 @@ clock-report: finish
 	  tee $(BUILD_DIR)/clock_report.log
 
 # Whole sign-off run and the own checks, each run to its end
+# SIGNOFF_FLAGS=--release runs the release bars instead, which compare the
+# figures with the committed runs/signoff.csv and allow nothing open.
 SIGNOFF_OUT ?= build/signoff/stowe_scr
+SIGNOFF_FLAGS ?= --record
 signoff: gds
 	@mkdir -p build
-	-signoff run signoff/stowe_scr.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
+	-signoff run signoff/stowe_scr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
 	@status=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/$$check.out 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check (build/$$check.out)"; status=1; fi; done; \
