@@ -8,8 +8,9 @@
 # there. This round reads the sign-off command's extraction of the first
 # ECO's database. If setup (scan controls held off), hold (scan controls
 # free), slew and load all keep the recheck margin, it writes that database
-# unchanged. Otherwise it repairs once more with the ECO margins, reroutes
-# the touched nets and repairs their antennas, as the first round does.
+# unchanged. Otherwise it repairs what is under that margin once more, with
+# the ECO margins, reroutes the touched nets and repairs their antennas, as
+# the first round does.
 
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
@@ -80,13 +81,23 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Repair as the first round does, with the same margins
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+# Repair only what is under the recheck margin, with the first round's margins
+# A trial of this round on the closure-64 database that repaired hold as
+# well as setup put 129 hold buffers on pt_in paths that sign-off read at
+# +0.039 ns or more, and 56 of those input nets then broke the antenna rule.
+# Each repair runs only where its own figure needs it.
+if {$slew > 0 || $cap > 0} {
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+}
 set_dont_use $hold_dont_use
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $eco_hold_margin
+if {$setup < $eco_recheck_margin} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+if {$hold < $eco_recheck_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 lassign [eco_timing_figures] setup hold slew cap
 puts [format "eco_timing: after repair (new nets estimated), setup %.3f ns, hold %.3f ns, %d slew and %d load violations" \
   $setup $hold $slew $cap]
