@@ -30,12 +30,19 @@ closure-64 ECO 1    64     ECO       -0.020   -0.020   passes  0        0
 closure-64 slow     64     routed    -0.017   -0.017   +0.068  0        0       64.3% of the core, fill aside
 closure-64 typ      64     routed    passes            +0.065  0        0
 closure-64 fast     64     routed    passes            +0.039  0        0
+release-64a place   64     placement +0.243   0        not run not run  not run fenced south band, trial-r2 (same flow)
+release-64a GRT     64     global    -0.18    -1.31    +0.02   0        not run scan_en free; +0.21 with scan held (placement RC)
+release-64a ECO 1   64     ECO       +0.198            -0.469  0        0       5 slew and 10 load violations
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
 holds the figures of the last whole sign-off run, run closure-64.
 
 Records:
+
+* ``release.rst``: two clean builds of the flow with the south band fence
+  and the second ECO round, through the ECO stages, with the causes of the
+  hold, slew and load misses that the first round left.
 
 * ``closure.rst``: the closure pass from a clean clone, class by class:
   the pass-through stages and repeaters, antennas, hold, setup and clocks,
@@ -58,7 +65,8 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64_closure.png`` (routed layout of closure-64),
+Pictures: ``img/place_n64_fence.png`` (placed layout with the south band
+fence, release-64a), ``img/route_n64_closure.png`` (routed layout of closure-64),
 ``img/route_n64_second.png`` (routed layout of second-pass-64),
 ``img/route_n64.png`` (routed layout of first-pass-64),
 ``img/place_n64.png`` (placed layout at POINTS = 64),

@@ -219,3 +219,6 @@ an earlier make of the same targets while the sign-off run went on: final floorp
 8 chains, four-state, crossbar latency 5 cycles, hand-off views (42 arcs
 within 2 ps of flat timing), and power at typical of 63.68 mW at full load,
 8.45 mW idle (13.3%) and 23.18 mW with one beam pair (36.4%).
+
+The next pass, with the south band fence and a second ECO round, is
+recorded in ``release.rst``.
