@@ -58,9 +58,11 @@ Second ECO round    2 buffers in 11 nets for slew and load, 60 hold
                     buffers; estimated hold +0.080 ns with 2 slew and 8
                     load violations left; 117 nets rerouted; then
                     a diode round for 26 ``pt_in_data`` nets and two
-                    others over the antenna ratio, whose detailed route
-                    still had 374 violations after its tenth iteration in
-                    both builds when this record was written
+                    others over the antenna ratio (34 diodes), whose
+                    detailed route stopped at its limit of 24 iterations
+                    with 30 violations left; 3 nets still over the ratio,
+                    and a second diode round running in both builds when
+                    this record was written
 =================== ==========================================================
 
 Setup: the cause and the fix
@@ -156,7 +158,8 @@ Where the runs stand
 --------------------
 
 When this record was written, both builds were in the second ECO round's
-first diode round, and neither had reached the final database. No sign-off
+second diode round, after a first whose detailed route had stopped at 24
+iterations with 30 violations, and neither had reached the final database. No sign-off
 run of this flow has been made, so the hold, slew, load and antenna figures
 after the second round are not known. The second round repaired hold to an
 estimated +0.080 ns with 60 buffers and left 2 slew and 8 load violations

@@ -4,7 +4,7 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ![Routed layout, run closure-64](runs/img/route_n64_closure.png)
 
-The design is **not signed off**. The last whole sign-off run that ended is that of run closure-64 (flow of commit `85aaff5`): SIGNOFF FAIL with 28 checks passed and one setup endpoint at -0.017 ns, on a multiplier net that the placer had split across the gain SRAM. The flow on main answers that cause with a fence that keeps the north band's logic out of the south band during global placement (`flow/place_bands.tcl`) and a second ECO round on the sign-off command's extraction of the first round's result (`flow/eco_timing.tcl`). Runs release-64a and release-64b, two clean builds of that flow (`runs/release.rst`), reached +0.198 ns of setup after the first ECO round, but the first round's hold and clock buffers on nets that now cross the middle row left hold at -0.469 ns and fifteen slew and load violations, which the second round repairs on estimates. When this README was written, the second round of both builds was still rerouting after a diode round (374 router violations left after ten iterations), so no sign-off run of the current flow has been made and `signoff/pending` lists nothing. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. The last whole sign-off run that ended is that of run closure-64 (flow of commit `85aaff5`): SIGNOFF FAIL with 28 checks passed and one setup endpoint at -0.017 ns, on a multiplier net that the placer had split across the gain SRAM. The flow on main answers that cause with a fence that keeps the north band's logic out of the south band during global placement (`flow/place_bands.tcl`) and a second ECO round on the sign-off command's extraction of the first round's result (`flow/eco_timing.tcl`). Runs release-64a and release-64b, two clean builds of that flow (`runs/release.rst`), reached +0.198 ns of setup after the first ECO round, but the first round's hold and clock buffers on nets that now cross the middle row left hold at -0.469 ns and fifteen slew and load violations, which the second round repairs on estimates. When this README was written, the second round of both builds was in its second diode round, after a first whose detailed route stopped at its 24-iteration limit with 30 router violations, so no sign-off run of the current flow has been made and `signoff/pending` lists nothing. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
