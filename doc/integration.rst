@@ -8,18 +8,13 @@ VSS at 1.2 V) and two clocks. ``core_clk`` runs the datapath at 7.5 ns and
 guide tells you how to place the block in the chip, feed it, clock it and
 time it from its views.
 
-Unless a table names another source, the figures come from run closure-64
-(flow of commit ``85aaff5``): the final database in ``build/flow``, its whole
-sign-off run in ``build/signoff/stowe_scr``, its power runs in
-``build/power`` and the views that ``make views`` builds from that database.
-The layout of run release-64e passed the whole sign-off run
-(``runs/release.rst``), but no views have been built from it yet. The
-whole sign-off run of closure-64 ended in
-SIGNOFF FAIL on one setup miss inside the block, and every other check
-passed or did not apply. The miss is described at the end. The flow has
-since changed placement and the routed ECO (``runs/release.rst``), and no
-views have been issued from a layout of the changed flow, so these views
-and figures stay those of closure-64.
+Unless a table names another source, the figures come from run release-64e
+(RTL of commit ``813e196``, flow of commit ``6833be2``): the final database in
+``build/flow``, its whole sign-off run in ``build/signoff/stowe_scr``, its
+power runs in ``build/power`` and the views that ``make views`` built from
+that database in the same ``make signoff``. The whole sign-off run of
+release-64e ended in SIGNOFF PASS in both modes at every corner, and every
+own check passed, the view check included (``runs/release.rst``).
 
 Views
 -----
@@ -68,7 +63,7 @@ interleaved with other ports, so the positions below give the span of each
 port. The position of every pin is in ``stowe_scr_pins.txt``.
 
 The table was written by ``python3 flow/views_tables.py --rst`` from the LEF
-of run closure-64. The outline and every pin are where they were in run
+of run release-64e. The outline and every pin are where they were in run
 second-pass-64.
 
 ================== ====== ===== ====== ==================
@@ -111,22 +106,26 @@ pt_in_valid        input  west  Metal3 y 231.84
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so your router
 reaches each pin from outside the block only. Signal wiring inside the block
 uses Metal2 to Metal5. The LEF carries no antenna figures, so a long chip
-wire into an input pin is not seen by the chip's antenna check. In the flow
-of commit ``5319dcd`` and later, the block has its own antenna diode
-(``sg13g2_antennanp``, instance ``port_diode_N``) beside each of its 218
-data inputs, put in before global routing; the layout of closure-64, which
-the views below describe, has none. Until views of a later run are issued,
-place an antenna diode beside the block at every input that your wiring
-reaches over a long route.
+wire into an input pin is not seen by the chip's antenna check. Each of the
+block's 218 data inputs has its own antenna diode on its net
+(``sg13g2_antennanp``, instances ``port_diode_0`` to ``port_diode_217``),
+put in at the pin before global routing and then legalized. The cells beside
+the pins were placed by then, so in release-64e 214 of the diodes stand more
+than 50 um from their pin, up to 143 um (``pt_in_data[0]``). Whether a diode
+protects your wire depends on the layers of the block's wire from the pin to
+the diode, and no antenna check of the chip with the block's GDS has been
+run, so place a diode of your own beside the block at every input that your
+wiring reaches over a long route.
 
 The Liberty gives each pin's capacitance, which includes the block's own wire
-from the pin to its first cell. In the slow view every signal pin is below
-40 fF except four ``pt_in_data`` pins (``pt_in_data[9]``, ``[28]``, ``[50]``
-and ``[67]``), which reach 53 fF because their hold buffers were placed about
-0.1 mm from the pin. The ``pt_in_data`` pins average 19 fF, against up to
-0.36 pF in run second-pass-64, because the first pass-through stage now stands
-beside them (see below). ``core_clk`` presents 112 fF and ``ring_clk``
-150 fF. The block was timed with every input driven by sg13g2_buf_4 and every
+from the pin to its first cell, its diode and any hold buffer on the net. In
+the slow view of release-64e the ``pt_in_data`` pins average 44 fF, and 43 of
+the 128 are above 40 fF, up to 109 fF (``pt_in_data[72]``, whose hold buffer
+and diode stand about 95 um north of the pin, since the first pass-through
+stage fills the rows beside the pins). Of the other inputs, ten receive data
+pins, ``rx2_tvalid`` and ``scan_en`` reach 41 to 53 fF and the rest are below
+40 fF; every output pin is below 32 fF. ``core_clk`` presents 93 fF and
+``ring_clk`` 146 fF. The block was timed with every input driven by sg13g2_buf_4 and every
 output loaded with 20 fF, and the views carry no slew or capacitance limits of
 their own, so keep your drivers at least that strong and your loads near
 20 fF, or buffer beside the pins.
@@ -151,7 +150,7 @@ Metal1       horizontal 0.44 um  rows      cell rails
 VSS and VDD straps alternate every 37.8 um. The first VSS strap is centred at
 x = 25.60 um and the first VDD strap at x = 63.40 um, and the last straps are
 VSS at 1,840.00 um and VDD at 1,877.80 um (``stowe_scr_pins.txt`` of run
-closure-64). Feed the block by crossing the straps with TopMetal2 straps of
+release-64e). Feed the block by crossing the straps with TopMetal2 straps of
 your grid and dropping TopVia2 onto them, or by continuing the straps beyond
 the north and south edges.
 
@@ -161,15 +160,16 @@ an ideal supply, so your grid's drop up to the straps adds to it.
 ============ ============= =============== ==================================
 Net          Worst drop    Share of 1.2 V  Worst point (um)
 ============ ============= =============== ==================================
-VDD          3.43 mV       0.29%           1,904.61, 162.71
-VSS          1.55 mV       0.13%           1,905.12, 219.24
+VDD          3.50 mV       0.29%           1,904.61, 162.71
+VSS          1.49 mV       0.12%           209.64, 218.86
 ============ ============= =============== ==================================
 
-These are estimates at the typical corner, at the 63.7 mW of the full
+These are estimates at the typical corner, at the 63.3 mW of the full
 workload (about 53 mA from VDD), from the ``ir`` check of the whole sign-off
-run of run closure-64, which passed. Both worst points lie at the east edge,
-beside the ``pt_out`` port buffers and the second pass-through stage. The
-specification allows 3% per rail in the block.
+run of release-64e, which passed. The worst VDD point lies at the east edge,
+beside the ``pt_out`` port buffers and the second pass-through stage, and the
+worst VSS point at a pass-through repeater beside the first stage in the
+west. The specification allows 3% per rail in the block.
 
 Power
 -----
@@ -178,14 +178,14 @@ Power
 parasitics over each workload's steady window. All three are estimates at the
 typical corner in functional mode, from activity of a simulation without cell
 delays, so glitch power is left out (``scripts/power_workloads.sh``, run
-closure-64).
+release-64e).
 
 ============ ========== ============= ============== ============ ========================= ==============
 Workload     Total (mW) Internal (mW) Switching (mW) Leakage (mW) Window (ns)               Corner
 ============ ========== ============= ============== ============ ========================= ==============
-workload     63.68      45.71         17.95          0.0135       319,942 to 354,502        typ_1p20V_25C
-idle         8.45       4.89          3.55           0.0132       13,222.5 to 47,782.5      typ_1p20V_25C
-one_beam     23.18      15.79         7.38           0.0135       103,942 to 138,502        typ_1p20V_25C
+workload     63.27      45.85         17.41          0.0136       319,942 to 354,502        typ_1p20V_25C
+idle         8.65       4.96          3.68           0.0134       13,222.5 to 47,782.5      typ_1p20V_25C
+one_beam     23.22      15.87         7.34           0.0137       103,942 to 138,502        typ_1p20V_25C
 ============ ========== ============= ============== ============ ========================= ==============
 
 Clocks
@@ -209,32 +209,34 @@ balance to, because every port budget counts from it.
 Clock      Corner  Mean register arrival Earliest to latest    Mean arrival, sign-off
                    from the pin (ns)     clock pin (ns)        (ns)
 ========== ======= ===================== ===================== ======================
-core_clk   slow    3.057                 1.719 to 3.358        3.273
-core_clk   typ     1.906                 1.074 to 2.106        2.028
-core_clk   fast    1.256                 0.707 to 1.402        1.322
-ring_clk   slow    0.697                 0.665 to 0.713        0.946
-ring_clk   typ     0.457                 0.431 to 0.469        0.589
-ring_clk   fast    0.319                 0.301 to 0.327        0.387
+core_clk   slow    3.280                 1.847 to 3.647        3.469
+core_clk   typ     2.047                 1.155 to 2.288        2.155
+core_clk   fast    1.356                 0.765 to 1.554        1.415
+ring_clk   slow    0.664                 0.623 to 0.687        0.922
+ring_clk   typ     0.432                 0.400 to 0.448        0.572
+ring_clk   fast    0.300                 0.278 to 0.311        0.375
 ========== ======= ===================== ===================== ======================
 
-The first two columns are from the views of run closure-64, with an ideal
+The first two columns are from the views of run release-64e, with an ideal
 edge at the pin (``scripts/check_views.sh`` and the rising Liberty arcs). The
 last column is from ``scripts/report_clock_groups.sh`` on the final database
-and the parasitics of the whole sign-off run of closure-64, where the pin is
+and the parasitics of the whole sign-off run of release-64e, where the pin is
 driven by sg13g2_buf_4 as in the sign-off constraints, so it includes that
 buffer's delay.
 
 Balance ``core_clk`` so that it reaches the block's pin earlier than your
-registers at the block's ports by the mean register arrival: 3.06 ns at slow,
-1.91 ns at typical and 1.26 ns at fast. Your tree is built from the same kit
+registers at the block's ports by the mean register arrival: 3.28 ns at slow,
+2.05 ns at typical and 1.36 ns at fast. Your tree is built from the same kit
 cells, so a branch that matches at one corner stays close at the others, but
 check all three with the views. Any difference that remains comes out of the
 port budgets, on the setup side in one direction and on the hold side in the
-other. Inside the block the 506 ``core_clk`` port registers lie within
-0.178 ns of the mean at slow, 0.128 ns at typical and 0.123 ns at fast (the
+other. Inside the block the 505 ``core_clk`` port registers lie within
+0.340 ns of the mean at slow, 0.221 ns at typical and 0.190 ns at fast (the
 specification's limit is 0.5 ns), and the budgets already allow for that
-spread. The 54 ``ring_clk`` port registers lie within 0.024 ns of their mean.
-These spreads are from ``scripts/report_clock_groups.sh`` of run closure-64.
+spread. The latest are north and south port registers; those of the west and
+east edges lie within 0.153 ns at slow. The 54 ``ring_clk`` port registers
+lie within 0.036 ns of their mean. These spreads are from
+``scripts/report_clock_groups.sh`` of run release-64e.
 
 ``ring_clk`` is independent of ``core_clk``. Every path between the two
 domains inside the block passes a two-flop synchronizer or a held
@@ -329,7 +331,7 @@ Chain  Clock      Ports            Length
 7      ring_clk   scan_in/out[7]   62
 ====== ========== ================ ======
 
-The lengths are those of ``scan_chains.txt`` of run closure-64, and the
+The lengths are those of ``scan_chains.txt`` of run release-64e, and the
 scan shift simulation on its final netlist passed with exactly these lengths.
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both resets high and
 run both clocks at 40 ns (25 MHz). Every timed port then has a 10 ns budget.
@@ -346,7 +348,7 @@ their input is 1, behind their own clock gate. ``pt_out_data`` changes only
 when a valid word arrives, and it is 0 after a core reset.
 
 Both stages are fixed ahead of global placement by ``flow/pass_through.tcl``.
-In the layout of run closure-64 the first stage stands beside the ``pt_in``
+In the layout of run release-64e the first stage stands beside the ``pt_in``
 pins on the west edge (x = 18 to 228 um) and the second beside the ``pt_out``
 pins on the east edge (x = 1,708 to 1,901 um), both between y = 163 and
 231 um. The 129 wires from the first stage to the second cross the block
@@ -388,34 +390,36 @@ the block's sign-off included:
 
 The table compares the views with flat timing of the routed netlist on the
 sign-off SPEF of the same corner, in OpenSTA, for the ports that
-``scripts/check_views.sh`` samples. Model and flat timing, both without
-derates, agree within 2 ps on all 42 arcs. The margin is flat timing with
-the sign-off derates less the model, and it was largest on these ports:
+``scripts/check_views.sh`` samples (run release-64e). Model and flat timing,
+both without derates, agree within 2 ps on all 42 arcs. The margin is flat
+timing with the sign-off derates less the model, and it was largest on these
+ports:
 
 ====== ============== ================= ========== ============ ===========
 Corner Port           Arc               Model (ns) Derated (ns) Margin (ns)
 ====== ============== ================= ========== ============ ===========
-slow   rx0_tdata[0]   hold              2.032      2.230        +0.198
-slow   rx0_tdata[0]   setup             -1.803     -1.607       +0.196
-slow   pt_in_valid    hold              2.048      2.228        +0.180
-slow   ring_in_valid  setup             2.260      2.425        +0.165
-slow   tx0_tvalid     clock-to-output   3.944      4.143        +0.199
-typ    rx0_tdata[0]   hold              1.305      1.429        +0.124
-typ    rx0_tdata[0]   setup             -1.158     -1.035       +0.123
-fast   rx0_tdata[0]   hold              0.904      0.987        +0.083
-fast   rx0_tdata[0]   setup             -0.816     -0.733       +0.083
+slow   rx0_tdata[0]   setup             -2.136     -1.899       +0.237
+slow   rx0_tdata[0]   hold              2.484      2.696        +0.212
+slow   pt_in_valid    hold              2.326      2.516        +0.190
+slow   ring_in_valid  setup             2.114      2.267        +0.153
+slow   tx0_tvalid     clock-to-output   4.056      4.259        +0.203
+typ    rx0_tdata[0]   setup             -1.356     -1.210       +0.146
+typ    rx0_tdata[0]   hold              1.581      1.712        +0.131
+fast   rx0_tdata[0]   setup             -0.935     -0.839       +0.096
+fast   rx0_tdata[0]   hold              1.081      1.169        +0.088
 ====== ============== ================= ========== ============ ===========
 
 The clock-to-output margin is the 5% late derate of the arc, which your own
 derate restores. The minimum clock-to-output arcs come out 5% shorter with the
-early derate (-0.194 ns for ``tx0_tvalid`` at slow), which your own early
-derate gives in the same way. On the sampled inputs the margin reached 0.20 ns
-at slow, 0.12 ns at typical and 0.08 ns at fast for ``core_clk``, and 0.17,
-0.10 and 0.06 ns for ``ring_clk`` (figures from the views of run closure-64).
+early derate (-0.202 ns for ``tx0_tvalid`` at slow), which your own early
+derate gives in the same way. On the sampled inputs the margin reached 0.24 ns
+at slow, 0.15 ns at typical and 0.10 ns at fast for ``core_clk``, and 0.15,
+0.09 and 0.06 ns for ``ring_clk`` (figures from the views of run release-64e).
 It is about 5% of the capture clock's insertion delay plus the data delay
-inside the block, so an input captured on the latest branch (3.36 ns at slow)
-needs about 0.02 ns more. Keep that margin on the setup and hold of every
-input, or time the ports flat.
+inside the block, so an input captured on the latest branch (3.65 ns at slow,
+against a mean of 3.28 ns) needs about 0.02 ns more, an estimate from that
+rule and not measured port by port. Keep that margin on the setup and hold of
+every input, or time the ports flat.
 
 A few more properties of the views need care:
 
@@ -477,15 +481,11 @@ Not run or not judged:
   dynamic drop
 * flat timing of every arc, since only seven ports are compared
 
-Run closure-64 is not signed off. Its whole sign-off run ended in SIGNOFF
-FAIL with 28 checks passed and one item of the slack check failed. One setup
-endpoint of 13,769 misses by 0.017 ns at the slow corner, on a transform
-multiplier path from
-``u_engine.u_lanes.g_pair[1].g_twiddle.u_rotator.cosine[2]_reg/Q`` to
-``u_engine.u_lanes.g_pair[1].g_twiddle.u_rotator.g_lane[1].u_cmul.re_sum[8]_reg/D``,
-and it is now listed in ``signoff/pending``. The path runs between two
-registers inside the block, so no arc of the views depends on it. Hold
-passes at every corner, and so do slew and load, antennas, clock-pin slew
-and port-register skew, static IR drop, LVS and DRC (the kit deck with its
-extra rule sets, no marker, 105 minutes). The views
-describe this layout as it stands.
+The layout that these views describe is signed off. The whole sign-off run
+of release-64e ended in SIGNOFF PASS with 29 checks passed: setup +0.023 ns
+at the slow corner, hold +0.138, +0.138 and +0.074 ns at slow, typical and
+fast in both modes, every clock pin within 150 ps at typical (worst 127.1 ps),
+port-register skew, slew and load, antennas, static IR drop, LVS and DRC (the
+kit deck with its extra rule sets, no marker, 87 minutes). The worst setup
+path runs between two registers inside the block, so no arc of the views
+depends on it.
