@@ -480,6 +480,12 @@ Not run or not judged:
 * power and static drop at the slow and fast corners, and any peak or
   dynamic drop
 * flat timing of every arc, since only seven ports are compared
+* metal and active density: the block's GDS holds filler cells but no metal
+  or active fill, and no sign-off run checked density, so the chip's fill
+  and density check must cover the block's area
+* the kit's extra DRC rule sets in the release run: the sign-off command
+  leaves them out of a release run of over 10,000 cells, and they passed in
+  the whole run of release-64e
 
 The layout that these views describe is signed off. The whole sign-off run
 of release-64e ended in SIGNOFF PASS with 29 checks passed: setup +0.023 ns

@@ -40,6 +40,7 @@ release-64d slow    64     routed    +0.027   0        +0.139  0        0       
 release-64d typ     64     routed    passes            +0.138  0        0
 release-64d fast    64     routed    passes            +0.075  0        0
 release-64e         64     routed    +0.023   0        +0.074  0        0       whole sign-off run, SIGNOFF PASS
+release-1.0         64     routed    +0.023   0        +0.074  0        0       release run on release-64e, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
@@ -52,7 +53,8 @@ Records:
   and the second ECO round (release-64a, -64b), then with far-register
   buffers at the tree stage and diodes at the data inputs (release-64c,
   through the first ECO round, and release-64d), with the causes of the
-  hold, slew and load misses that each first round left.
+  hold, slew and load misses that each first round left; release-64e,
+  which passed sign-off, and the release run release-1.0 on its build.
 
 * ``closure.rst``: the closure pass from a clean clone, class by class:
   the pass-through stages and repeaters, antennas, hold, setup and clocks,

@@ -391,12 +391,43 @@ clock report by group, which reads the worst clock pin at typical at
 clean build: its stages up to the second parasitics are those of
 release-64d.
 
+Release run release-1.0
+-----------------------
+
+The release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in
+the clone of release-64e, brought to commit ``4ca14b4`` (which adds only
+the record of release-64e, its ``runs/signoff.csv`` and documents), in the
+same build folder. Make found every stage's inputs unchanged in content and
+ran only the sign-off run and the own checks. The sign-off run took 19
+minutes and ended::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS stowe_scr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared the run's 16 figures with ``runs/signoff.csv`` of
+release-64e, and each was equal (setup +0.022802 ns, hold +0.073661 ns,
+63.273 mW, 2,725,898.755 um of wire). ``signoff/pending`` was empty. Not
+applicable: ``frozen`` (the configuration freezes nothing), ``rebuilt`` (no
+committed view is listed), ``levels`` (no hardened block inside) and
+``faults`` (no planted fault is listed). In a release run of over 10,000
+cells the sign-off command runs the kit's deck without its extra rule sets
+(590 rules, done 16 minutes into the run, no marker); the whole run of
+release-64e ran them (862 rules, done 87 minutes into its run, no marker). Neither run checked density, since the
+block carries no metal fill. Every own check passed after it, with the
+figures of release-64e: 51,579 placed cells, 65.0% of the core, north band
+57.6%, 99.0% of flip-flops gated, the eight chains shifted at their exact
+lengths, no unknown data output after reset, 63.273 / 8.651 / 23.223 mW
+(estimates at typical), crossbar latency 5 cycles, the views within 2 ps of
+flat timing and the clock report.
+
 What stays open
 ---------------
 
-* Release-64e passed sign-off and every own check, but not from a clean
-  build; a clean ``make signoff`` of the current commit and the release
-  run have not been run.
+* Release-64e passed sign-off, the release run and every own check, but
+  not from a clean build; a clean ``make signoff`` of the release commit has
+  not ended yet.
 * The tree stage still hangs far-register buffers on a tree buffer with
   long wires; the second ECO round repairs the clock pins that this slows,
   but the tree stage itself does not yet size such a buffer for its load.

@@ -1,0 +1,136 @@
+Stowe-SCR release 1.0 notes
+===========================
+
+Release 1.0 hands ``stowe_scr`` over as a hard block in IHP SG13G2: one flat
+level of 1,917.60 x 1,198.26 um with seven 256x32 SRAMs, ``core_clk`` at
+7.5 ns and ``ring_clk`` at 40 ns. These notes say what was run on it, with
+the run that made each result, and what was not run. The run records are in
+``runs/release.rst``, and the guide for placing the block in a chip is
+``doc/integration.rst``.
+
+Content
+-------
+
+The release is built from the design, flow, constraints and sign-off
+configuration of commit ``4ca14b4``: RTL frozen at commit ``813e196``, flow
+of commit ``6833be2``. Commits after ``4ca14b4`` change only the README,
+``doc/`` and ``runs/``.
+
+========================= ====================================================
+Item                      Where
+========================= ====================================================
+RTL                       ``rtl/``, top module ``stowe_scr``
+Constraints               ``constraints/stowe_scr_func.sdc``,
+                          ``constraints/stowe_scr_shift.sdc``
+Sign-off configuration    ``signoff/stowe_scr.toml`` with the specification's
+                          limits, ``signoff/pending`` empty
+Flow                      ``Makefile`` and ``flow/``, ``make signoff``
+Views                     ``make views``: GDS, LEF, netlist with scan, Liberty
+                          and SPEF at slow, typical and fast, both SDC files,
+                          the pin table and the power table, in
+                          ``build/flow/views``
+Documents                 specification (``doc/plan.rst``), interface,
+                          floorplan, integration guide, verification notes
+========================= ====================================================
+
+The views are built files and are not committed. ``make views`` rebuilds
+them from the final database, and ``make check-views`` checks them.
+
+What was run
+------------
+
+The runs below are on the layout of run release-64e (``runs/release.rst``).
+Each sign-off run is the machine's ``signoff`` command, version 1.6d, run
+as installed.
+
+* Whole sign-off run with ``--record``, run release-64e
+  (``make signoff THREADS=8``): SIGNOFF PASS, 29 checks passed. It covered
+  function (bench, coverage, mutants, gate-level runs), equivalence,
+  structure, crossings, placement, grid, routing, antennas, power, static IR
+  drop, DRC with the kit's extra rule sets, LVS, parasitics, timing in both
+  modes at three corners, clocks, slew and load, and the constraints.
+* Release run, run release-1.0
+  (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``): SIGNOFF PASS, 30
+  checks passed, nothing open. The same checks, with the figures compared
+  with ``runs/signoff.csv``, and DRC without the kit's extra rule sets, which
+  the command leaves out of a release run of over 10,000 cells.
+* Own checks after each of the two runs, all passed: final floorplan
+  figures, clock gating, scan shift simulation of the final netlist,
+  four-state simulation, the three power workloads, crossbar latency, the
+  views and the clock report by group.
+* ``make test`` in CI, passed: model, unit tests and assertions, four-state
+  simulation, bench, coverage and mutants by the sign-off command, and the
+  flow to placement with the early sign-off run.
+
+Main figures of release-64e, which the release run read again: setup
++0.023 ns at the slow corner, hold +0.138, +0.138 and +0.074 ns at slow,
+typical and fast in both modes, worst clock pin 127.1 ps at typical against
+150 ps, port registers within 0.340 ns of their mean at slow against 0.5 ns,
+51,579 placed cells at 65.0% of the core, static drop 0.29% on VDD, and
+63.27 mW at full load with 8.65 mW (13.7%) idle and 23.22 mW (36.7%) for one
+beam pair.
+
+What was not run or not judged
+------------------------------
+
+* Any chip-level check with the views: placement, routing, timing, the
+  antenna check of chip wires into the block's pins, and the LEF and GDS
+  together.
+* Metal and active density. The block's GDS has filler cells and no fill
+  shapes, and no run checked density.
+* The capture mode of scan (``scan_mode`` at 1 and ``scan_en`` at 0), which
+  no constraint file times, and test patterns, of which none were generated.
+* Power and static drop at the slow and fast corners, dynamic or peak drop,
+  and glitch power.
+* Flat timing of every port against the views: seven ports are compared at
+  each corner.
+* The flow's own LVS target (``make lvs``), which fails as installed; LVS is
+  the sign-off command's.
+* A clean rebuild of the release commit to the end: run release-64f
+  (``make signoff THREADS=8`` in a clean clone of ``4ca14b4`` with an empty
+  build folder) had not ended when these notes were written.
+
+Estimates
+---------
+
+These figures rest on typical-only or abstract models and are estimates:
+the three power results (typical corner, activity from a simulation without
+cell delays), the static drop (typical corner, ideal supplies at the
+TopMetal1 straps), and the arc margin rule of the integration guide for
+inputs captured on the latest branch.
+
+Known weaknesses
+----------------
+
+* The global-route stage does not repeat bit for bit at 8 threads (its
+  pin-access records differ between builds), although every stage has given
+  the same figures in each clean build (``runs/grt-repeatability.rst``).
+* The tree stage hangs far-register buffers on a tree buffer with long wires;
+  the second ECO round repairs the clock pins that this slows, but the tree
+  stage does not size that buffer for its load.
+* The nets between the engine and the output reorder cross the middle row in
+  its two gaps and are left to repair, without designed repeaters.
+* The engine's worst setup path closes only by the ECO's pin swap, at
+  +0.023 ns.
+* Separate leaf buffers for the port registers of each edge and a scan
+  stitching order between gated branches were not built.
+* 43 of the 128 ``pt_in_data`` pins load the chip's driver with more than
+  40 fF (up to 109 fF), and 214 of the 218 input diodes stand more than
+  50 um from their pins.
+* The views are nominal at each corner (no derates) and their setup and hold
+  do not follow the input slew (``doc/integration.rst``).
+* Icarus 13 cannot read three engine files, so the four-state simulation
+  runs a Yosys translation of the engine (``doc/verification.rst``).
+
+How to reproduce
+----------------
+
+From a clean checkout with an empty ``build/``::
+
+    make signoff THREADS=8
+
+builds every stage to GDS, runs the whole sign-off run with ``--record`` and
+every own check, the views among them (``make views`` writes them and
+``make check-views`` checks them). Keep ``THREADS``
+the same between calls. In release-64d the stages to GDS took 145 minutes,
+the whole sign-off run 122 and the own checks 22 on this machine.

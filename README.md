@@ -4,11 +4,11 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ![Routed layout, run release-64e](runs/img/route_n64_release_e.png)
 
-The layout of run release-64e passed sign-off: its whole `signoff run` with `--record`, by `make signoff THREADS=8` at commit `c39ef13`, ended in SIGNOFF PASS in both modes at every corner (`runs/release.rst`, `runs/signoff.csv`). Every own check passed on that layout too. It is not yet the release: release-64e reused the stages of run release-64d up to the second ECO round, which make redid at the flow of commit `6833be2`, so no clean build of the current commit has shown it. Release-64d, a clean build of commit `2969f04`, ended in SIGNOFF FAIL on the clock-pin slew alone (four registers at up to 167.49 ps against 150 ps on one tree buffer that also drives two far-register buffers up to 690 um away); the second ECO round now gives such a buffer the next drive strength. `signoff/pending` lists nothing. A clean `make signoff` of the current commit and the release run have not been run. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 is signed off. The layout of run release-64e passed its whole `signoff run` with `--record` (SIGNOFF PASS in both modes at every corner, 29 checks) and the release run release-1.0, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` at commit `4ca14b4` on the same build (SIGNOFF PASS, 30 checks, nothing open, every figure equal to `runs/signoff.csv`), and every own check passed after each (`runs/release.rst`). `signoff/pending` is empty. A clean `make signoff` of commit `4ca14b4` from an empty build folder, run release-64f, has not ended yet; until it has, release-64e rests on the stages of release-64d (a clean build of commit `2969f04`, whose flow differs only in the second ECO round) up to the second ECO round, which make redid at the flow of commit `6833be2`. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833be2`, recorded in `runs/release.rst`) unless the last column names another run. Runs closure-64, second-pass-64 and first-pass-64 are the earlier passes (`runs/README.rst`).
+Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833be2`, recorded in `runs/release.rst`) unless the last column names another run; "whole sign-off run" is release-64e's run with `--record`, and the release run release-1.0 read the same figures. Runs closure-64, second-pass-64 and first-pass-64 are the earlier passes (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,24 +24,33 @@ Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833
 | North band density, final | at most 60% | 57.6% | `scripts/check_floorplan.tcl` on `7_final.odb` |
 | Setup slack, slow corner, routed | not negative | +0.023 ns | whole sign-off run |
 | Hold slack, slow / typical / fast, routed | not negative | +0.138 / +0.138 / +0.074 ns | whole sign-off run |
-| Clock-pin slew at typical | at most 150 ps | passes (16 of 16 items); 167.49 ps at 4 of 6,645 pins in release-64d | whole sign-off run |
+| Clock-pin slew at typical | at most 150 ps | 127.1 ps worst (16 of 16 items pass); 167.49 ps at 4 of 6,645 pins in release-64d | whole sign-off run, `scripts/report_clock_groups.sh` |
+| Port-register clock skew to the mean, slow / typical / fast | at most 0.5 ns | 0.340 / 0.221 / 0.190 ns | `scripts/report_clock_groups.sh` |
 | Port-register clock skew | at most 0.5 ns | passes | whole sign-off run |
 | Slew and capacitance | Liberty limits | no pin over (worst SRAM output 59.4 of 64 fF) | whole sign-off run |
 | Antennas | none | none | whole sign-off run |
-| Static IR drop | 3% per rail | passes | whole sign-off run |
+| Static IR drop | 3% per rail | 0.29% VDD, 0.12% VSS (estimates, typical) | whole sign-off run |
 | Routing, LVS | clean | pass | whole sign-off run |
-| DRC (kit deck, extra rule sets included) | clean | no marker (87 minutes) | whole sign-off run |
+| DRC (kit deck, extra rule sets included) | clean | no marker (87 minutes); no marker without the extra sets in release-1.0 | whole sign-off run, release run |
+| Release bars | nothing open, figures within 2% of `runs/signoff.csv` | SIGNOFF PASS, 30 checks, every figure equal | release run release-1.0 |
 | Power at typical: full / idle / one beam pair | idle at most 15%, one pair at most 40% of full | 63.27 mW / 8.65 mW (13.7%) / 23.22 mW (36.7%) (estimates, typical only) | `scripts/power_workloads.sh` |
 | Flip-flops behind clock gates | at least 85% | 99.0% | `scripts/check_gating.tcl` |
 | Scan shift, 8 chains | exact lengths | passes | `scripts/scan_shift_sim.sh` |
 | No unknown control output after reset | none | none | `scripts/sim_four_state.sh` |
 | Hand-off views | every view present, arcs within 10 ps of flat timing | passes | `scripts/check_views.sh` |
 
+## Release 1.0
+
+- Commit: the design, flow, constraints and sign-off configuration of commit `4ca14b4` (RTL frozen at `813e196`, flow of `6833be2`); later commits change only this README, `doc/` and `runs/`.
+- Runs: release-64e (the layout and its whole sign-off run with `--record`), release-1.0 (the release run on that build) and release-64f (a clean `make signoff` of `4ca14b4`, not ended yet), all in `runs/release.rst`.
+- Views: `make views` writes `stowe_scr.gds`, `stowe_scr.lef`, the netlist `stowe_scr.v` with scan, `stowe_scr_{slow,typ,fast}.lib` and `.spef`, `stowe_scr_func.sdc`, `stowe_scr_shift.sdc`, `stowe_scr_pins.txt` and `stowe_scr_power.txt` into `build/flow/views`; `make check-views` checks them. They are built, not committed. `doc/integration.rst` describes release-64e's views.
+- Targets: every target of the table above is met, and `signoff/pending` is empty. Not applicable in the sign-off runs: `frozen`, `rebuilt`, `levels`, `faults` (the configuration lists none). `doc/release_notes.rst` says what was run and what was not.
+
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model, the RTL (frozen at `813e196`), the testbench, coverage and mutants in CI, unit assertions on the clock gate enables and multiplier operands (`tests/unit/gating`), the four-state simulation in CI, the constraints for the `func` and `shift` modes, the fixed outline, and the flow from synthesis to GDS: the pass-through stages at their edges with designed repeaters (`flow/pass_through.tcl`), scan stitching, buffers beside the SRAM pins, the register tree with its balancing delay behind the clock gates, the SRAM tree, repair at both corners, routing on Metal2 to Metal5, a fence that keeps the north band's logic out of the south band in global placement, and a routed ECO in two rounds on the sign-off command's parasitics (port-register trim, far-sink clock buffers, slew, setup and hold repair with margins, antenna repair on the final wires; the second round repairs only a figure under 0.03 ns, spaces an SRAM output net over its load limit and strengthens the driver of a register clock pin over 140 ps at typical), far-register clock buffers at the tree stage and a diode beside each data input. The hand-off views with SPEF and the integration guide (`doc/integration.rst`) are written. In the whole run of release-64d every check but the clock-pin slew passed (drc included); its own checks are listed in `runs/release.rst`.
+Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model, the RTL (frozen at `813e196`), the testbench, coverage and mutants in CI, unit assertions on the clock gate enables and multiplier operands (`tests/unit/gating`), the four-state simulation in CI, the constraints for the `func` and `shift` modes, the fixed outline, and the flow from synthesis to GDS: the pass-through stages at their edges with designed repeaters (`flow/pass_through.tcl`), scan stitching, buffers beside the SRAM pins, the register tree with its balancing delay behind the clock gates, the SRAM tree, repair at both corners, routing on Metal2 to Metal5, a fence that keeps the north band's logic out of the south band in global placement, and a routed ECO in two rounds on the sign-off command's parasitics (port-register trim, far-sink clock buffers, slew, setup and hold repair with margins, antenna repair on the final wires; the second round repairs only a figure under 0.03 ns, spaces an SRAM output net over its load limit and strengthens the driver of a register clock pin over 140 ps at typical), far-register clock buffers at the tree stage and a diode beside each data input. The hand-off views with SPEF, the integration guide (`doc/integration.rst`) on release-64e's views and the release notes (`doc/release_notes.rst`) are written. Release-64e passed the whole sign-off run and the release run.
 
-Open: a clean `make signoff` of the current commit, views built from the layout of release-64e, and the release run. Not built yet: designed repeaters in the middle-row gaps for the nets between the engine and the output reorder, separate leaf buffers for the port registers of each edge, and a change of the scan stitching order between gated branches. The release run (`make signoff SIGNOFF_FLAGS=--release`, which compares the figures with `runs/signoff.csv`) has not been run. Weaknesses: the global-route stage does not repeat bit for bit at 8 threads (its pin-access records differ between builds), although in release-64a and release-64b every stage gave the same figures (`runs/grt-repeatability.rst`, `runs/release.rst`); an ECO round's estimate of the nets that it changes is not trusted where they cross the middle row (a trial of the second round on closure-64's database estimated +0.084 ns where sign-off then read -0.004 ns); the views are nominal at each corner (no derates, see `doc/integration.rst`) and describe the layout of closure-64; Icarus 13 cannot read three engine files, so the four-state simulation runs a Yosys translation of the engine (see `doc/verification.rst`).
+Open: release-64f, the clean `make signoff` of the release commit, has not ended yet. Not built: designed repeaters in the middle-row gaps for the nets between the engine and the output reorder, separate leaf buffers for the port registers of each edge, and a change of the scan stitching order between gated branches. Not run: any chip-level check with the views, a density check (the block has no metal fill), scan capture mode and test patterns, and power or drop at the slow and fast corners (`doc/release_notes.rst`). Weaknesses: the global-route stage does not repeat bit for bit at 8 threads (its pin-access records differ between builds), although every clean build gave the same figures at each stage (`runs/grt-repeatability.rst`, `runs/release.rst`); an ECO round's estimate of the nets that it changes is not trusted where they cross the middle row (a trial of the second round on closure-64's database estimated +0.084 ns where sign-off then read -0.004 ns); the views are nominal at each corner (no derates, see `doc/integration.rst`); 43 of the 128 `pt_in_data` pins load the chip's driver with more than 40 fF (up to 109 fF); Icarus 13 cannot read three engine files, so the four-state simulation runs a Yosys translation of the engine (see `doc/verification.rst`).
 
 ## Tools
 
@@ -55,7 +64,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the generated twiddle table and test cases, runs the model's self-tests, the unit tests and the four-state simulation, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22. `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`. Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`. Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
 ## Layout of the repository
 
@@ -71,5 +80,5 @@ It checks the generated twiddle table and test cases, runs the model's self-test
 | `scripts/` | own checks: floorplan, clock gating, crossbar latency, scan shift, four-state, power workloads, timing views, clock report by group |
 | `tests/scan/`, `tests/four_state/` | benches of the scan shift and four-state simulations |
 | `signoff/` | sign-off configuration, the specification's limits and the open items (`pending`) |
-| `doc/` | specification, interface, floorplan, integration guide, review table and verification notes |
+| `doc/` | specification, interface, floorplan, integration guide, release notes, review table and verification notes |
 | `runs/` | run table, run records and pictures |
