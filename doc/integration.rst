@@ -14,7 +14,9 @@ Unless a table names another source, the figures come from run release-64e
 power runs in ``build/power`` and the views that ``make views`` built from
 that database in the same ``make signoff``. The whole sign-off run of
 release-64e ended in SIGNOFF PASS in both modes at every corner, and every
-own check passed, the view check included (``runs/release.rst``).
+own check passed, the view check included (``runs/release.rst``). The clean
+rebuild of the release commit, run release-64f, built the same layout
+(identical GDS, DEF and netlist) and passed the same checks.
 
 Views
 -----

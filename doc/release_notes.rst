@@ -39,9 +39,18 @@ them from the final database, and ``make check-views`` checks them.
 What was run
 ------------
 
-The runs below are on the layout of run release-64e (``runs/release.rst``).
-Each sign-off run is the machine's ``signoff`` command, version 1.6d, run
-as installed.
+The runs below are on the layout of run release-64e, which the clean
+rebuild release-64f built again with an identical GDS, DEF and netlist
+(``runs/release.rst``). Each sign-off run is the machine's ``signoff``
+command, version 1.6d, run as installed.
+
+* Clean rebuild, run release-64f: ``make signoff THREADS=8`` in a fresh
+  clone of ``4ca14b4`` with an empty build folder, every stage by make (126
+  minutes to GDS). Its whole sign-off run with ``--record`` ended in SIGNOFF
+  PASS, 29 checks passed, and wrote a ``runs/signoff.csv`` byte-identical to
+  the committed one; every own check passed after it. The release bars on
+  its build (``signoff run --release`` with an output folder of its own)
+  ended in SIGNOFF PASS, 30 checks passed, nothing open.
 
 * Whole sign-off run with ``--record``, run release-64e
   (``make signoff THREADS=8``): SIGNOFF PASS, 29 checks passed. It covered
@@ -62,7 +71,8 @@ as installed.
   simulation, bench, coverage and mutants by the sign-off command, and the
   flow to placement with the early sign-off run.
 
-Main figures of release-64e, which the release run read again: setup
+Main figures of release-64e, which the release runs and release-64f read
+again: setup
 +0.023 ns at the slow corner, hold +0.138, +0.138 and +0.074 ns at slow,
 typical and fast in both modes, worst clock pin 127.1 ps at typical against
 150 ps, port registers within 0.340 ns of their mean at slow against 0.5 ns,
@@ -86,9 +96,6 @@ What was not run or not judged
   each corner.
 * The flow's own LVS target (``make lvs``), which fails as installed; LVS is
   the sign-off command's.
-* A clean rebuild of the release commit to the end: run release-64f
-  (``make signoff THREADS=8`` in a clean clone of ``4ca14b4`` with an empty
-  build folder) had not ended when these notes were written.
 
 Estimates
 ---------

@@ -41,11 +41,13 @@ release-64d typ     64     routed    passes            +0.138  0        0
 release-64d fast    64     routed    passes            +0.075  0        0
 release-64e         64     routed    +0.023   0        +0.074  0        0       whole sign-off run, SIGNOFF PASS
 release-1.0         64     routed    +0.023   0        +0.074  0        0       release run on release-64e, SIGNOFF PASS
+release-64f         64     routed    +0.023   0        +0.074  0        0       clean rebuild, SIGNOFF PASS and release bars
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the figures of the last whole sign-off run, run release-64e, which
-ended in SIGNOFF PASS.
+holds the figures of the whole sign-off run of release-64e, which ended in
+SIGNOFF PASS; the whole run of the clean rebuild release-64f wrote the same
+file byte for byte.
 
 Records:
 
@@ -54,7 +56,9 @@ Records:
   buffers at the tree stage and diodes at the data inputs (release-64c,
   through the first ECO round, and release-64d), with the causes of the
   hold, slew and load misses that each first round left; release-64e,
-  which passed sign-off, and the release run release-1.0 on its build.
+  which passed sign-off, the release run release-1.0 on its build, the
+  clean rebuild release-64f of the release commit and the closure table by
+  class.
 
 * ``closure.rst``: the closure pass from a clean clone, class by class:
   the pass-through stages and repeaters, antennas, hold, setup and clocks,
@@ -77,7 +81,8 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64_release_e.png`` (routed layout of release-64e, signed off),
+Pictures: ``img/route_n64_release_e.png`` (routed layout of release-64e, signed off,
+identical to that of release-64f),
 ``img/route_n64_release_d.png`` (routed layout of release-64d),
 ``img/place_n64_fence.png`` (placed layout with the south band
 fence, release-64a), ``img/route_n64_closure.png`` (routed layout of closure-64),

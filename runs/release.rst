@@ -422,12 +422,102 @@ lengths, no unknown data output after reset, 63.273 / 8.651 / 23.223 mW
 (estimates at typical), crossbar latency 5 cycles, the views within 2 ps of
 flat timing and the clock report.
 
+Run release-64f
+---------------
+
+Release-64f is the clean rebuild of the release commit: a clone of commit
+``4ca14b4`` with an empty build folder, ``make signoff THREADS=8`` pinned to
+eight cores, every stage run by make.
+
+=================== ========== =======================================================
+Stage               Time       Result
+=================== ========== =======================================================
+Synthesis           64 s       netlist byte-identical to release-64d's
+Floorplan, grid     11 s       databases byte-identical to release-64d's
+Placement           151 s      database byte-identical to release-64d's
+Clock tree stage    563 s      database byte-identical to release-64d's
+Global route        677 s      worst slack -0.20 / +0.03 ns, 52 + 4 diodes, as
+                               release-64d; the database differs in bytes
+Detailed route      1,780 s    2,701,910 um, 350,866 vias, as release-64d
+First ECO round     2,435 s    771 nets rerouted, 2 antenna rounds (36 + 4 diodes),
+                               as release-64d
+Second ECO round    1,523 s    the same four clock pins, the driver to
+                               ``sg13g2_buf_16``, 6 hold buffers, 45 nets rerouted,
+                               no diode, as release-64e (``6_4_parasitics`` 182 s
+                               before it)
+Final and GDS       66 s       ``7_final.def`` and ``7_final.v`` byte-identical to
+                               release-64e's
+=================== ========== =======================================================
+
+The stages to GDS took 126 minutes. KLayout's ``LayoutDiff`` found the GDS
+of release-64f identical to that of release-64e, and found the GDS of
+release-64d different (its clock buffer), so the layout that passed sign-off
+in release-64e is the layout that a clean make of the release commit builds.
+
+The release bars were run on this build too, with an output folder of its
+own while the whole run went on (``signoff run signoff/stowe_scr.toml -j 7
+--release --out build/signoff/release-f``)::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS stowe_scr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equalled ``runs/signoff.csv`` of release-64e (setup
++0.022802 ns, hold +0.073661 ns, 63.273 mW, 51,579 placed cells, 65.0% of
+the core, 0.291% drop on VDD). The DRC of this run, like that of
+release-1.0, left out the kit's extra rule sets (590 rules, no marker).
+
+The whole sign-off run of release-64f, with ``--record``, ended::
+
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS stowe_scr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``drc`` ran the kit's deck with its extra rule sets (862 rules, no marker;
+done 133 minutes into the run, since the release bars ran beside it), and
+the ``runs/signoff.csv`` that it wrote is byte-identical to the committed
+one of release-64e. Every own check that ``make signoff`` runs after
+it passed with the figures of release-64e: the final floorplan check
+(51,579 placed cells, fill aside; 65.0% of the core; north band 57.6%),
+clock gating (6,578 of 6,645 flip-flops, 99.0%), the scan shift and
+four-state simulations, the three power workloads at typical (estimates:
+63.273 / 8.651 / 23.223 mW), crossbar latency (5 cycles), the views and the
+clock report (worst clock pin 127.1 ps at typical). Each view that
+``make views`` wrote equals release-64e's byte for byte, but for the date
+line of the SPEF files. Release-64f is the run that closes the closure
+pass: one make on a clean checkout at a pinned thread count, SIGNOFF PASS
+with ``--record``, every own check passing and an empty pending list.
+
+Closure by class
+----------------
+
+Each class of miss of second-pass-64, with its figure in closure-64 and in
+the clean rebuild release-64f (whole sign-off run, and the own clock report
+by group for the port registers and the clock pins):
+
+=========================== ======================== ====================== ====================== ==========
+Class                       second-pass-64           closure-64             release-64f            Limit
+=========================== ======================== ====================== ====================== ==========
+Setup, slow                 +0.037 ns                -0.017 ns              +0.023 ns              0
+Hold, slow / typ / fast     +0.066 / +0.040 /        +0.068 / +0.065 /      +0.138 / +0.138 /      0
+                            -0.007 ns                +0.039 ns              +0.074 ns
+Slew and load               1 slew and 1 load miss   none                   none                   Liberty
+Antennas                    2 nets                   none                   none                   none
+Clock-pin slew, typical     4 pins at up to 166 ps   passes                 127.1 ps worst         150 ps
+Port-register skew at slow  0.519 ns (sign-off)      0.178 ns to the mean   0.340 ns to the mean   0.5 ns
+Whole sign-off run          SIGNOFF OPEN             SIGNOFF FAIL           SIGNOFF PASS
+=========================== ======================== ====================== ====================== ==========
+
+The causes and fixes of each class are in ``closure.rst`` (pass-through
+wiring, antennas, hold, setup, clocks) and in the sections above (the south
+band fence and setup, the hold, slew and load left by the first ECO round,
+the antennas of the input nets, the clock driver of release-64d). The port
+registers' spread to their mean grew from closure-64 to release-64d, where
+the north and south port registers of ``core_clk`` came out up to 0.340 and
+0.331 ns late at slow; it stays inside the limit, and its cause was not
+studied further.
+
 What stays open
 ---------------
 
-* Release-64e passed sign-off, the release run and every own check, but
-  not from a clean build; a clean ``make signoff`` of the release commit has
-  not ended yet.
 * The tree stage still hangs far-register buffers on a tree buffer with
   long wires; the second ECO round repairs the clock pins that this slows,
   but the tree stage itself does not yet size such a buffer for its load.

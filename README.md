@@ -2,13 +2,13 @@
 
 Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite payload processor. It cuts four 8-bit receive beams into overlapping blocks, transforms them with one shared transform engine, builds four transmit spectra from 8-bin slots of any receive spectrum through a double-buffered routing map and a per-bin gain, transforms them back and paces out four 12-bit transmit beams by overlap-save. A 128-bit pass-through bus crosses the block in two register stages, and a daisy-chained register ring on its own clock carries the map, gains, enables and status. The block is one flat level, `stowe_scr`, in IHP SG13G2 at 133 MHz, with seven 256x32 SRAMs.
 
-![Routed layout, run release-64e](runs/img/route_n64_release_e.png)
+![Routed layout of release 1.0, run release-64e (release-64f built the identical layout)](runs/img/route_n64_release_e.png)
 
-Release 1.0 is signed off. The layout of run release-64e passed its whole `signoff run` with `--record` (SIGNOFF PASS in both modes at every corner, 29 checks) and the release run release-1.0, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` at commit `4ca14b4` on the same build (SIGNOFF PASS, 30 checks, nothing open, every figure equal to `runs/signoff.csv`), and every own check passed after each (`runs/release.rst`). `signoff/pending` is empty. A clean `make signoff` of commit `4ca14b4` from an empty build folder, run release-64f, has not ended yet; until it has, release-64e rests on the stages of release-64d (a clean build of commit `2969f04`, whose flow differs only in the second ECO round) up to the second ECO round, which make redid at the flow of commit `6833be2`. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 is signed off. A clean `make signoff THREADS=8` of commit `4ca14b4`, in a fresh clone with an empty build folder (run release-64f), ended in SIGNOFF PASS with `--record` in both modes at every corner (29 checks) with every own check passing, and the release bars on that build (`signoff run --release`) passed with nothing open and every figure equal to `runs/signoff.csv`. Its layout is the one of run release-64e (identical GDS, DEF and netlist), which had passed the same whole run and the release run release-1.0 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`), so the picture, the figures and the views below are those of release-64e (`runs/release.rst`). `signoff/pending` is empty. RTL freeze is declared at commit `813e196`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833be2`, recorded in `runs/release.rst`) unless the last column names another run; "whole sign-off run" is release-64e's run with `--record`, and the release run release-1.0 read the same figures. Runs closure-64, second-pass-64 and first-pass-64 are the earlier passes (`runs/README.rst`).
+Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833be2`, recorded in `runs/release.rst`) unless the last column names another run; "whole sign-off run" is release-64e's run with `--record`, and the release run release-1.0 and the clean rebuild release-64f read the same figures. Runs closure-64, second-pass-64 and first-pass-64 are the earlier passes (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,15 +42,15 @@ Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833
 ## Release 1.0
 
 - Commit: the design, flow, constraints and sign-off configuration of commit `4ca14b4` (RTL frozen at `813e196`, flow of `6833be2`); later commits change only this README, `doc/` and `runs/`.
-- Runs: release-64e (the layout and its whole sign-off run with `--record`), release-1.0 (the release run on that build) and release-64f (a clean `make signoff` of `4ca14b4`, not ended yet), all in `runs/release.rst`.
+- Runs: release-64f (a clean `make signoff` of `4ca14b4` and the release bars on its build), release-64e (the same layout, its whole sign-off run with `--record`) and release-1.0 (the release run on release-64e's build), all in `runs/release.rst`.
 - Views: `make views` writes `stowe_scr.gds`, `stowe_scr.lef`, the netlist `stowe_scr.v` with scan, `stowe_scr_{slow,typ,fast}.lib` and `.spef`, `stowe_scr_func.sdc`, `stowe_scr_shift.sdc`, `stowe_scr_pins.txt` and `stowe_scr_power.txt` into `build/flow/views`; `make check-views` checks them. They are built, not committed. `doc/integration.rst` describes release-64e's views.
 - Targets: every target of the table above is met, and `signoff/pending` is empty. Not applicable in the sign-off runs: `frozen`, `rebuilt`, `levels`, `faults` (the configuration lists none). `doc/release_notes.rst` says what was run and what was not.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model, the RTL (frozen at `813e196`), the testbench, coverage and mutants in CI, unit assertions on the clock gate enables and multiplier operands (`tests/unit/gating`), the four-state simulation in CI, the constraints for the `func` and `shift` modes, the fixed outline, and the flow from synthesis to GDS: the pass-through stages at their edges with designed repeaters (`flow/pass_through.tcl`), scan stitching, buffers beside the SRAM pins, the register tree with its balancing delay behind the clock gates, the SRAM tree, repair at both corners, routing on Metal2 to Metal5, a fence that keeps the north band's logic out of the south band in global placement, and a routed ECO in two rounds on the sign-off command's parasitics (port-register trim, far-sink clock buffers, slew, setup and hold repair with margins, antenna repair on the final wires; the second round repairs only a figure under 0.03 ns, spaces an SRAM output net over its load limit and strengthens the driver of a register clock pin over 140 ps at typical), far-register clock buffers at the tree stage and a diode beside each data input. The hand-off views with SPEF, the integration guide (`doc/integration.rst`) on release-64e's views and the release notes (`doc/release_notes.rst`) are written. Release-64e passed the whole sign-off run and the release run.
+Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model, the RTL (frozen at `813e196`), the testbench, coverage and mutants in CI, unit assertions on the clock gate enables and multiplier operands (`tests/unit/gating`), the four-state simulation in CI, the constraints for the `func` and `shift` modes, the fixed outline, and the flow from synthesis to GDS: the pass-through stages at their edges with designed repeaters (`flow/pass_through.tcl`), scan stitching, buffers beside the SRAM pins, the register tree with its balancing delay behind the clock gates, the SRAM tree, repair at both corners, routing on Metal2 to Metal5, a fence that keeps the north band's logic out of the south band in global placement, and a routed ECO in two rounds on the sign-off command's parasitics (port-register trim, far-sink clock buffers, slew, setup and hold repair with margins, antenna repair on the final wires; the second round repairs only a figure under 0.03 ns, spaces an SRAM output net over its load limit and strengthens the driver of a register clock pin over 140 ps at typical), far-register clock buffers at the tree stage and a diode beside each data input. The hand-off views with SPEF, the integration guide (`doc/integration.rst`) on release-64e's views and the release notes (`doc/release_notes.rst`) are written. Release-64e and the clean rebuild release-64f passed the whole sign-off run and the release bars.
 
-Open: release-64f, the clean `make signoff` of the release commit, has not ended yet. Not built: designed repeaters in the middle-row gaps for the nets between the engine and the output reorder, separate leaf buffers for the port registers of each edge, and a change of the scan stitching order between gated branches. Not run: any chip-level check with the views, a density check (the block has no metal fill), scan capture mode and test patterns, and power or drop at the slow and fast corners (`doc/release_notes.rst`). Weaknesses: the global-route stage does not repeat bit for bit at 8 threads (its pin-access records differ between builds), although every clean build gave the same figures at each stage (`runs/grt-repeatability.rst`, `runs/release.rst`); an ECO round's estimate of the nets that it changes is not trusted where they cross the middle row (a trial of the second round on closure-64's database estimated +0.084 ns where sign-off then read -0.004 ns); the views are nominal at each corner (no derates, see `doc/integration.rst`); 43 of the 128 `pt_in_data` pins load the chip's driver with more than 40 fF (up to 109 fF); Icarus 13 cannot read three engine files, so the four-state simulation runs a Yosys translation of the engine (see `doc/verification.rst`).
+Open, none of them a target of the specification: not built: designed repeaters in the middle-row gaps for the nets between the engine and the output reorder, separate leaf buffers for the port registers of each edge, and a change of the scan stitching order between gated branches. Not run: any chip-level check with the views, a density check (the block has no metal fill), scan capture mode and test patterns, and power or drop at the slow and fast corners (`doc/release_notes.rst`). Weaknesses: the global-route stage does not repeat bit for bit at 8 threads (its pin-access records differ between builds), although every clean build gave the same figures at each stage (`runs/grt-repeatability.rst`, `runs/release.rst`); an ECO round's estimate of the nets that it changes is not trusted where they cross the middle row (a trial of the second round on closure-64's database estimated +0.084 ns where sign-off then read -0.004 ns); the views are nominal at each corner (no derates, see `doc/integration.rst`); 43 of the 128 `pt_in_data` pins load the chip's driver with more than 40 fF (up to 109 fF); Icarus 13 cannot read three engine files, so the four-state simulation runs a Yosys translation of the engine (see `doc/verification.rst`).
 
 ## Tools
 
@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the generated twiddle table and test cases, runs the model's self-tests, the unit tests and the four-state simulation, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`. Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22; in run release-64f the stages to GDS took 126 minutes and the whole sign-off run 133, with the release bars run beside it. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`. Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
 ## Layout of the repository
 
