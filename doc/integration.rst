@@ -8,22 +8,23 @@ VSS at 1.2 V) and two clocks. ``core_clk`` runs the datapath at 7.5 ns and
 guide tells you how to place the block in the chip, feed it, clock it and
 time it from its views.
 
-Unless a table names another source, the figures come from run release-64e
-(RTL of commit ``813e196``, flow of commit ``6833be2``): the final database in
-``build/flow``, its whole sign-off run in ``build/signoff/stowe_scr``, its
-power runs in ``build/power`` and the views that ``make views`` built from
-that database in the same ``make signoff``. The whole sign-off run of
-release-64e ended in SIGNOFF PASS in both modes at every corner, and every
-own check passed, the view check included (``runs/release.rst``). The clean
-rebuild of the release commit, run release-64f, built the same layout
-(identical GDS, DEF and netlist) and passed the same checks.
+This guide describes release 1.1. Unless a table names another source, the
+figures come from run network-64c (RTL of commit ``813e196``, flow of commit
+``b680b79``): the final database in ``build/flow``, its whole sign-off run in
+``build/signoff/stowe_scr``, its power runs in ``build/power`` and the views
+that ``make views`` built from that database in the same ``make signoff``.
+The whole sign-off run of
+network-64c ended in SIGNOFF PASS in both modes at every corner, every own
+check passed, the view check included, and the release bars on its build
+(run release-1.1) passed with nothing open (``runs/clock-network.rst``).
+Network-64a, the first build of the same flow, built the same DEF, netlist
+and views.
 
 Release 1.1 changes only the ``core_clk`` network inside the block. The
-clock section and the arc margins below already give its figures, from run
-network-64a (flow of commit ``b680b79``), whose views passed
-``make check-views``. Its insertion delay differs from release 1.0's, so a
-chip balanced to release 1.0 must balance again. The other sections still
-give release-64e's figures until a release 1.1 build is signed off.
+outline, the pins, the supply grid, the port budgets, the resets and the scan
+chains are those of release 1.0. Its insertion delay is about half of release
+1.0's, so a chip balanced to release 1.0 must balance again (see Clocks).
+Release 1.0's figures are in this guide as of commit ``4ca14b4``.
 
 Views
 -----
@@ -77,7 +78,8 @@ port. The position of every pin is in ``stowe_scr_pins.txt``.
 
 The table was written by ``python3 flow/views_tables.py --rst`` from the LEF
 of run release-64e. The outline and every pin are where they were in run
-second-pass-64.
+second-pass-64, and the LEF of run network-64c gives the same pins
+(``stowe_scr_pins.txt`` compared).
 
 ================== ====== ===== ====== ==================
 Port               Dir    Edge  Layer  Position (um)
@@ -123,8 +125,11 @@ wire into an input pin is not seen by the chip's antenna check. Each of the
 block's 218 data inputs has its own antenna diode on its net
 (``sg13g2_antennanp``, instances ``port_diode_0`` to ``port_diode_217``),
 put in at the pin before global routing and then legalized. The cells beside
-the pins were placed by then, so in release-64e 214 of the diodes stand more
-than 50 um from their pin, up to 143 um (``pt_in_data[0]``). Whether a diode
+the pins were placed by then, so in run network-64c 189 of the diodes stand more
+than 50 um from their pin, up to 110 um (``pt_in_data[0]``), measured as the
+x plus y distance between the pin's centre and the diode's centre
+(``scripts/report_port_diodes.tcl``; 214, up to 145 um, on release-64f's
+database). Whether a diode
 protects your wire depends on the layers of the block's wire from the pin to
 the diode, and no antenna check of the chip with the block's GDS has been
 run, so place a diode of your own beside the block at every input that your
@@ -132,13 +137,13 @@ wiring reaches over a long route.
 
 The Liberty gives each pin's capacitance, which includes the block's own wire
 from the pin to its first cell, its diode and any hold buffer on the net. In
-the slow view of release-64e the ``pt_in_data`` pins average 44 fF, and 43 of
-the 128 are above 40 fF, up to 109 fF (``pt_in_data[72]``, whose hold buffer
-and diode stand about 95 um north of the pin, since the first pass-through
-stage fills the rows beside the pins). Of the other inputs, ten receive data
-pins, ``rx2_tvalid`` and ``scan_en`` reach 41 to 53 fF and the rest are below
-40 fF; every output pin is below 32 fF. ``core_clk`` presents 93 fF and
-``ring_clk`` 146 fF. The block was timed with every input driven by sg13g2_buf_4 and every
+the slow view of run network-64c the ``pt_in_data`` pins average 26 fF, and 3 of
+the 128 are above 40 fF, up to 46 fF (``pt_in_data[30]``). Every other data
+or control input is at most 36 fF (``pt_in_valid``), and every output pin is
+at most 31 fF. ``core_clk`` presents 93 fF and ``ring_clk`` 138 fF. In
+release 1.0 the ``pt_in_data`` pins averaged 44 fF, and 43 were above 40 fF,
+up to 109 fF, because the longer insertion delay took more hold buffers on
+the inputs. The block was timed with every input driven by sg13g2_buf_4 and every
 output loaded with 20 fF, and the views carry no slew or capacitance limits of
 their own, so keep your drivers at least that strong and your loads near
 20 fF, or buffer beside the pins.
@@ -163,7 +168,7 @@ Metal1       horizontal 0.44 um  rows      cell rails
 VSS and VDD straps alternate every 37.8 um. The first VSS strap is centred at
 x = 25.60 um and the first VDD strap at x = 63.40 um, and the last straps are
 VSS at 1,840.00 um and VDD at 1,877.80 um (``stowe_scr_pins.txt`` of run
-release-64e). Feed the block by crossing the straps with TopMetal2 straps of
+network-64c). Feed the block by crossing the straps with TopMetal2 straps of
 your grid and dropping TopVia2 onto them, or by continuing the straps beyond
 the north and south edges.
 
@@ -173,16 +178,22 @@ an ideal supply, so your grid's drop up to the straps adds to it.
 ============ ============= =============== ==================================
 Net          Worst drop    Share of 1.2 V  Worst point (um)
 ============ ============= =============== ==================================
-VDD          3.50 mV       0.29%           1,904.61, 162.71
-VSS          1.49 mV       0.12%           209.64, 218.86
+VDD          4.21 mV       0.35%           1,904.61, 162.71
+VSS          1.34 mV       0.11%           1,903.16, 219.03
 ============ ============= =============== ==================================
 
-These are estimates at the typical corner, at the 63.3 mW of the full
-workload (about 53 mA from VDD), from the ``ir`` check of the whole sign-off
-run of release-64e, which passed. The worst VDD point lies at the east edge,
-beside the ``pt_out`` port buffers and the second pass-through stage, and the
-worst VSS point at a pass-through repeater beside the first stage in the
-west. The specification allows 3% per rail in the block.
+These are estimates at the typical corner, at the 58.5 mW of the full
+workload (about 49 mA from VDD), from the ``ir`` check of the whole sign-off
+run of network-64c, which passed. Both worst points lie at the east edge, beside
+the ``pt_out`` port buffers and the second pass-through stage. In release
+1.0 (run release-64e) the drops were 3.50 mV on VDD at the same point and
+1.49 mV on VSS in the west. The VDD drop there is 0.7 mV larger than
+release 1.0's although the block draws less, and its cause was not found.
+The point lies 27 um east of the last VDD strap; in the instance powers of
+the ``ir`` checks of network-64c and release-64f the cells within 50 um of it
+draw 0.025 mW against 0.014 mW in release 1.0 (leaf buffers of the east edge's port registers in
+release 1.1), which alone is too little to account for 0.7 mV. The
+specification allows 3% per rail in the block.
 
 Power
 -----
@@ -191,14 +202,14 @@ Power
 parasitics over each workload's steady window. All three are estimates at the
 typical corner in functional mode, from activity of a simulation without cell
 delays, so glitch power is left out (``scripts/power_workloads.sh``, run
-release-64e).
+network-64c). Release 1.0 drew 63.27, 8.65 and 23.22 mW (run release-64e).
 
 ============ ========== ============= ============== ============ ========================= ==============
 Workload     Total (mW) Internal (mW) Switching (mW) Leakage (mW) Window (ns)               Corner
 ============ ========== ============= ============== ============ ========================= ==============
-workload     63.27      45.85         17.41          0.0136       319,942 to 354,502        typ_1p20V_25C
-idle         8.65       4.96          3.68           0.0134       13,222.5 to 47,782.5      typ_1p20V_25C
-one_beam     23.22      15.87         7.34           0.0137       103,942 to 138,502        typ_1p20V_25C
+workload     58.454     42.399        16.043         0.0126       319,942 to 354,502        typ_1p20V_25C
+idle         7.267      4.213         3.041          0.0123       13,222.5 to 47,782.5      typ_1p20V_25C
+one_beam     21.829     14.868        6.948          0.0126       103,942 to 138,502        typ_1p20V_25C
 ============ ========== ============= ============== ============ ========================= ==============
 
 Clocks
@@ -238,13 +249,13 @@ ring_clk   typ     0.439 (-0.03 / +0.02)      0.411 to 0.454        0.567
 ring_clk   fast    0.305 (-0.02 / +0.01)      0.285 to 0.316        0.372
 ========== ======= ========================== ===================== ======================
 
-The mean is from the views of run network-64a, with an ideal edge at the pin
+The mean is from the views of run network-64c, with an ideal edge at the pin
 (``scripts/check_views.sh``). The tolerance gives the earliest and the latest
 register about the mean, from ``scripts/report_clock_groups.sh`` on the
 sign-off parasitics. The earliest to latest clock pin is from the views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and its early end
 is an SRAM clock pin, since the SRAMs lead the registers by design. The last
-column is on the parasitics of the whole sign-off run of network-64a, where
+column is on the parasitics of the whole sign-off run of network-64c, where
 the pin is driven by sg13g2_buf_4 as in the sign-off constraints, so it
 includes that buffer's delay. Release 1.0's views gave 3.280, 2.047 and
 1.356 ns for ``core_clk`` (run release-64e).
@@ -262,7 +273,7 @@ spread. Each edge's port registers hang on the taps nearest that edge, and
 those of the west edge lie within 0.107 ns at slow. The 54 ``ring_clk`` port
 registers lie within 0.030 ns of their mean. These spreads are from
 ``scripts/report_clock_groups.sh`` on the sign-off parasitics of run
-network-64a.
+network-64c.
 
 ``ring_clk`` is independent of ``core_clk``. Every path between the two
 domains inside the block passes a two-flop synchronizer or a held
@@ -325,26 +336,27 @@ propagated clocks, writes the constraints with ``write_sdc -no_timestamp
 
 Both count from an ideal edge at the block's clock pin, and both include the
 5% derates. The receive ports of functional mode at slow, for example, get
-``-max 6.4768`` (3.0 + 3.4768) and ``-min 3.1457``, and the transmit ports
-``-max 0.2732`` (3.75 - 3.4768) and ``-min -3.1457``. The table gives the
-arrivals in the views of release 1.0, whose layout is that of release-64e.
-They are the same in both modes.
+``-max 4.7119`` (3.0 + 1.7119) and ``-min 1.5489``, and the transmit ports
+``-max 2.0381`` (3.75 - 1.7119) and ``-min -1.5489``. The table gives the
+arrivals at the reference pins in the views of run network-64c, as
+``flow/views_sdc.tcl`` logs them. They are the same in both modes.
 
-======== ====== ================================================================= ========== =========
-Clock    Corner Reference pin                                                     Early (ns) Late (ns)
-======== ====== ================================================================= ========== =========
-core_clk slow   ``u_engine.u_lanes.g_pair[1].u_second.line_data[0][100]_reg/CLK`` 3.1457     3.4768
-core_clk typ    ``u_engine.u_lanes.g_pair[1].u_second.line_data[0][100]_reg/CLK`` 1.9574     2.1634
-core_clk fast   ``u_engine.u_lanes.g_pair[1].u_second.line_data[0][111]_reg/CLK`` 1.2876     1.4231
-ring_clk slow   ``u_ring.code[0]_reg/CLK``                                        0.6422     0.7098
-ring_clk typ    ``u_ring.code[0]_reg/CLK``                                        0.4184     0.4624
-ring_clk fast   ``u_ring.command[1]_reg/CLK``                                     0.2883     0.3187
-======== ====== ================================================================= ========== =========
+======== ====== ========== ========= ===============================
+Clock    Corner Early (ns) Late (ns) Release 1.0, early / late (ns)
+======== ====== ========== ========= ===============================
+core_clk slow   1.5489     1.7119    3.1457 / 3.4768
+core_clk typ    1.0295     1.1379    1.9574 / 2.1634
+core_clk fast   0.6778     0.7491    1.2876 / 1.4231
+ring_clk slow   0.6531     0.7218    0.6422 / 0.7098
+ring_clk typ    0.4262     0.4711    0.4184 / 0.4624
+ring_clk fast   0.2920     0.3228    0.2883 / 0.3187
+======== ====== ========== ========= ===============================
 
-The arrival at fast is about 0.4 of that at slow, so there is one file per
+The arrival at fast is about 0.44 of that at slow, so there is one file per
 mode and corner. Use each file only with the Liberty and SPEF of its corner.
-The slow figures timed at fast would be optimistic by about 1.9 ns on input
-hold and 2.1 ns on output setup.
+The slow figures timed at fast would be optimistic by about 0.87 ns on input
+hold and 0.96 ns on output setup. A hand-off file of release 1.0 is wrong
+for release 1.1 by the change of arrival, about 1.6 ns at slow.
 
 The files keep the clocks with their uncertainty, the propagated clocks, the
 case analysis on ``scan_en`` and ``scan_mode``, the derates, the maximum
@@ -352,8 +364,9 @@ fanout of 8 and the maximum delays and false paths of the resets and the
 clock crossings. They leave out ``set_driving_cell`` (sg13g2_buf_4 on every
 input) and ``set_load`` (20 fF on every output), because your own cells drive
 and load the pins, as for the timing models. With the buffer on ``core_clk``
-every resolved delay would be 0.19 ns larger at slow, and your clock driver
-would then be counted twice. The figures are therefore resolved without
+every resolved delay would be larger at slow by that buffer's delay (the
+sign-off mean arrival of 1.823 ns against 1.649 ns in the views), and your
+clock driver would then be counted twice. The figures are therefore resolved without
 them too.
 
 The files were compared once with the constraints that they come from, in
@@ -415,8 +428,9 @@ Chain  Clock      Ports            Length
 7      ring_clk   scan_in/out[7]   62
 ====== ========== ================ ======
 
-The lengths are those of ``scan_chains.txt`` of run release-64e, and the
-scan shift simulation on its final netlist passed with exactly these lengths.
+The lengths are those of ``scan_chains.txt`` of run network-64c, the same as in
+release 1.0, and the scan shift simulation on its final netlist passed with
+exactly these lengths.
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both resets high and
 run both clocks at 40 ns (25 MHz). Every timed port then has a 10 ns budget.
 In functional mode both ``scan_mode`` and ``scan_en`` must be 0.
@@ -432,10 +446,10 @@ their input is 1, behind their own clock gate. ``pt_out_data`` changes only
 when a valid word arrives, and it is 0 after a core reset.
 
 Both stages are fixed ahead of global placement by ``flow/pass_through.tcl``.
-In the layout of run release-64e the first stage stands beside the ``pt_in``
+In the layout of run network-64c the first stage stands beside the ``pt_in``
 pins on the west edge (x = 18 to 228 um) and the second beside the ``pt_out``
 pins on the east edge (x = 1,708 to 1,901 um), both between y = 163 and
-231 um. The 129 wires from the first stage to the second cross the block
+235 um. The 129 wires from the first stage to the second cross the block
 through three columns of sg13g2_buf_4 repeaters, near x = 202, 735 and
 1,182 um, with at most 628 um of wire between two repeaters. No ``pt_in`` or
 ``pt_out`` wire crosses the block, and both are inside the 3.4 ns budgets
@@ -474,7 +488,7 @@ the block's sign-off included:
 
 The table compares the views with flat timing of the routed netlist on the
 sign-off SPEF of the same corner, in OpenSTA, for the ports that
-``scripts/check_views.sh`` samples (run network-64a). Model and flat timing,
+``scripts/check_views.sh`` samples (run network-64c). Model and flat timing,
 both without derates, agree within 2 ps on all 42 arcs. The margin is flat
 timing with the sign-off derates less the model, and it was largest on these
 ports:
@@ -498,7 +512,7 @@ derate restores. The minimum clock-to-output arcs come out 5% shorter with the
 early derate (-0.115 ns for ``tx0_tvalid`` at slow), which your own early
 derate gives in the same way. On the sampled ``core_clk`` inputs the margin
 reached 0.11 ns at slow, 0.07 ns at typical and 0.04 ns at fast, and on
-``ring_in_valid`` 0.16, 0.10 and 0.06 ns (views of run network-64a; release
+``ring_in_valid`` 0.16, 0.10 and 0.06 ns (views of run network-64c; release
 1.0's reached 0.24 ns at slow, with twice the insertion delay). It is about
 5% of the capture clock's insertion delay plus the data delay inside the
 block, so an input captured on the latest branch (1.96 ns at slow on the
@@ -600,13 +614,12 @@ Not run or not judged:
   and density check must cover the block's area
 * the kit's extra DRC rule sets in the release run: the sign-off command
   leaves them out of a release run of over 10,000 cells, and they passed in
-  the whole run of release-64e
+  the whole run of network-64c
 
 The layout that these views describe is signed off. The whole sign-off run
-of release-64e ended in SIGNOFF PASS with 29 checks passed: setup +0.023 ns
-at the slow corner, hold +0.138, +0.138 and +0.074 ns at slow, typical and
-fast in both modes, every clock pin within 150 ps at typical (worst 127.1 ps),
-port-register skew, slew and load, antennas, static IR drop, LVS and DRC (the
-kit deck with its extra rule sets, no marker, 87 minutes). The worst setup
-path runs between two registers inside the block, so no arc of the views
-depends on it.
+of network-64c ended in SIGNOFF PASS with 29 checks passed: setup +0.126 ns
+at the slow corner, hold +0.225, +0.142 and +0.073 ns at slow, typical and
+fast in both modes, every clock pin within 150 ps at typical (worst
+70.7 ps), port-register skew, slew and load, antennas, static IR drop, LVS
+and DRC (the kit deck with its extra rule sets, no marker). The release run
+release-1.1 on the same build passed 30 checks with nothing open.

@@ -14,50 +14,129 @@ and drives the engine's own trunk, an H trunk reaches 32 tap tiles at equal
 wire length, and the larger gates are cloned so that each clone serves a
 local cluster of at most 64 registers. The flow's netlist therefore holds
 191 gate clones named ``GATE_clone_N``, each with its original's enable and
-test enable. ``ring_clk`` keeps its tree.
+test enable. ``ring_clk`` keeps its tree. The run records are in
+``runs/clock-network.rst``.
+
+Content
+~~~~~~~
+
+The release is built from the design, flow, constraints and sign-off
+configuration of commit ``b93a5b8``, whose ``runs/signoff.csv`` holds the
+figures of the whole sign-off run of network-64c. The flow last changed at
+``b680b79``, and every stage's inputs are the same from there to
+``b93a5b8``. Commits after ``b93a5b8`` change only the README, ``doc/`` and
+``runs/``. The views are those of release 1.0's list (below), rebuilt by
+``make views``; the hand-off SDC files are now one per mode and corner with
+the port budgets resolved, and read alone (``doc/integration.rst``).
 
 Interface change
 ~~~~~~~~~~~~~~~~
 
-The insertion delay of ``core_clk`` is shorter than in release 1.0 (about
-1.9 ns at slow at the tree stage, against 3.28 ns in the 1.0 views). A chip
-balanced to release 1.0 must balance again to the 1.1 views, or every
-``core_clk`` output would reach the chip about 1.3 ns early and miss hold
-there, and the inputs would lose that much setup. The pins, the LEF outline
-and the port budgets of the specification are unchanged. The hand-off SDC
-files are now written per mode and corner with the port budgets resolved
-(``doc/integration.rst``).
+The mean ``core_clk`` register arrival in the views is 1.649, 1.048 and
+0.699 ns at slow, typical and fast, against 3.280, 2.047 and 1.356 ns in
+release 1.0. A chip balanced to release 1.0 must balance again to the 1.1
+views: with the 1.1 block in its place, every ``core_clk`` output would
+reach the chip about 1.6 ns early at slow and miss hold there, and every
+input would lose that much setup. A hand-off SDC file of release 1.0 is
+wrong for release 1.1 by the same change of arrival. The pins, the LEF
+outline, the supply grid, the scan chains and the port budgets of the
+specification are unchanged. The ``pt_in_data`` pins load the chip's driver
+less (26 fF on average at slow, up to 46 fF, against 44 and 109 fF), since
+the block's inputs need fewer hold buffers. ``ring_clk`` keeps its tree;
+its arrivals in the hand-off files moved by about 0.01 ns at slow.
 
 What was run
 ~~~~~~~~~~~~
 
-* Run network-64a, a build of the flow of commit ``b680b79`` by
-  ``make gds THREADS=8`` and ``make signoff THREADS=8``: the whole sign-off
-  run with ``--record`` ended in SIGNOFF PASS with 29 checks passed, DRC with
-  the kit's extra rule sets among them, and every own check passed (final
-  floorplan, clock gating, scan shift, four-state simulation, the three
-  power workloads, crossbar latency, the views with the hand-off SDC files
-  read alone, and the clock report by group, stage and SRAM).
-* Its figures: setup +0.126 ns at slow, hold +0.225, +0.142 and +0.073 ns
-  at slow, typical and fast, ``core_clk`` registers from 1.534 to 1.963 ns
-  at slow over eight stages each, port registers within 0.186 ns of their
-  mean, worst clock pin 70.7 ps at typical, 58.45 mW at full load with
-  7.27 mW (12.4%) idle and 21.83 mW (37.3%) for one beam pair (estimates),
-  and 49,170 placed cells.
-* The sign-off command's ``equiv`` check passed on the netlist with the 191
-  gate clones, on the tree-stage database and in the whole run.
+Each sign-off run is the machine's ``signoff`` command, version 1.6d, run
+as installed.
 
-What was not run
+* Clean build, run network-64c: ``make signoff THREADS=8`` in a fresh clone
+  of ``b680b79`` with an empty build folder, every stage by make (114
+  minutes to GDS). The end of a machine session stopped its first whole
+  sign-off run after 52 minutes; the same command, given again in the same
+  checkout (brought to ``07f3577``, documents only), rebuilt nothing and ran
+  the whole sign-off run with ``--record``: SIGNOFF PASS, 29 checks passed,
+  DRC with the kit's extra rule sets among them. Every own check passed
+  after it: final floorplan figures, clock gating, scan shift simulation of
+  the final netlist, four-state simulation, the three power workloads,
+  crossbar latency, the views with the hand-off SDC files each read alone,
+  and the clock report by group, stage and SRAM. Its ``runs/signoff.csv``
+  is the committed one.
+* Release run, run release-1.1: ``signoff run --release`` with an output
+  folder of its own on network-64c's build, at commit ``b93a5b8``: SIGNOFF PASS, 30
+  checks passed, nothing open, every figure within its bound of
+  ``runs/signoff.csv`` (18 of 18 record items), 20 minutes. DRC ran without
+  the kit's extra rule sets, which the command leaves out of a release run
+  of over 10,000 cells, and the command notes that density was not checked.
+* Uninterrupted clean build, run network-64d: one uninterrupted ``make signoff THREADS=8``
+  in a fresh clone of ``07f3577`` with an empty build folder reached GDS in
+  88 minutes with the same DEF and netlist as network-64c; its whole
+  sign-off run was still going when these notes were written.
+* First build, run network-64a (``make gds`` and ``make signoff`` at
+  ``THREADS=8`` in a working build folder): the same DEF and netlist as
+  network-64c, SIGNOFF PASS and every own check passing, and the same
+  ``runs/signoff.csv``. Its first ECO round had left 24 double-width trunk
+  nets open; the fix (``b680b79``) is in every later build.
+* The sign-off command's ``equiv`` check passed on the netlist with the 191
+  gate clones, on the tree-stage database and in every whole run.
+* ``make test`` in CI, passed.
+
+Main figures of network-64c: setup +0.126 ns at slow, hold +0.225, +0.142
+and +0.073 ns at slow, typical and fast in both modes, ``core_clk``
+registers from 1.534 to 1.963 ns at slow over eight stages each, port
+registers within 0.186 ns of their mean at slow, worst clock pin 70.7 ps at
+typical, 49,170 placed cells at 63.0% of the core, static drop 0.35% on VDD
+and 0.11% on VSS, and 58.45 mW at full load with 7.27 mW (12.4%) idle and
+21.83 mW (37.3%) for one beam pair. The release's own targets and the
+figures of release-64f beside them are in the README.
+
+What was not run or not judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Everything that release 1.0 left out (below) is still left out.
+* The kit's extra DRC rule sets in the release run, which the sign-off
+  command leaves out of a release run of over 10,000 cells; they passed in
+  the whole run of network-64c.
+
+Estimates
+~~~~~~~~~
+
+As for release 1.0: the three power results, the static drop and the arc
+margin rule of the integration guide are estimates. The ungated network
+power at the tree stage (2.080 mW against 2.251 mW) is an estimate at the
+typical corner on placement parasitics, and the derived insertion
+(1.624 ns at slow) rests on a model of the network's loads
+(``doc/floorplan.rst``).
+
+Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The clean ``make signoff`` of a fresh checkout for release 1.1 (run
-  network-64c) had not finished, and the release bars
-  (``signoff run --release``) were not run on any release 1.1 build. The
-  committed ``runs/signoff.csv`` holds release 1.0's figures.
-* Everything that release 1.0 left out (below) is still left out.
+* The static VDD drop at the east edge is 4.21 mV against 3.50 mV in
+  release 1.0, at the same point, although the block draws less; its cause
+  was not found (``doc/integration.rst``).
+* The SRAM leads over the earliest driving register are 0.567 to 0.691 ns
+  at slow against an aim of 0.6 ns; they are set per macro by the quadrant
+  node that each SRAM hangs on, with no finer trim.
+* The first derivation of the insertion missed the views by 0.316 ns; the
+  derivation in ``doc/floorplan.rst`` now rests on the as-built loads.
+* Release 1.0's weaknesses below stand, except that 3 of the 128
+  ``pt_in_data`` pins, not 43, load the chip's driver with more than 40 fF,
+  189 of the 218 input diodes, not 214, stand more than 50 um from their
+  pins (up to 110 um), and setup is +0.126 ns against +0.023 ns.
 
-Release 1.0 remains the signed-off release until a clean release 1.1 build
-has passed the whole run and the release bars.
+How to reproduce
+~~~~~~~~~~~~~~~~
+
+From a clean checkout of ``b93a5b8`` with an empty ``build/``::
+
+    make signoff THREADS=8
+
+builds every stage to GDS, runs the whole sign-off run with ``--record`` and
+then every own check. It rewrites ``runs/signoff.csv``, which network-64a,
+network-64c wrote byte for byte the same.
+``signoff run signoff/stowe_scr.toml -j 8 --release --out
+build/signoff/release`` on that build runs the release bars.
 
 Release 1.0
 -----------

@@ -271,8 +271,65 @@ idle.
 
 Not run on network-64a: the release bars (``signoff run --release``), which
 compare with the committed ``runs/signoff.csv`` and belong to the clean
-rebuild. Network-64c, a clean clone of ``b680b79`` (brought to ``c5a7456``,
-whose stage inputs are identical, before its own checks) with an empty build
-folder, runs ``make signoff THREADS=8`` on cores 8 to 14; its synthesis,
-placement and tree databases are byte-identical to network-64a's, and it
-had reached GDS when this record was written.
+rebuild.
+
+Clean build network-64c
+-----------------------
+
+Network-64c is ``make signoff THREADS=8`` in a fresh clone of ``b680b79``
+with an empty build folder under ``/var/cache``, pinned to cores 8 to 14.
+The clone was brought to ``c5a7456`` before its own checks; the commits
+between change only scripts of the own checks and documents, so every
+stage's inputs, and with them its hash, are those of ``b680b79``. Make ran
+every stage from synthesis to GDS in 114 minutes (19:58 to 21:52; detailed
+routing 36, the two ECO rounds 32 and 19, global routing 14). The
+synthesis, placement and tree databases are byte-identical to those of
+network-64a, and the final DEF and netlist are identical to network-64a's
+(the GDS files differ only in their time stamps).
+
+The machine's session ended 52 minutes into the whole sign-off run, after
+its ``ir`` check had passed, and stopped the run. The checkout was then
+brought to ``07f3577`` (documents only) and the same command,
+``make signoff THREADS=8`` pinned to cores 8 to 14, was given again: make
+found every stage's hash unchanged and rebuilt nothing, and went straight to
+the whole sign-off run with ``--record``.
+
+* Whole sign-off run: SIGNOFF PASS, 29 checks passed (N/A: frozen, rebuilt,
+  levels, faults, record), DRC with the kit's extra rule sets among them;
+  the run took 88 minutes (5,307 s), DRC being the last check to end. The ``runs/signoff.csv`` that it wrote is
+  byte-identical to network-64a's, and is the one committed for release 1.1.
+* Own checks after it: all eight passed (final floorplan, clock gating,
+  scan shift simulation, four-state simulation, the three power workloads,
+  crossbar latency, the views with the hand-off SDC files read alone, and
+  the clock report by group, stage and SRAM), and make ended with SIGNOFF
+  PASS as its last line. The views are byte-identical to network-64a's
+  (the SPEF files apart from their date line), and the clock report gives
+  the same figures to the last digit.
+
+Build network-64d
+-----------------
+
+Network-64d is the strict form of the release's clean build: one
+``make signoff THREADS=8`` in a fresh clone of ``07f3577`` with an empty
+build folder, pinned to cores 0 to 7, with network-64c's sign-off run on
+the other cores beside it. Make ran every stage to GDS in 88 minutes (22:57
+to 00:25). The synthesis, placement and tree databases are
+byte-identical to network-64c's; the global-route and routed databases
+differ (the global-route stage does not repeat bit for bit,
+``runs/grt-repeatability.rst``), and the final DEF and netlist are identical
+to network-64c's. Its whole sign-off run was going when this record was
+written.
+
+Release run release-1.1
+-----------------------
+
+Release-1.1 is ``signoff run signoff/stowe_scr.toml -j 8 --release --out
+build/signoff/release-11`` in network-64c's checkout at ``b93a5b8``, whose
+committed ``runs/signoff.csv`` is the one that network-64c's whole run
+wrote, pinned to cores 8 to 14 beside network-64d. It ended in SIGNOFF
+PASS, 30 checks passed (N/A: frozen, rebuilt, levels, faults), nothing
+open, in 20 minutes; ``record`` passed 18 of 18 items, every figure equal
+to the committed one. As in release-1.0, the command left the kit's extra
+DRC rule sets out of this release run of over 10,000 cells and noted that
+density was not checked; the extra rule sets passed in network-64c's whole
+run.

@@ -2,37 +2,44 @@
 
 Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite payload processor. It cuts four 8-bit receive beams into overlapping blocks, transforms them with one shared transform engine, builds four transmit spectra from 8-bin slots of any receive spectrum through a double-buffered routing map and a per-bin gain, transforms them back and paces out four 12-bit transmit beams by overlap-save. A 128-bit pass-through bus crosses the block in two register stages, and a daisy-chained register ring on its own clock carries the map, gains, enables and status. The block is one flat level, `stowe_scr`, in IHP SG13G2 at 133 MHz, with seven 256x32 SRAMs.
 
-![Routed layout of run network-64a, release 1.1's network](runs/img/route_n64_network_a.png)
+![Routed layout of run network-64a, the same DEF as network-64c, release 1.1](runs/img/route_n64_network_a.png)
 
-Release 1.0 is signed off at commit `4ca14b4`. Release 1.1, on the same RTL, constraints, outline, macros and pins, replaces the `core_clk` register tree with a designed network of one stage count (`flow/clock_network.tcl`, derived in `doc/floorplan.rst`, pictured in `runs/img/clock_network_64a.png`), which halves the insertion delay and lowers the power. Its first build, run network-64a (flow of commit `b680b79`, `runs/clock-network.rst`), meets every target of the release in the table below, and its whole sign-off run with `--record` ended in SIGNOFF PASS (29 checks, DRC with the kit's extra rule sets among them), with every own check passing. Release 1.1 is not yet released: the clean `make signoff` of a fresh checkout (run network-64c, started on this machine) and the release bars on it are still to come, and until then `runs/signoff.csv` keeps release 1.0's figures.
+Release 1.1 is the current release, signed off at commit `b93a5b8`. On the RTL, constraints, outline, macros and pins of release 1.0, it replaces the `core_clk` register tree with a designed network of one stage count (`flow/clock_network.tcl`, derived in `doc/floorplan.rst`, pictured in `runs/img/clock_network_64a.png`), which halves the insertion delay and lowers the power. The clean build network-64c (`runs/clock-network.rst`) passed the whole sign-off run with `--record` (SIGNOFF PASS, 29 checks, DRC with the kit's extra rule sets among them) and every own check, and the release bars on its build (run release-1.1) ended in SIGNOFF PASS with 30 checks and nothing open. `runs/signoff.csv` holds its figures. A chip balanced to release 1.0 must balance again to the 1.1 views (`doc/integration.rst`, `doc/release_notes.rst`). The layout picture is of network-64a, whose DEF and netlist network-64c rebuilt identically.
 
 ## Releases
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | `4ca14b4` | release-64e, release-1.0, release-64f (`runs/release.rst`) | signed off, SIGNOFF PASS with `--record` and with `--release` |
-| 1.1 | not yet tagged (flow of `b680b79`) | network-64a (`runs/clock-network.rst`) | run network-64a passed the whole sign-off run and every own check; the clean rebuild (network-64c) and the release bars remain |
+| 1.1 | `b93a5b8` | network-64c, release-1.1, network-64d; first build network-64a (`runs/clock-network.rst`) | signed off, SIGNOFF PASS with `--record` (network-64c) and with `--release` (release-1.1); network-64d running |
 
-Release 1.0 stays buildable: `git checkout 4ca14b4` and `make signoff THREADS=8` in a clean checkout rebuild it and its sign-off run.
+Either release rebuilds from its commit: `git checkout 4ca14b4` (or `b93a5b8`) and `make signoff THREADS=8` in a clean checkout rebuild it and its sign-off run.
 
 ## Release 1.1 targets
 
-These are the release's own figures, measured on run network-64a with the project's scripts or its whole sign-off run, against release-64f measured the same way. Tree-stage figures are on placement parasitics, the others on the sign-off parasitics of the final database; the slow corner is meant unless another is named.
+These are the release's own figures, measured on run network-64c with the project's scripts or its whole sign-off run, against release-64f measured the same way. Tree-stage figures are on placement parasitics, the others on the sign-off parasitics of the final database; the slow corner is meant unless another is named. Network-64c's tree-stage database is byte-identical to network-64a's, on which the tree-stage figures were first taken, and every other figure below is the same in both runs.
 
-| Figure (core_clk unless named) | Release 1.0 (release-64f) | Target | Release 1.1 (network-64a) | Measured by |
+| Figure (core_clk unless named) | Release 1.0 (release-64f) | Target | Release 1.1 (network-64c) | Measured by |
 |---|---|---|---|---|
 | Stages from the pin to every register | 10 to 20 | one count, derived in `doc/floorplan.rst` (8) | 8 for all 6,583, tree stage and final | `scripts/report_clock_groups.sh` |
 | Mean register arrival at slow, views | 3.28 ns | at most 2.4 ns, within 0.2 ns of the derived figure | 1.649 ns; derived 1.624 ns (the first derivation, 1.965 ns, missed by 0.316 ns) | `scripts/check_views.sh`, `scripts/clock_insertion_estimate.py` |
 | Earliest to latest register at slow | 1.80 ns | at most 0.6 ns | 0.429 ns (1.534 to 1.963 ns, sign-off parasitics) | `scripts/report_clock_groups.sh` |
 | Delay cells in the clock network | about 775 (330 dlygate cells in the final network) | at most 100 | 0 | `scripts/report_clock_groups.sh` |
 | Hold buffers inserted at the tree stage | 1,273 | at most 640 | 127 | `5_cts.log` |
-| Ungated network at idle, typical, tree stage | 2.251 mW | at most 2.751 mW | 2.080 mW (estimate) | `scripts/report_clock_power.tcl` |
+| Ungated network at idle, typical, tree stage | 2.251 mW | at most 2.751 mW | 2.080 mW (estimate, network-64a's tree database) | `scripts/report_clock_power.tcl` |
 | Power at typical, full load | 63.27 mW | at most 61.4 mW | 58.45 mW (estimate) | `scripts/power_workloads.sh` |
 | Idle and one-pair ratios, gating share | 13.7%, 36.7%, 99.0% | at most 15%, 40%, at least 85% | 12.4%, 37.3%, 99.0% | `scripts/power_workloads.sh`, `scripts/check_gating.tcl` |
-| Setup slack at slow, whole sign-off run | +0.023 ns | at least +0.05 ns | +0.126 ns | whole sign-off run of network-64a |
+| Setup slack at slow, whole sign-off run | +0.023 ns | at least +0.05 ns | +0.126 ns | whole sign-off run of network-64c |
 | Port registers about their mean, clock-pin slew at typical | 0.340 ns, 127.1 ps | at most 0.5 ns, 150 ps | 0.186 ns, 70.7 ps | `scripts/report_clock_groups.sh` |
 
-Hold in the whole run of network-64a is +0.225, +0.142 and +0.073 ns at slow, typical and fast, and the SRAMs lead the earliest register that drives them by 0.567 to 0.691 ns at slow. 49,170 cells are placed (51,579 in release 1.0).
+Hold in the whole run of network-64c is +0.225, +0.142 and +0.073 ns at slow, typical and fast, and the SRAMs lead the earliest register that drives them by 0.567 to 0.691 ns at slow. 49,170 cells are placed (51,579 in release 1.0), at 63.0% of the core with the north band at 54.9%. Every limit of the specification passes in the same run: the rows of the release 1.0 table below that come from the whole sign-off run all pass again, and static drop is 0.35% on VDD and 0.11% on VSS (estimates, typical).
+
+## Release 1.1
+
+- Commit: the design, flow, constraints and sign-off configuration of commit `b93a5b8` (RTL frozen at `813e196`; the flow last changed at `b680b79`, and every stage's inputs are the same from there to `b93a5b8`); later commits change only this README, `doc/` and `runs/`.
+- Runs: network-64c (a clean `make signoff THREADS=8` of a fresh clone, whose sign-off run was stopped once by the end of a machine session and given again with nothing rebuilt), release-1.1 (the release bars on its build), network-64d (one uninterrupted `make signoff THREADS=8` of a fresh clone of `07f3577`) and network-64a (the first build), all in `runs/clock-network.rst`.
+- Views: as for release 1.0 (below); `doc/integration.rst` describes network-64c's views, with the 1.1 clock table, the resolved hand-off SDC files per mode and corner, and the statement that a chip balanced to 1.0 must balance again.
+- Targets: every release target of the table above and every limit of the specification is met, and `signoff/pending` is empty. Not applicable in the sign-off runs: `frozen`, `rebuilt`, `levels`, `faults` (the configuration lists none). `doc/release_notes.rst` says what was run and what was not.
 
 ## Targets and results of release 1.0
 
@@ -76,7 +83,7 @@ Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833
 
 ## What is closed and what is open
 
-Release 1.1: closed are the `core_clk` network of one stage count with cloned gates, the engine's own trunk and the SRAM leads per macro, its derivation, the clock report by stage, gate and SRAM, the tree-stage power script, the hand-off SDC files with resolved budgets, and run network-64a, which meets every release target and passed the whole sign-off run. Open: the clean `make signoff` of a fresh checkout with `--record` (run network-64c, started), the renewed `runs/signoff.csv` from it, and the release bars on its build. The first derivation of the insertion missed the views by 0.316 ns and was replaced by one on the network's as-built loads (`doc/floorplan.rst`). The incremental detailed router left double-width trunk nets open, so the ECO reroutes them afresh; the trunk rule's width is kept. Release 1.0's text follows.
+Release 1.1: closed are the `core_clk` network of one stage count with cloned gates, the engine's own trunk and the SRAM leads per macro, its derivation, the clock report by stage, gate and SRAM, the tree-stage power script, the hand-off SDC files with resolved budgets, every release target, the clean build network-64c with its whole sign-off run, own checks and renewed `runs/signoff.csv`, and the release bars on its build (run release-1.1). Open: the uninterrupted clean build network-64d, whose whole sign-off run was still going when this was written. The first derivation of the insertion missed the views by 0.316 ns and was replaced by one on the network's as-built loads (`doc/floorplan.rst`). The incremental detailed router left double-width trunk nets open, so the ECO reroutes them afresh; the trunk rule's width is kept. Weaknesses of release 1.1: the static VDD drop at the east edge rose from 3.50 to 4.21 mV although the block draws less, and its cause was not found (`doc/integration.rst`); the SRAM leads (0.567 to 0.691 ns) are set per macro against a 0.6 ns aim and not trimmed further. Release 1.0's open items below stand for release 1.1 too, except that 3 of the 128 `pt_in_data` pins, not 43, now load the chip's driver with more than 40 fF (up to 46 fF). Release 1.0's text follows.
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model, the RTL (frozen at `813e196`), the testbench, coverage and mutants in CI, unit assertions on the clock gate enables and multiplier operands (`tests/unit/gating`), the four-state simulation in CI, the constraints for the `func` and `shift` modes, the fixed outline, and the flow from synthesis to GDS: the pass-through stages at their edges with designed repeaters (`flow/pass_through.tcl`), scan stitching, buffers beside the SRAM pins, the register tree with its balancing delay behind the clock gates, the SRAM tree, repair at both corners, routing on Metal2 to Metal5, a fence that keeps the north band's logic out of the south band in global placement, and a routed ECO in two rounds on the sign-off command's parasitics (port-register trim, far-sink clock buffers, slew, setup and hold repair with margins, antenna repair on the final wires; the second round repairs only a figure under 0.03 ns, spaces an SRAM output net over its load limit and strengthens the driver of a register clock pin over 140 ps at typical), far-register clock buffers at the tree stage and a diode beside each data input. The hand-off views with SPEF, the integration guide (`doc/integration.rst`) on release-64e's views and the release notes (`doc/release_notes.rst`) are written. Release-64e and the clean rebuild release-64f passed the whole sign-off run and the release bars.
 
@@ -94,7 +101,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the generated twiddle table and test cases, runs the model's self-tests, the unit tests and the four-state simulation, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22; in run release-64f the stages to GDS took 126 minutes and the whole sign-off run 133, with the release bars run beside it. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner and one SDC file per mode and corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner and reads each SDC file alone. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`, and `clock-report-tree`, which times the clock tree database `5_1_tree.odb` on placement parasitics without rebuilding it (see `doc/verification.rst`). Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22; in run release-64f the stages to GDS took 126 minutes and the whole sign-off run 133, with the release bars run beside it. For release 1.1, in run network-64c the stages to GDS took 114 minutes (detailed routing 36, the two ECO rounds 32 and 19), the whole sign-off run 88 and the own checks 25; in run network-64d, with network-64c's sign-off run beside it, the stages to GDS took 88 minutes. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner and one SDC file per mode and corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner and reads each SDC file alone. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`, and `clock-report-tree`, which times the clock tree database `5_1_tree.odb` on placement parasitics without rebuilding it (see `doc/verification.rst`). Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
 ## Layout of the repository
 
