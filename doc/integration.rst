@@ -17,8 +17,9 @@ The whole sign-off run of
 network-64c ended in SIGNOFF PASS in both modes at every corner, every own
 check passed, the view check included, and the release bars on its build
 (run release-1.1) passed with nothing open (``runs/clock-network.rst``).
-Network-64a, the first build of the same flow, built the same DEF, netlist
-and views.
+Network-64a, the first build of the same flow, and network-64d, an
+uninterrupted clean build that also passed the whole run, its own checks and
+the release bars (release-1.1b), built the same DEF, netlist and views.
 
 Release 1.1 changes only the ``core_clk`` network inside the block. The
 outline, the pins, the supply grid, the port budgets, the resets and the scan

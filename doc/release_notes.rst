@@ -69,10 +69,14 @@ as installed.
   ``runs/signoff.csv`` (18 of 18 record items), 20 minutes. DRC ran without
   the kit's extra rule sets, which the command leaves out of a release run
   of over 10,000 cells, and the command notes that density was not checked.
-* Uninterrupted clean build, run network-64d: one uninterrupted ``make signoff THREADS=8``
-  in a fresh clone of ``07f3577`` with an empty build folder reached GDS in
-  88 minutes with the same DEF and netlist as network-64c; its whole
-  sign-off run was still going when these notes were written.
+* Uninterrupted clean build, run network-64d: one ``make signoff
+  THREADS=8`` in a fresh clone of ``07f3577`` (the same stage inputs) with
+  an empty build folder, run to its end without a stop: 88 minutes to GDS,
+  the same DEF, netlist and views as network-64c, SIGNOFF PASS with 29
+  checks in the whole run with ``--record``, every own check passed, and a
+  ``runs/signoff.csv`` byte-identical to the committed one. The release
+  bars on its build (run release-1.1b, at ``b93a5b8``): SIGNOFF PASS, 30
+  checks passed, nothing open, 17 minutes.
 * First build, run network-64a (``make gds`` and ``make signoff`` at
   ``THREADS=8`` in a working build folder): the same DEF and netlist as
   network-64c, SIGNOFF PASS and every own check passing, and the same
@@ -134,7 +138,7 @@ From a clean checkout of ``b93a5b8`` with an empty ``build/``::
 
 builds every stage to GDS, runs the whole sign-off run with ``--record`` and
 then every own check. It rewrites ``runs/signoff.csv``, which network-64a,
-network-64c wrote byte for byte the same.
+network-64c and network-64d wrote byte for byte the same.
 ``signoff run signoff/stowe_scr.toml -j 8 --release --out
 build/signoff/release`` on that build runs the release bars.
 

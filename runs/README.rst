@@ -50,12 +50,13 @@ network-64a typ     64     routed    passes            +0.142  0        0
 network-64a fast    64     routed    passes            +0.073  0        0
 network-64c         64     routed    +0.126   0        +0.073  0        0       clean build, SIGNOFF PASS, same DEF as 64a
 release-1.1         64     routed    +0.126   0        +0.073  0        0       release bars on network-64c, SIGNOFF PASS
-network-64d         64     routed    not run                    0        0       uninterrupted clean build, same DEF; sign-off running
+network-64d         64     routed    +0.126   0        +0.073  0        0       uninterrupted clean build, SIGNOFF PASS, same DEF
+release-1.1b        64     routed    +0.126   0        +0.073  0        0       release bars on network-64d, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
 holds the figures of the whole sign-off run of network-64c, the clean build
-of release 1.1, which ended in SIGNOFF PASS; network-64a wrote the
+of release 1.1, which ended in SIGNOFF PASS; network-64a and network-64d wrote the
 same file byte for byte. Release 1.0's file, from release-64e and
 release-64f, is that of commit ``4ca14b4``.
 
@@ -64,7 +65,8 @@ Records:
 * ``clock-network.rst``: release 1.1, the diagnosis of the 1.0 ``core_clk``
   tree, the tree-stage trials of the new network and the builds made with
   it: network-64a, the clean build network-64c, the release run
-  release-1.1 on its build and the uninterrupted clean build network-64d.
+  release-1.1 on its build, the uninterrupted clean build network-64d and
+  the release run release-1.1b on its build.
 
 * ``release.rst``: clean builds of the flow with the south band fence
   and the second ECO round (release-64a, -64b), then with far-register

@@ -317,8 +317,21 @@ to 00:25). The synthesis, placement and tree databases are
 byte-identical to network-64c's; the global-route and routed databases
 differ (the global-route stage does not repeat bit for bit,
 ``runs/grt-repeatability.rst``), and the final DEF and netlist are identical
-to network-64c's. Its whole sign-off run was going when this record was
-written.
+to network-64c's. The same command then ran the whole sign-off run with
+``--record``: SIGNOFF PASS, 29 checks passed, DRC with the kit's extra rule
+sets among them, in 88 minutes (5,292 s), and every own check passed after
+it in 22 minutes, with SIGNOFF PASS as make's last line. The
+``runs/signoff.csv`` that it wrote is byte-identical to network-64c's, the
+views are byte-identical to network-64c's (the SPEF files apart from their
+date line), and the view check and the clock report give the same figures.
+
+Release-1.1b is the release bars on network-64d's build, run as release-1.1
+was (``signoff run signoff/stowe_scr.toml -j 8 --release --out
+build/signoff/release-11d``, its checkout brought to ``b93a5b8``, whose
+``runs/signoff.csv`` equals the one that network-64d wrote): SIGNOFF PASS,
+30 checks passed, nothing open, ``record`` 18 of 18 items, in 17 minutes.
+Release 1.1 thus passed both its whole sign-off run and its release bars on
+one uninterrupted ``make signoff THREADS=8`` of a clean checkout.
 
 Release run release-1.1
 -----------------------

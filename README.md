@@ -4,14 +4,14 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ![Routed layout of run network-64a, the same DEF as network-64c, release 1.1](runs/img/route_n64_network_a.png)
 
-Release 1.1 is the current release, signed off at commit `b93a5b8`. On the RTL, constraints, outline, macros and pins of release 1.0, it replaces the `core_clk` register tree with a designed network of one stage count (`flow/clock_network.tcl`, derived in `doc/floorplan.rst`, pictured in `runs/img/clock_network_64a.png`), which halves the insertion delay and lowers the power. The clean build network-64c (`runs/clock-network.rst`) passed the whole sign-off run with `--record` (SIGNOFF PASS, 29 checks, DRC with the kit's extra rule sets among them) and every own check, and the release bars on its build (run release-1.1) ended in SIGNOFF PASS with 30 checks and nothing open. `runs/signoff.csv` holds its figures. A chip balanced to release 1.0 must balance again to the 1.1 views (`doc/integration.rst`, `doc/release_notes.rst`). The layout picture is of network-64a, whose DEF and netlist network-64c rebuilt identically.
+Release 1.1 is the current release, signed off at commit `b93a5b8`. On the RTL, constraints, outline, macros and pins of release 1.0, it replaces the `core_clk` register tree with a designed network of one stage count (`flow/clock_network.tcl`, derived in `doc/floorplan.rst`, pictured in `runs/img/clock_network_64a.png`), which halves the insertion delay and lowers the power. The clean build network-64c (`runs/clock-network.rst`) passed the whole sign-off run with `--record` (SIGNOFF PASS, 29 checks, DRC with the kit's extra rule sets among them) and every own check, and the release bars on its build (run release-1.1) ended in SIGNOFF PASS with 30 checks and nothing open. Network-64d, one uninterrupted `make signoff THREADS=8` of a fresh clone, did the same (whole run, own checks, and the release bars as release-1.1b) and wrote the same `runs/signoff.csv`, which holds their figures. A chip balanced to release 1.0 must balance again to the 1.1 views (`doc/integration.rst`, `doc/release_notes.rst`). The layout picture is of network-64a, whose DEF and netlist network-64c rebuilt identically.
 
 ## Releases
 
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | `4ca14b4` | release-64e, release-1.0, release-64f (`runs/release.rst`) | signed off, SIGNOFF PASS with `--record` and with `--release` |
-| 1.1 | `b93a5b8` | network-64c, release-1.1, network-64d; first build network-64a (`runs/clock-network.rst`) | signed off, SIGNOFF PASS with `--record` (network-64c) and with `--release` (release-1.1); network-64d running |
+| 1.1 | `b93a5b8` | network-64c, release-1.1, network-64d, release-1.1b; first build network-64a (`runs/clock-network.rst`) | signed off, SIGNOFF PASS with `--record` (network-64c, network-64d) and with `--release` (release-1.1, release-1.1b) |
 
 Either release rebuilds from its commit: `git checkout 4ca14b4` (or `b93a5b8`) and `make signoff THREADS=8` in a clean checkout rebuild it and its sign-off run.
 
@@ -37,7 +37,7 @@ Hold in the whole run of network-64c is +0.225, +0.142 and +0.073 ns at slow, ty
 ## Release 1.1
 
 - Commit: the design, flow, constraints and sign-off configuration of commit `b93a5b8` (RTL frozen at `813e196`; the flow last changed at `b680b79`, and every stage's inputs are the same from there to `b93a5b8`); later commits change only this README, `doc/` and `runs/`.
-- Runs: network-64c (a clean `make signoff THREADS=8` of a fresh clone, whose sign-off run was stopped once by the end of a machine session and given again with nothing rebuilt), release-1.1 (the release bars on its build), network-64d (one uninterrupted `make signoff THREADS=8` of a fresh clone of `07f3577`) and network-64a (the first build), all in `runs/clock-network.rst`.
+- Runs: network-64c (a clean `make signoff THREADS=8` of a fresh clone, whose sign-off run was stopped once by the end of a machine session and given again with nothing rebuilt), release-1.1 (the release bars on its build), network-64d (one uninterrupted `make signoff THREADS=8` of a fresh clone of `07f3577`, the same figures), release-1.1b (the release bars on its build) and network-64a (the first build), all in `runs/clock-network.rst`.
 - Views: as for release 1.0 (below); `doc/integration.rst` describes network-64c's views, with the 1.1 clock table, the resolved hand-off SDC files per mode and corner, and the statement that a chip balanced to 1.0 must balance again.
 - Targets: every release target of the table above and every limit of the specification is met, and `signoff/pending` is empty. Not applicable in the sign-off runs: `frozen`, `rebuilt`, `levels`, `faults` (the configuration lists none). `doc/release_notes.rst` says what was run and what was not.
 
@@ -83,7 +83,7 @@ Figures come from run release-64e (RTL of commit `813e196`, flow of commit `6833
 
 ## What is closed and what is open
 
-Release 1.1: closed are the `core_clk` network of one stage count with cloned gates, the engine's own trunk and the SRAM leads per macro, its derivation, the clock report by stage, gate and SRAM, the tree-stage power script, the hand-off SDC files with resolved budgets, every release target, the clean build network-64c with its whole sign-off run, own checks and renewed `runs/signoff.csv`, and the release bars on its build (run release-1.1). Open: the uninterrupted clean build network-64d, whose whole sign-off run was still going when this was written. The first derivation of the insertion missed the views by 0.316 ns and was replaced by one on the network's as-built loads (`doc/floorplan.rst`). The incremental detailed router left double-width trunk nets open, so the ECO reroutes them afresh; the trunk rule's width is kept. Weaknesses of release 1.1: the static VDD drop at the east edge rose from 3.50 to 4.21 mV although the block draws less, and its cause was not found (`doc/integration.rst`); the SRAM leads (0.567 to 0.691 ns) are set per macro against a 0.6 ns aim and not trimmed further. Release 1.0's open items below stand for release 1.1 too, except that 3 of the 128 `pt_in_data` pins, not 43, now load the chip's driver with more than 40 fF (up to 46 fF). Release 1.0's text follows.
+Release 1.1: closed are the `core_clk` network of one stage count with cloned gates, the engine's own trunk and the SRAM leads per macro, its derivation, the clock report by stage, gate and SRAM, the tree-stage power script, the hand-off SDC files with resolved budgets, every release target, the clean build network-64c with its whole sign-off run, own checks and renewed `runs/signoff.csv`, and the release bars on its build (run release-1.1). Also closed: the uninterrupted clean build network-64d with its whole sign-off run, own checks and release bars (release-1.1b). Nothing of release 1.1 is open. The first derivation of the insertion missed the views by 0.316 ns and was replaced by one on the network's as-built loads (`doc/floorplan.rst`). The incremental detailed router left double-width trunk nets open, so the ECO reroutes them afresh; the trunk rule's width is kept. Weaknesses of release 1.1: the static VDD drop at the east edge rose from 3.50 to 4.21 mV although the block draws less, and its cause was not found (`doc/integration.rst`); the SRAM leads (0.567 to 0.691 ns) are set per macro against a 0.6 ns aim and not trimmed further. Release 1.0's open items below stand for release 1.1 too, except that 3 of the 128 `pt_in_data` pins, not 43, now load the chip's driver with more than 40 fF (up to 46 fF). Release 1.0's text follows.
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model, the RTL (frozen at `813e196`), the testbench, coverage and mutants in CI, unit assertions on the clock gate enables and multiplier operands (`tests/unit/gating`), the four-state simulation in CI, the constraints for the `func` and `shift` modes, the fixed outline, and the flow from synthesis to GDS: the pass-through stages at their edges with designed repeaters (`flow/pass_through.tcl`), scan stitching, buffers beside the SRAM pins, the register tree with its balancing delay behind the clock gates, the SRAM tree, repair at both corners, routing on Metal2 to Metal5, a fence that keeps the north band's logic out of the south band in global placement, and a routed ECO in two rounds on the sign-off command's parasitics (port-register trim, far-sink clock buffers, slew, setup and hold repair with margins, antenna repair on the final wires; the second round repairs only a figure under 0.03 ns, spaces an SRAM output net over its load limit and strengthens the driver of a register clock pin over 140 ps at typical), far-register clock buffers at the tree stage and a diode beside each data input. The hand-off views with SPEF, the integration guide (`doc/integration.rst`) on release-64e's views and the release notes (`doc/release_notes.rst`) are written. Release-64e and the clean rebuild release-64f passed the whole sign-off run and the release bars.
 
@@ -101,7 +101,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the generated twiddle table and test cases, runs the model's self-tests, the unit tests and the four-state simulation, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22; in run release-64f the stages to GDS took 126 minutes and the whole sign-off run 133, with the release bars run beside it. For release 1.1, in run network-64c the stages to GDS took 114 minutes (detailed routing 36, the two ECO rounds 32 and 19), the whole sign-off run 88 and the own checks 25; in run network-64d, with network-64c's sign-off run beside it, the stages to GDS took 88 minutes. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner and one SDC file per mode and corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner and reads each SDC file alone. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`, and `clock-report-tree`, which times the clock tree database `5_1_tree.odb` on placement parasitics without rebuilding it (see `doc/verification.rst`). Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run` with `--record` and then every own check (final floorplan figures, clock-gating share, scan shift simulation, four-state simulation, the three power workloads, crossbar latency, the hand-off views and the clock report by group). In run closure-64 at `THREADS=8` the stages to GDS took about 115 minutes (detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes and the own checks about 20 more. In run release-64a, with a second build beside it on the same machine, detailed routing took 53 minutes and the first ECO round 98, most of it in three antenna rounds; in run release-64c, alone on its machine, they took 51 and 48 minutes. In run release-64d the stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121) and the own checks 22; in run release-64f the stages to GDS took 126 minutes and the whole sign-off run 133, with the release bars run beside it. For release 1.1, in run network-64c the stages to GDS took 114 minutes (detailed routing 36, the two ECO rounds 32 and 19), the whole sign-off run 88 and the own checks 25; in run network-64d, with network-64c's sign-off run beside it, the stages to GDS took 88 minutes, the whole sign-off run 88 and the own checks 22; the release bars took 20 minutes in release-1.1 and 17 in release-1.1b. The release run is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a signed-off build whose figures `runs/signoff.csv` holds: it allows nothing open and compares every figure with that file (19 minutes in release-1.0, since the sign-off command leaves the kit's extra DRC rule sets out of a release run of this size). `make views` needs the results of `make power` on the same final database: it runs the sign-off command's parasitics on the final database, then writes one timing model per corner and one SDC file per mode and corner, and `make check-views` also compares seven ports' arcs with flat timing at each corner and reads each SDC file alone. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`, and the checks `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report`, and `clock-report-tree`, which times the clock tree database `5_1_tree.odb` on placement parasitics without rebuilding it (see `doc/verification.rst`). Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
 ## Layout of the repository
 
