@@ -296,8 +296,9 @@ the whole sign-off run with ``--record``.
 
 * Whole sign-off run: SIGNOFF PASS, 29 checks passed (N/A: frozen, rebuilt,
   levels, faults, record), DRC with the kit's extra rule sets among them;
-  the run took 88 minutes (5,307 s), DRC being the last check to end. The ``runs/signoff.csv`` that it wrote is
-  byte-identical to network-64a's, and is the one committed for release 1.1.
+  the run took 88 minutes (5,307 s), DRC being the last check to end. The
+  ``runs/signoff.csv`` that it wrote is byte-identical to network-64a's,
+  and is the one committed for release 1.1.
 * Own checks after it: all eight passed (final floorplan, clock gating,
   scan shift simulation, four-state simulation, the three power workloads,
   crossbar latency, the views with the hand-off SDC files read alone, and
@@ -305,6 +306,11 @@ the whole sign-off run with ``--record``.
   PASS as its last line. The views are byte-identical to network-64a's
   (the SPEF files apart from their date line), and the clock report gives
   the same figures to the last digit.
+* Every figure of the before-and-after table of network-64a above is
+  network-64c's too, but the run time: the ``runs/signoff.csv``, the views
+  with their power table, the clock report, the final floorplan check and
+  ``scripts/clock_network_power.py`` on the idle power report (2.114 mW)
+  were compared.
 
 Build network-64d
 -----------------
