@@ -149,23 +149,86 @@ Registers
 Addresses are 16-bit word addresses, data 16-bit. Unused bits read 0 and are
 ignored on write.
 
-============== ========= ====== =====================================================
-Address        Name      Access Content
-============== ========= ====== =====================================================
-0x0000         POINTS    RO     transform length N
-0x0001         ENABLE    RW     [3:0] receive beams rx0 to rx3, [7:4] transmit beams
-                                tx0 to tx3; 0 after a core reset
-0x0002         COMMIT    RW     write 1 to bit 0 to request a map commit; bit 0 reads
-                                1 while a commit is pending
-0x0003         STATUS    RO     [3:0] has-block flags of rx0 to rx3, [7:4] transmit
-                                beams sending, [8] commit pending
-0x0100 + 16t+j MAP       RW     shadow entry of tx t, slot j (j < N/8): [6] route,
-                                [5:4] receive beam, [3:0] receive slot (bits
-                                above log2(N/8) - 1 are ignored and read 0)
-0x0200 +128t+k GAIN      RW     gain of tx t, bin k (k < N): [11:0], 1.0 = 256
-============== ========= ====== =====================================================
+============== ========== ====== =====================================================
+Address        Name       Access Content
+============== ========== ====== =====================================================
+0x0000         POINTS     RO     transform length N
+0x0001         ENABLE     RW     [3:0] receive beams rx0 to rx3, [7:4] transmit beams
+                                 tx0 to tx3; 0 after a core reset
+0x0002         COMMIT     RW     write 1 to bit 0 to request a map commit; bit 0 reads
+                                 1 while a commit is pending
+0x0003         STATUS     RO     [3:0] has-block flags of rx0 to rx3, [7:4] transmit
+                                 beams sending, [8] commit pending
+0x0004         SATURATION RW1C   release 1.2 only: [3:0] gain clamp of tx0 to tx3,
+                                 [7:4] output clamp of tx0 to tx3; 0 after a core
+                                 reset
+0x0100 + 16t+j MAP        RW     shadow entry of tx t, slot j (j < N/8): [6] route,
+                                 [5:4] receive beam, [3:0] receive slot (bits
+                                 above log2(N/8) - 1 are ignored and read 0)
+0x0200 +128t+k GAIN       RW     gain of tx t, bin k (k < N): [11:0], 1.0 = 256
+============== ========== ====== =====================================================
 
-Every other address is rejected with code 10.
+Every other address is rejected with code 10. In release 1.1 (and 1.0)
+0x0004 is one of them: a read or write of it is rejected with code 10.
+Accepting it is the interface change of release 1.2.
+
+Saturation status (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SATURATION holds eight sticky flags. Bits [15:8] read 0 and are ignored on
+write.
+
+Gain flag of tx t (bit t)
+   Set when a routed bin of inverse tx t enters the engine with I or Q at a
+   full-scale code of the 16-bit gained bin, 0x7FFF or 0x8000. Every clamp
+   of ``sat(rhe(X * g, 8), 16)`` gives such a code, and so does a product
+   that rounds exactly to full scale. A bin that is not routed enters as
+   zero and never sets the flag, whatever its bank and gain hold.
+
+Output flag of tx t (bit 4 + t)
+   Set when a sample of tx t is written to the output buffer with I or Q of
+   either lane at a full-scale code of 12 bits, 0x7FF or 0x800. Every clamp
+   to 12 bits gives such a code. The overlap samples that are dropped
+   (indices below N/4) are never written and never set the flag.
+
+Timing, in ``core_clk`` cycles
+   A gain event is counted in cycle e, in which the bin is at the engine
+   input (cycle e of the crossbar table in the specification). Its flag is
+   set at the end of cycle e. An output event is counted in cycle w, in
+   which the sample pair is at the output buffer's write port (write enable,
+   address and data at the macro pins). Its flag is set at the end of cycle
+   w + 1. A read that the core executes in cycle x returns the flags as they
+   stand in cycle x, so it shows a gain event of cycle e if x >= e + 1, and
+   an output event of cycle w if x >= w + 2.
+
+Clear
+   A write clears each flag whose data bit is 1 at the end of the cycle in
+   which the core executes it; a data bit of 0 leaves its flag. A write is
+   answered with code 00 and its own data, as every write. Where an event
+   sets a flag at the same edge at which a write clears it, the flag ends
+   set.
+
+Resets
+   A core reset clears every flag. A ring reset leaves them: a flag that is
+   set stays readable after a ring reset. The flags are in the core domain
+   and keep counting events while the ring node is in reset.
+
+Disabled beams
+   A clear is executed whatever the beam enables are, with every beam
+   disabled included. A disabled transmit beam computes no inverse
+   transform and writes no samples, so it sets no flag.
+
+Reading and clearing (host rule)
+   To clear, the host reads SATURATION and writes back only the bits that
+   the read showed. A clear must not be sent twice: if the response to a
+   SATURATION write is lost (a ring reset, or a dropped frame), the core
+   may already have executed it, and a second write of the same bits can
+   erase an event that came after the first. After a lost write response
+   the host reads SATURATION again and clears only the bits that this read
+   shows. A request that is already with the core when a core reset starts
+   is executed again after the reset, which clears flags that the reset
+   has already cleared; no event can come in between, since the datapath
+   is empty for at least 5N cycles after a core reset.
 
 Where requests meet
 -------------------

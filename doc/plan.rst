@@ -452,3 +452,76 @@ There are eight chains, seven on ``core_clk`` and one on ``ring_clk``. No
 chain crosses domains or ends on a synchronizer's first stage. The scan
 ports stand in the RTL, with ``scan_out`` tied low until the flow stitches
 the chains.
+
+=============== ==== ==== ==== ==== ==== ==== ==== ================
+Chain           0    1    2    3    4    5    6    7 (``ring_clk``)
+=============== ==== ==== ==== ==== ==== ==== ==== ================
+Release 1.1     941  941  941  940  940  940  940  62
+Release 1.2     941  941  953  940  940  940  940  62
+=============== ==== ==== ==== ==== ==== ==== ==== ================
+
+Release 1.2 appends its twelve new flip-flops to chain 2 (see the next
+section); every other chain is unchanged.
+
+Saturation status (release 1.2)
+-------------------------------
+
+Release 1.2 adds the SATURATION register (address 0x0004) of the interface
+document, which gives the flags, the clear and the cycle counts. Release 1.1
+has no such register and rejects 0x0004 with code 10. Nothing in front of
+the registers that hold the saturated values changes: the new compares only
+load their outputs.
+
+Gain events
+   Taken from the engine source register of the crossbar (``src_re``,
+   ``src_im`` and the beam ``src_beam``), which holds the gained bin in
+   cycle e. The event of tx t is ``src_valid``, beam t, and I or Q equal to
+   0x7FFF or 0x8000. ``src_valid`` is the source register's load enable
+   delayed by one cycle on the crossbar's pipeline clock, which runs while
+   any point is in flight, so it is high exactly in the cycle after the
+   register loaded: one bin gives one event pulse, and a value held while
+   the register's gate is closed gives none. An unrouted bin is loaded as
+   zero. The event drives the flag's input directly, in the north band.
+
+Output events
+   Taken from the output buffer's write registers (``wr_data_even``,
+   ``wr_data_odd``, and the beam in bits [log2(N/2) + 1 : log2(N/2)] of
+   ``wr_addr``), which hold the sample pair in cycle w. The event of tx t
+   is ``wr_en``, beam t, and any of the four 12-bit fields equal to 0x7FF
+   or 0x800. ``wr_en`` is the write registers' load enable delayed by one
+   cycle on the free-running clock, so each written pair gives one pulse,
+   and the dropped overlap samples, which are never loaded, give none. The
+   events are registered at their source (``u_output.output_event``, in
+   the south band) and cross the middle row to the flags in the gap
+   between ``u_spec_even`` and ``u_gain``, with a repeater on each net in
+   the gap.
+
+Flags
+   ``u_config.saturation[7:0]`` loads ``event | (flag & ~clear)`` in every
+   cycle, where clear is the write data [7:0] in the execute cycle of a
+   write to 0x0004 and 0 otherwise, so an event wins over a clear of the
+   same edge. A read of 0x0004 returns the flags in bits [7:0]; 0x0004 is no
+   longer rejected. Both the flags and the output event registers are on
+   the free-running ``core_clk`` and are cleared by the core reset alone.
+
+Registers and clocks
+   Twelve flip-flops are added (6,645 to 6,657), all without a gate of
+   their own, so 79 flip-flops are ungated and 98.8% are gated, against the
+   85% and 200 above. Each hangs 8 stages from the pin, like every other
+   register: on a leaf with room below a buffer head of the rest trunk, or
+   on a new head with its driver and leaf on a tap that drives fewer than 8
+   heads. None hangs below a group's gate or below ``u_gate_engine``, whose
+   enables would stop its clock: a flag behind the acknowledge gate would
+   miss an event between ring accesses, and one behind the engine gate
+   would miss a clear sent while every beam is disabled.
+
+Scan
+   The twelve flip-flops are scan flip-flops and form one segment at the
+   end of chain 2, the ``core_clk`` chain whose last flip-flop
+   (``u_output.g_pacer[1].read_position[1]_reg``) lies nearest the output
+   event registers and just below the gap. The segment runs through the
+   eight flags first and ends on the four output event registers, so that
+   ``scan_out[2]`` is still driven from the south band; only the two shift
+   connections and the four event nets cross the middle row. Chain 7 is
+   on ``ring_clk`` and takes no ``core_clk`` flip-flop.
+
