@@ -20,8 +20,10 @@ if ! [[ $limit =~ ^[0-9]+$ ]]; then
   exit 2
 fi
 
+# Take another source tree and work folder from the environment if given
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=/var/cache/stowe-work/xbar
+source_dir=$(cd "${SOURCE_DIR:-$root}" && pwd) || { echo "FAIL check_crossbar_latency: no folder $SOURCE_DIR"; exit 1; }
+work=${WORK_DIR:-/var/cache/stowe-work/xbar}
 bench=tb_xbar_latency
 mkdir -p "$work"
 
@@ -45,19 +47,19 @@ echo "check_crossbar_latency: building $bench"
 rm -rf "$work/obj"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
   --timescale 1ns/1ps --top-module $bench --Mdir "$work/obj" -o $bench \
-  "$root/rtl/scr_pkg.sv" \
+  "$source_dir/rtl/scr_pkg.sv" \
   "$cell/sg13g2_udp.v" \
   "$cell/sg13g2_stdcell.v" \
-  "$root/rtl/scr_clock_gate.sv" \
-  "$root/rtl/scr_scheduler.sv" \
-  "$root/rtl/scr_map.sv" \
-  "$root/rtl/scr_crossbar.sv" \
-  "$root/rtl/scr_spectrum_store.sv" \
-  "$root/rtl/scr_gain_table.sv" \
-  "$root/rtl/scr_sram_1p.sv" \
+  "$source_dir/rtl/scr_clock_gate.sv" \
+  "$source_dir/rtl/scr_scheduler.sv" \
+  "$source_dir/rtl/scr_map.sv" \
+  "$source_dir/rtl/scr_crossbar.sv" \
+  "$source_dir/rtl/scr_spectrum_store.sv" \
+  "$source_dir/rtl/scr_gain_table.sv" \
+  "$source_dir/rtl/scr_sram_1p.sv" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$root/tests/unit/xbar/$bench.sv" > "$work/build.log" 2>&1
+  "$source_dir/tests/unit/xbar/$bench.sv" > "$work/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$work/obj/$bench" ]; then
   tail -n 20 "$work/build.log"
   echo "FAIL check_crossbar_latency: build failed, see $work/build.log"

@@ -3,10 +3,13 @@
 set -uo pipefail
 
 # Take other folders and the time-out from the environment if given
+# SOURCE_DIR names another source tree, such as an ECO's patched copy, whose
+# design.json, RTL and bench are read in place of the repository's.
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl_dir=${RTL_DIR:-$root/rtl}
+source_dir=$(cd "${SOURCE_DIR:-$root}" && pwd) || { echo "FAIL four_state: no folder $SOURCE_DIR"; exit 1; }
+rtl_dir=${RTL_DIR:-$source_dir/rtl}
 work=${WORK_DIR:-$root/build/four_state}
-bench=$root/tests/four_state/four_state_tb.sv
+bench=$source_dir/tests/four_state/four_state_tb.sv
 limit=${SIM_TIMEOUT:-600}
 engine_rtl=${ENGINE_RTL:-0}
 
@@ -37,7 +40,7 @@ for file in "${models[@]}" "$bench" "$cell_lib"; do
 done
 
 # Take the RTL list from design.json, with rtl/ mapped to RTL_DIR
-mapfile -t sources < <(cd "$root" && python3 -c '
+mapfile -t sources < <(cd "$source_dir" && python3 -c '
 import json
 for name in json.load(open("design.json"))["files"]:
     print(name)
