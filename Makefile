@@ -9,10 +9,34 @@ POINTS ?=
 STUBS ?=
 EXTRA_RTL ?=
 
+# Functional ECO on the release database
+# ECO names a change under eco/ and builds it in build/eco/ECO; without it the
+# base is built. make signoff and make test take RELEASE_ECO as well.
+RELEASE_ECO := saturation
+ECO ?=
+ECO_NAME := $(or $(ECO),$(RELEASE_ECO))
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_BASE := build/flow
+
+ifeq ($(ECO),)
 ifeq ($(POINTS),)
 BUILD_DIR := build/flow
 else
 BUILD_DIR := build/flow-$(POINTS)
+endif
+RESULT_DIR := build
+SIGNOFF_CONFIG := signoff/stowe_scr.toml
+CHECK_SOURCE :=
+XBAR_WORK :=
+else
+ifneq ($(POINTS)$(STUBS)$(EXTRA_RTL),)
+$(error ECO=$(ECO) starts from the release database and takes no POINTS, STUBS or EXTRA_RTL)
+endif
+BUILD_DIR := $(ECO_DIR)/flow
+RESULT_DIR := $(ECO_DIR)
+SIGNOFF_CONFIG := signoff/stowe_scr_$(ECO).toml
+CHECK_SOURCE := SOURCE_DIR=$(ECO_DIR)/src
+XBAR_WORK := WORK_DIR=$(abspath $(ECO_DIR)/xbar)
 endif
 
 SDC_FILE := constraints/stowe_scr_func.sdc
@@ -20,6 +44,7 @@ EARLY_OUT ?= $(BUILD_DIR)/early
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 # RTL from design.json, with stand-ins for missing units when STUBS is given
+ifeq ($(ECO),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifneq ($(STUBS),)
 RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(file)),$(file),$(STUBS)/$(notdir $(file))))
@@ -27,6 +52,10 @@ endif
 RTL_FILES += $(EXTRA_RTL)
 ifneq ($(POINTS),)
 RTL_FILES := $(patsubst rtl/scr_pkg.sv,$(BUILD_DIR)/scr_pkg.sv,$(RTL_FILES))
+endif
+else
+# The ECO's RTL list is made from the patched copy before the rest is read
+include $(ECO_DIR)/rtl.mk
 endif
 
 export BUILD_DIR THREADS SDC_FILE RTL_FILES
@@ -63,9 +92,14 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image views check-views ci-flow clean FORCE \
-  test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff
+  test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff \
+  eco-source
 
+ifeq ($(ECO),)
 all: place
+else
+all: gds
+endif
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -85,6 +119,33 @@ $(BUILD_DIR)/1_synth.hash: $(SYNTH_INPUTS) FORCE
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
+# Patched copy of the sources for the ECO
+# The patches apply in a fixed order, rtl.patch first, and the copy is made
+# again when a patch or a copied source changes.
+ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/rtl.patch) \
+  $(filter-out eco/$(ECO_NAME)/rtl.patch,$(sort $(wildcard eco/$(ECO_NAME)/*.patch)))
+ECO_TOUCHED := $(shell sed -nE 's;^(\+\+\+|---) [ab]/([^[:space:]]+).*;\2;p' $(ECO_PATCHES) /dev/null)
+ECO_SOURCES := $(sort $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*') design.json $(wildcard $(ECO_TOUCHED)))
+ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_source.sh
+
+$(ECO_DIR)/src.hash: $(ECO_SOURCE_INPUTS) FORCE
+	@test -f eco/$(ECO_NAME)/rtl.patch || { echo "eco-source: eco/$(ECO_NAME)/rtl.patch is missing"; exit 1; }
+	$(call hash_inputs,$(ECO_SOURCE_INPUTS))
+
+$(ECO_DIR)/src/design.json: $(ECO_DIR)/src.hash
+	scripts/eco_source.sh $(ECO_DIR)/src $(ECO_PATCHES)
+	touch $@
+
+# ECO design.json with its paths in the copy, for the sign-off tool
+$(ECO_DIR)/design.json: $(ECO_DIR)/src/design.json scripts/eco_design_json.py
+	python3 scripts/eco_design_json.py $(ECO_DIR)/src $@
+
+$(ECO_DIR)/rtl.mk: $(ECO_DIR)/design.json
+	python3 -c 'import json, sys; print("RTL_FILES :=", *json.load(open(sys.argv[1]))["files"])' $< > $@
+
+eco-source: $(ECO_DIR)/design.json
+
+ifeq ($(ECO),)
 # Floorplan, macros, pins and scan flip-flops
 $(BUILD_DIR)/2_floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS))
@@ -175,6 +236,28 @@ $(BUILD_DIR)/7_final.hash: $(FINISH_INPUTS) FORCE
 
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
 	$(call run_stage,7_final,$(OPENROAD) flow/finish.tcl)
+else
+# Functional ECO on the release database: the netlist difference against the
+# release synthesis, then the physical change, with the outputs of finish
+ECO_DIFF ?= flow/eco_diff.tcl
+ECO_SCRIPT ?= flow/eco_$(ECO).tcl
+ECO_STAGE_INPUTS := $(ECO_BASE)/7_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/scan_chains.txt $(BUILD_DIR)/1_synth.v \
+  $(ECO_SCRIPT) $(ECO_DIFF) flow/settings.tcl
+ECO_OUTPUTS := 7_final.def 7_final.v 7_final_pg.v stowe_scr.lef stowe_scr.spef scan_chains.txt
+
+$(ECO_BASE)/7_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/scan_chains.txt &:
+	$(MAKE) --no-print-directory ECO= finish
+
+$(BUILD_DIR)/7_final.hash: $(ECO_STAGE_INPUTS) FORCE
+	$(call hash_inputs,$(ECO_STAGE_INPUTS))
+
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
+	rm -f $@ $(addprefix $(BUILD_DIR)/,$(ECO_OUTPUTS))
+	$(call run_stage,7_diff,ECO_BASE=$(ECO_BASE) yosys -c $(ECO_DIFF))
+	$(call run_stage,7_final,ECO_BASE=$(ECO_BASE) $(OPENROAD) $(ECO_SCRIPT))
+	@for file in $(notdir $@) $(ECO_OUTPUTS); do \
+	  test -s $(BUILD_DIR)/$$file || { echo "== 7_final: $(BUILD_DIR)/$$file was not written"; exit 1; }; done
+endif
 
 # GDS from the final DEF with the kit's cell and SRAM layouts
 # The layer technology is copied at run time with LEF paths that count from
@@ -202,13 +285,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash $(BUILD_DIR)/7_final.odb
 
 # Timing views and hand-off constraints, one corner a session
 # The views are timed on the sign-off command's parasitics of the final
-# database, from a run-time configuration that differs from
-# signoff/stowe_scr.toml only in the files that it reads. The power table is
-# taken from the last make power, which must be of the same database.
+# database, from a run-time configuration that differs from the build's own
+# (signoff/stowe_scr.toml, or the ECO's) only in the files that it reads. The
+# power table is taken from the last make power, which must be of the same
+# database.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-POWER_DIR ?= build/power
-VIEWS_PARASITICS_INPUTS := $(BUILD_DIR)/7_final.odb signoff/stowe_scr.toml
+POWER_DIR ?= $(RESULT_DIR)/power
+VIEWS_PARASITICS_INPUTS := $(BUILD_DIR)/7_final.odb $(SIGNOFF_CONFIG)
 VIEWS_INPUTS := $(BUILD_DIR)/7_final.odb flow/views.tcl flow/settings.tcl constraints/stowe_scr_func.sdc
 
 $(BUILD_DIR)/views_parasitics.hash: $(VIEWS_PARASITICS_INPUTS) FORCE
@@ -216,7 +300,7 @@ $(BUILD_DIR)/views_parasitics.hash: $(VIEWS_PARASITICS_INPUTS) FORCE
 
 $(BUILD_DIR)/views_parasitics/report.json: $(BUILD_DIR)/views_parasitics.hash
 	sed -e 's#^odb = .*#odb = "$(BUILD_DIR)/7_final.odb"#' -e 's#^gds = .*#gds = "$(BUILD_DIR)/final.gds"#' \
-	  signoff/stowe_scr.toml > $(BUILD_DIR)/7_final.toml
+	  $(SIGNOFF_CONFIG) > $(BUILD_DIR)/7_final.toml
 	grep -q '^odb = "$(BUILD_DIR)/7_final.odb"' $(BUILD_DIR)/7_final.toml
 	$(call run_stage,9_parasitics,signoff run $(BUILD_DIR)/7_final.toml --only parasitics -j $(THREADS) \
 	  --out $(BUILD_DIR)/views_parasitics)
@@ -289,16 +373,16 @@ scan-sim: finish
 	  tee $(BUILD_DIR)/scan_sim.log
 
 four-state:
-	@mkdir -p build
-	WORK_DIR=$(abspath build/four_state) scripts/sim_four_state.sh 2>&1 | tee build/four_state.log
+	@mkdir -p $(RESULT_DIR)
+	$(CHECK_SOURCE) WORK_DIR=$(abspath $(RESULT_DIR)/four_state) scripts/sim_four_state.sh 2>&1 | tee $(RESULT_DIR)/four_state.log
 
 power: gds
-	scripts/power_workloads.sh --out build/power --jobs $(THREADS) 2>&1 | tee build/power.log
+	scripts/power_workloads.sh --out $(RESULT_DIR)/power --jobs $(THREADS) $(SIGNOFF_CONFIG) 2>&1 | tee $(RESULT_DIR)/power.log
 
 OWN_CHECKS := check-final check-gating scan-sim four-state power crossbar-latency check-views clock-report
 
 crossbar-latency:
-	scripts/check_crossbar_latency.sh
+	$(CHECK_SOURCE) $(XBAR_WORK) scripts/check_crossbar_latency.sh
 
 # Clock arrival and slew by group, one session a corner, on the sign-off parasitics
 clock-report: finish
@@ -328,7 +412,7 @@ clock-report-tree:
 # Whole sign-off run and the own checks, each run to its end
 # SIGNOFF_FLAGS=--release runs the release bars instead, which compare the
 # figures with the committed runs/signoff.csv and allow nothing open.
-SIGNOFF_OUT ?= build/signoff/stowe_scr
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?= --record
 signoff: gds
 	@mkdir -p build
