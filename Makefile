@@ -93,7 +93,7 @@ endef
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image views check-views ci-flow clean FORCE \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff \
-  eco-source
+  eco-source signoff-run own-checks
 
 ifeq ($(ECO),)
 all: place
@@ -409,18 +409,62 @@ clock-report-tree:
 	scripts/report_clock_groups.sh --out $(BUILD_DIR)/clock_groups_tree --placement $(BUILD_DIR)/5_1_tree.odb 2>&1 | \
 	  tee $(BUILD_DIR)/clock_report_tree.log
 
-# Whole sign-off run and the own checks, each run to its end
+# Whole sign-off run of the build's configuration
 # SIGNOFF_FLAGS=--release runs the release bars instead, which compare the
 # figures with the committed runs/signoff.csv and allow nothing open.
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?= --record
-signoff: gds
-	@mkdir -p build
-	-signoff run signoff/stowe_scr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
+SIGNOFF_THREADS ?= 7
+signoff-run: gds
+	@mkdir -p $(RESULT_DIR)
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(RESULT_DIR)/signoff.log
+	tail -1 $(RESULT_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
+
+# Own checks of the build, each run to its end
+own-checks:
+	@mkdir -p $(RESULT_DIR)
 	@status=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/$$check.out 2>&1; then echo "PASS $$check"; \
-	  else echo "FAIL $$check (build/$$check.out)"; status=1; fi; done; \
-	  tail -1 build/signoff.log; grep -q 'SIGNOFF PASS' build/signoff.log && exit $$status || exit 1
+	  if $(MAKE) --no-print-directory $$check > $(RESULT_DIR)/$$check.out 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check ($(RESULT_DIR)/$$check.out)"; status=1; fi; done; exit $$status
+
+# Base and ECO from a clean checkout, each with its sign-off run and own checks
+# Flow stages and own checks run at THREADS and sign-off runs at
+# SIGNOFF_THREADS, at most one of each at a time, so that the two together fit
+# the machine. The base's sign-off run goes beside the ECO's build, and the
+# ECO's beside the base's own checks. The two sign-off runs never overlap,
+# because both record into runs/signoff.csv.
+ECO_RESULT_DIR := build/eco/$(RELEASE_ECO)
+signoff:
+	@start=$$(date +%s); mkdir -p build $(ECO_RESULT_DIR); \
+	rm -f $(foreach result,build $(ECO_RESULT_DIR),$(result)/signoff.log $(result)/signoff-run.out $(result)/own-checks.out); \
+	echo "signoff: building stowe_scr $$(date +%T)"; \
+	$(MAKE) --no-print-directory ECO= gds || exit 1; \
+	echo "signoff: sign-off run of stowe_scr beside the $(RELEASE_ECO) ECO's build $$(date +%T)"; \
+	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1 & base_run=$$!; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) gds; eco_build=$$?; \
+	wait $$base_run; \
+	echo "signoff: own checks of stowe_scr beside the $(RELEASE_ECO) ECO's sign-off run $$(date +%T)"; \
+	if [ $$eco_build -eq 0 ]; then \
+	  $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff-run > $(ECO_RESULT_DIR)/signoff-run.out 2>&1 & eco_run=$$!; fi; \
+	$(MAKE) --no-print-directory ECO= own-checks 2>&1 | tee build/own-checks.out; \
+	if [ $$eco_build -eq 0 ]; then \
+	  wait $$eco_run; \
+	  echo "signoff: own checks of the $(RELEASE_ECO) ECO $$(date +%T)"; \
+	  $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) own-checks 2>&1 | tee $(ECO_RESULT_DIR)/own-checks.out; fi; \
+	status=0; \
+	for result in build $(ECO_RESULT_DIR); do \
+	  name=stowe_scr; [ $$result = build ] || name=stowe_scr_$(RELEASE_ECO); \
+	  echo; echo "$$name"; \
+	  verdict=$$(tail -1 $$result/signoff.log 2> /dev/null); \
+	  echo "$${verdict:-no sign-off verdict}"; \
+	  [[ $$verdict == "SIGNOFF PASS"* ]] || status=1; \
+	  grep -E '^(PASS|FAIL) ' $$result/own-checks.out 2> /dev/null | sed 's/^/  /' || echo "  no own checks"; \
+	  for check in $(OWN_CHECKS); do \
+	    grep -qE "^PASS $$check$$" $$result/own-checks.out 2> /dev/null || status=1; done; \
+	done; \
+	[ $$eco_build -eq 0 ] || { echo "FAIL the $(RELEASE_ECO) ECO's build, see the lines above"; status=1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo; echo "signoff: $$(( seconds / 3600 )) h $$(( seconds % 3600 / 60 )) min in all"; exit $$status
 
 # Model, generated files and unit tests
 model-test:
