@@ -93,7 +93,7 @@ endef
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image views check-views ci-flow clean FORCE \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff \
-  eco-source signoff-run own-checks
+  eco-source function-eco signoff-run own-checks
 
 ifeq ($(ECO),)
 all: place
@@ -488,8 +488,17 @@ function:
 	tail -1 build/function.log | grep -q 'SIGNOFF PARTIAL'
 	! grep -qE '^(FAIL|ERROR)' build/function.log
 
+# Model self-tests and bench of the ECO's patched sources
+ECO_FUNCTION_OUT ?= build/signoff/eco_function
+function-eco: $(ECO_DIR)/design.json
+	cd $(ECO_DIR)/src && python3 model/gen_twiddle.py --check && python3 model/test_model.py
+	signoff run signoff/stowe_scr_$(ECO_NAME).toml --only design,bench -j $(THREADS) --out $(ECO_FUNCTION_OUT) 2>&1 | \
+	  tee $(ECO_DIR)/function.log
+	tail -1 $(ECO_DIR)/function.log | grep -q 'SIGNOFF PARTIAL'
+	! grep -qE '^(FAIL|ERROR)' $(ECO_DIR)/function.log
+
 # Everything that CI runs
-test: model-test unit-test four-state function ci-flow
+test: model-test unit-test four-state function function-eco ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)
