@@ -525,3 +525,32 @@ Scan
    connections and the four event nets cross the middle row. Chain 7 is
    on ``ring_clk`` and takes no ``core_clk`` flip-flop.
 
+ECO size
+   The change is made on the routed release 1.1 database, and only the
+   cones whose function differs are replaced (``flow/eco_diff.py`` finds
+   them, ``flow/eco_saturation.tcl`` applies them). The estimate below
+   comes from the difference of the release 1.1 and 1.2 netlists, before
+   any placement or routing, and the sign-off goals of the ECO are twice
+   these figures.
+
+   ============================ ========= =====================================================
+   Figure                       Estimate  Made up of
+   ============================ ========= =====================================================
+   Cells added                  180       12 registers and 146 logic cells of the new cones,
+                                          about 10 repeaters in the middle-row gap and about
+                                          10 antenna diodes on the rerouted nets
+   Cells removed                20        cells of the old read and decode cones of
+                                          ``ack_rdata[7:0]`` and ``ack_code[1]`` that nothing
+                                          else uses
+   Start cells moved            0         every start cell stays where it is
+   Nets rerouted                400       158 new nets, 144 existing nets that gain a load,
+                                          about 50 that lose one, about 40 wide clock nets
+                                          that are routed afresh in every reroute, and the
+                                          clock leaf, scan and repeater nets
+   ============================ ========= =====================================================
+
+   Of the 393 nets in the new cones, 210 are proven equal to nets of the
+   routed netlist, so the patch loads those instead of copying their logic.
+   The detailed router can also move wires of neighbouring nets, which the
+   estimate does not count.
+
