@@ -59,6 +59,14 @@ def main():
         else:
             parent[keys[-1]] = rewrite(value)
 
+    # Point every bench run at the copy's cases
+    # The bench reads its cases from the project's root unless +cases names
+    # another folder, and the new cases exist only in the copy.
+    cases = args.copy / "tests" / "cases"
+    bench = design.get("bench") or {}
+    if cases.is_dir() and bench.get("plusargs"):
+        bench["plusargs"] = [f"{entry} +cases={cases.as_posix()}" for entry in bench["plusargs"]]
+
     # Check that the RTL and the bench come from the copy
     for name in design.get("files", []) + design.get("bench", {}).get("files", []):
         if not name.startswith(args.copy.as_posix() + "/"):
