@@ -93,7 +93,7 @@ endef
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image views check-views ci-flow clean FORCE \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff \
-  eco-source function-eco signoff-run own-checks
+  eco-source function-eco signoff-run own-checks eco-image
 
 ifeq ($(ECO),)
 all: place
@@ -239,13 +239,15 @@ $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
 else
 # Functional ECO on the release database: the netlist difference against the
 # release synthesis, then the physical change, with the outputs of finish
-ECO_DIFF ?= flow/eco_diff.tcl
+ECO_DIFF ?= flow/eco_diff.py
 ECO_SCRIPT ?= flow/eco_$(ECO).tcl
-ECO_STAGE_INPUTS := $(ECO_BASE)/7_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/scan_chains.txt $(BUILD_DIR)/1_synth.v \
-  $(ECO_SCRIPT) $(ECO_DIFF) flow/settings.tcl
-ECO_OUTPUTS := 7_final.def 7_final.v 7_final_pg.v stowe_scr.lef stowe_scr.spef scan_chains.txt
+ECO_STAGE_INPUTS := $(ECO_BASE)/7_final.odb $(ECO_BASE)/7_final.v $(ECO_BASE)/scan_chains.txt $(BUILD_DIR)/1_synth.v \
+  design.json $(ECO_DIR)/rtl.mk $(ECO_SCRIPT) $(ECO_DIFF) flow/settings.tcl
+ECO_OUTPUTS := eco_patch.txt eco_report.txt 7_final.def 7_final.v 7_final_pg.v stowe_scr.lef stowe_scr.spef scan_chains.txt
+ECO_LIBERTY = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(ECO_BASE)/7_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/scan_chains.txt &:
+$(ECO_BASE)/7_final.odb $(ECO_BASE)/7_final.v $(ECO_BASE)/scan_chains.txt &:
 	$(MAKE) --no-print-directory ECO= finish
 
 $(BUILD_DIR)/7_final.hash: $(ECO_STAGE_INPUTS) FORCE
@@ -253,8 +255,10 @@ $(BUILD_DIR)/7_final.hash: $(ECO_STAGE_INPUTS) FORCE
 
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
 	rm -f $@ $(addprefix $(BUILD_DIR)/,$(ECO_OUTPUTS))
-	$(call run_stage,7_diff,ECO_BASE=$(ECO_BASE) yosys -c $(ECO_DIFF))
-	$(call run_stage,7_final,ECO_BASE=$(ECO_BASE) $(OPENROAD) $(ECO_SCRIPT))
+	$(call run_stage,7_diff,python3 $(ECO_DIFF) --base-design design.json --eco-design $(ECO_DIR)/design.json \
+	  --routed-netlist $(ECO_BASE)/7_final.v --eco-netlist $(BUILD_DIR)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  --out $(BUILD_DIR)/eco_patch.txt)
+	$(call run_stage,7_final,ECO_BASE=$(ECO_BASE) ECO_PATCH=$(BUILD_DIR)/eco_patch.txt $(OPENROAD) $(ECO_SCRIPT))
 	@for file in $(notdir $@) $(ECO_OUTPUTS); do \
 	  test -s $(BUILD_DIR)/$$file || { echo "== 7_final: $(BUILD_DIR)/$$file was not written"; exit 1; }; done
 endif
@@ -355,6 +359,11 @@ images: place
 
 final-image: gds
 	klayout -zz -r flow/route_image.py -rd build=$(BUILD_DIR)
+
+# Picture of an ECO's routed layout with its added cells marked
+eco-image: gds
+	@test -n "$(ECO)" || { echo "eco-image: give ECO=NAME"; exit 1; }
+	klayout -zz -r scripts/eco_image.py -rd build=$(BUILD_DIR)
 
 ci-flow:
 	$(MAKE) place

@@ -280,3 +280,80 @@ fixes below are built into ``flow/clock_network.tcl`` and ``flow/cts.tcl``.
        ``scripts/report_clock_groups.sh`` (leads of 0.554 to 0.698 ns at
        the tree stage of network-64a). Hold on every SRAM pin at slow and
        fast in the whole sign-off run.
+
+Findings on the release 1.2 saturation ECO
+------------------------------------------
+
+The plan of release 1.2 (the SATURATION register, made as a functional ECO
+on the routed release 1.1 database) was reviewed against normal operation,
+resets, clears and mode changes, and against the timing, clock, scan, power
+and sign-off budgets. The fixes below are built into ``eco/saturation/``,
+``flow/eco_diff.py``, ``flow/eco_saturation.tcl`` and
+``signoff/stowe_scr_saturation.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - Every register is 8 stages from the pin, and most leaves with room
+       near ``u_config`` and the crossbar sit behind a gate. A flag hung
+       below the acknowledge gate is clocked only in the cycle that ends a
+       ring access, so a clamp between accesses is lost; below
+       ``u_gate_engine`` a clear written with every beam disabled is lost.
+       A new leaf buffer on a tap puts its registers at 6 stages, and
+       either way equivalence fails.
+     - The new registers are on the free-running ``core_clk`` in the RTL.
+       The ECO hangs each one on a leaf with room whose path to the pin
+       holds no clock gate and 7 cells, so the register is at 8 stages.
+     - The stage count of every register in the clock report on the ECO
+       database; the sign-off command's ``equiv`` check; the bench cases of
+       a clamp with no ring access in flight and of a clear with every
+       beam disabled, on the patched RTL and the ECO netlist.
+   * - D2
+     - serious
+     - The placement item of the frozen check compares only start cells
+       with signal pins, so an exception that names removed fill matches
+       no change and fails, and SIGNOFF PASS cannot be reached.
+     - The exceptions name the twenty removed start cells of the replaced
+       cones and the twelve added registers that the clock tree item
+       reports. Fill and diodes are not listed.
+     - The frozen check of the ECO's whole sign-off run.
+   * - D3
+     - serious
+     - Chain 7 is on ``ring_clk`` and can end in the north band beside
+       ``u_config``. A ``core_clk`` flag appended there crosses domains,
+       and in func mode ``scan_out[7]`` carries an 18 ns output delay on
+       ``ring_clk``, a setup slack of about -11 ns.
+     - The new registers are appended to the nearest ``core_clk`` chain
+       (0 to 6), which is chain 2.
+     - The crossing and slack checks of the ECO's whole sign-off run; the
+       scan shift simulation with chain 2 at 953 registers.
+   * - D4
+     - minor
+     - Copying the event register's fan-in cone from the new netlist
+       duplicates both completion adders, the rounding and the compares of
+       the gain step, and loads its 92 partial-product nets once more. The
+       plan's claim that this step is the slowest path was also wrong: the
+       worst paths are in the engine.
+     - The events are taken from the registers that already hold the
+       saturated values, qualified by the cycle in which they loaded, and a
+       flag means a full-scale code, which every clamp gives.
+     - Cells added against the plan's estimate; setup of the ECO's whole
+       run against release 1.1.
+   * - D5
+     - minor
+     - The host writes 0x0040 to clear tx2's output flag, the core executes
+       it, and a ring reset drops the response. tx2 saturates again about
+       50 cycles later, the host sends the clear again, and it erases an
+       event that was never read.
+     - The interface tells the host to read SATURATION after a lost write
+       response and to clear only the bits that the read shows.
+     - The bench case of a ring reset during a clear's response, followed
+       by the read-and-clear sequence.

@@ -474,18 +474,18 @@ class PatchWriter:
         if leaf is None:
             self.add_cell(self.netlist.driver[net][0])
         if net not in self.nets:
-            self.nets[net] = plain(net) if not private(net) else f'eco_net{len(self.nets)}'
+            self.nets[net] = plain(net) if not private(net) else f'saturation_net{len(self.nets)}'
         return f'net {self.nets[net]}'
 
     def add_cell(self, name):
         if name in self.cells:
             return
         cell_type, pins = self.netlist.cells[name]
-        self.cells[name] = f'eco_{plain(name).strip("_")}' if private(name) else name
+        self.cells[name] = f'saturation_{plain(name).strip("_")}' if private(name) else name
         for pin, bits in sorted(pins.items()):
             if is_output_pin(pin):
                 if bits[0] not in self.nets:
-                    self.nets[bits[0]] = plain(bits[0]) if not private(bits[0]) else f'eco_net{len(self.nets)}'
+                    self.nets[bits[0]] = plain(bits[0]) if not private(bits[0]) else f'saturation_net{len(self.nets)}'
         body = []
         for pin, bits in sorted(pins.items()):
             if is_output_pin(pin):
@@ -645,6 +645,7 @@ def main():
         f'{logic} new logic cells, {len(writer.nets)} new nets, {len(writer.reused)} routed nets reused')
     log(f'estimate: {len(writer.cells)} cells added before repeaters and diodes, {len(dead_cells)} cells of the '
         f'old cones removed, {len(existing)} existing nets loaded')
+    log('old cone cells to remove: ' + ' '.join(sorted(dead_cells)))
     for cell_type, count in sorted(counts.items()):
         log(f'  {count:4d} {cell_type}')
 

@@ -90,21 +90,28 @@ to_ns = "window_end_ns"
 [frozen]
 start = "build/flow/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be given with the exceptions once the ECO is built"
+# Removed start cells: the old read and decode cones of the changed
+# acknowledge registers, found by flow/eco_diff.py
+# Added clock tree sinks: the new flags and output event registers
+except = [
+  "_51640_", "_51642_", "_51643_", "_51737_", "_51738_", "_51743_", "_51777_", "_51782_", "_51811_", "_51815_",
+  "_51816_", "_51821_", "_51850_", "_51884_", "_51885_", "_51926_", "_51927_", "_84275_", "_84277_", "place8144",
+  "u_config.saturation*_reg", "u_output.output_event*_reg",
+]
+reason = "The twenty removed cells are the parts of the read and decode logic of u_config.ack_rdata[7:0] and ack_code[1] that nothing else uses once those register inputs take their release 1.2 cones, and the twelve added clock tree sinks are the eight SATURATION flags and the four output event registers, each hung on a free leaf at 8 stages."
 
-# Size of the ECO
+# Size of the ECO, at most twice the estimate of the specification
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 360
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 40
 
 [[goal]]
 figure = "nets_rerouted"
