@@ -14,7 +14,11 @@ and drives the engine's own trunk, an H trunk reaches 32 tap tiles at equal
 wire length, and the larger gates are cloned so that each clone serves a
 local cluster of at most 64 registers. The flow's netlist therefore holds
 191 gate clones named ``GATE_clone_N``, each with its original's enable and
-test enable. ``ring_clk`` keeps its tree. The run records are in
+test enable. ``ring_clk`` keeps its tree. The new network halves the
+insertion delay and lowers the power. It is pictured in
+``runs/img/clock_network_64a.png``, and the routed layout of network-64a,
+whose DEF and netlist network-64c rebuilt identically, in
+``runs/img/route_n64_network_a.png``. The run records are in
 ``runs/clock-network.rst``.
 
 Content
@@ -28,6 +32,8 @@ figures of the whole sign-off run of network-64c. The flow last changed at
 ``runs/``. The views are those of release 1.0's list (below), rebuilt by
 ``make views``; the hand-off SDC files are now one per mode and corner with
 the port budgets resolved, and read alone (``doc/integration.rst``).
+``doc/integration.rst`` describes network-64c's views, with the 1.1 clock
+table.
 
 Interface change
 ~~~~~~~~~~~~~~~~
@@ -44,6 +50,93 @@ specification are unchanged. The ``pt_in_data`` pins load the chip's driver
 less (26 fF on average at slow, up to 46 fF, against 44 and 109 fF), since
 the block's inputs need fewer hold buffers. ``ring_clk`` keeps its tree;
 its arrivals in the hand-off files moved by about 0.01 ns at slow.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+These are the release's own figures, measured on run network-64c with the
+project's scripts or its whole sign-off run, against release-64f measured
+the same way. Tree-stage figures are on placement parasitics, the others on
+the sign-off parasitics of the final database, and the slow corner is meant
+unless another is named. Network-64c's tree-stage database is
+byte-identical to network-64a's, on which the tree-stage figures were first
+taken, and every other figure below is the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 22 16
+
+   * - Figure (``core_clk`` unless named)
+     - Release 1.0 (release-64f)
+     - Target
+     - Release 1.1 (network-64c)
+     - Measured by
+   * - Stages from the pin to every register
+     - 10 to 20
+     - one count, derived in ``doc/floorplan.rst`` (8)
+     - 8 for all 6,583, tree stage and final
+     - ``scripts/report_clock_groups.sh``
+   * - Mean register arrival at slow, views
+     - 3.28 ns
+     - at most 2.4 ns, within 0.2 ns of the derived figure
+     - 1.649 ns; derived 1.624 ns (the first derivation, 1.965 ns, missed
+       by 0.316 ns)
+     - ``scripts/check_views.sh``,
+       ``scripts/clock_insertion_estimate.py``
+   * - Earliest to latest register at slow
+     - 1.80 ns
+     - at most 0.6 ns
+     - 0.429 ns (1.534 to 1.963 ns, sign-off parasitics)
+     - ``scripts/report_clock_groups.sh``
+   * - Delay cells in the clock network
+     - about 775 (330 dlygate cells in the final network)
+     - at most 100
+     - 0
+     - ``scripts/report_clock_groups.sh``
+   * - Hold buffers inserted at the tree stage
+     - 1,273
+     - at most 640
+     - 127
+     - ``5_cts.log``
+   * - Ungated network at idle, typical, tree stage
+     - 2.251 mW
+     - at most 2.751 mW
+     - 2.080 mW (estimate, network-64a's tree database)
+     - ``scripts/report_clock_power.tcl``
+   * - Power at typical, full load
+     - 63.27 mW
+     - at most 61.4 mW
+     - 58.45 mW (estimate)
+     - ``scripts/power_workloads.sh``
+   * - Idle and one-pair ratios, gating share
+     - 13.7%, 36.7%, 99.0%
+     - at most 15%, 40%, at least 85%
+     - 12.4%, 37.3%, 99.0%
+     - ``scripts/power_workloads.sh``, ``scripts/check_gating.tcl``
+   * - Setup slack at slow, whole sign-off run
+     - +0.023 ns
+     - at least +0.05 ns
+     - +0.126 ns
+     - whole sign-off run of network-64c
+   * - Port registers about their mean, clock-pin slew at typical
+     - 0.340 ns, 127.1 ps
+     - at most 0.5 ns, 150 ps
+     - 0.186 ns, 70.7 ps
+     - ``scripts/report_clock_groups.sh``
+
+Hold in the whole run of network-64c is +0.225, +0.142 and +0.073 ns at
+slow, typical and fast, and the SRAMs lead the earliest register that drives
+them by 0.567 to 0.691 ns at slow. 49,170 cells are placed (51,579 in
+release 1.0), at 63.0% of the core with the north band at 54.9%. Every limit
+of the specification passes in the same run. The rows of release 1.0's
+table of targets (below) that come from the whole sign-off run all pass
+again, and static drop is 0.35% on VDD and 0.11% on VSS (estimates,
+typical).
+
+Every release target of the table above and every limit of the
+specification is met, and ``signoff/pending`` is empty. The checks
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply in the
+sign-off runs, since the configuration lists none.
 
 What was run
 ~~~~~~~~~~~~
@@ -93,7 +186,18 @@ registers within 0.186 ns of their mean at slow, worst clock pin 70.7 ps at
 typical, 49,170 placed cells at 63.0% of the core, static drop 0.35% on VDD
 and 0.11% on VSS, and 58.45 mW at full load with 7.27 mW (12.4%) idle and
 21.83 mW (37.3%) for one beam pair. The release's own targets and the
-figures of release-64f beside them are in the README.
+figures of release-64f beside them are in the table of targets and results
+above.
+
+Run times
+~~~~~~~~~
+
+In run network-64c the stages to GDS took 114 minutes (detailed routing 36,
+the two ECO rounds 32 and 19), the whole sign-off run 88 and the own checks
+25. In run network-64d, with network-64c's sign-off run beside it, the
+stages to GDS took 88 minutes, the whole sign-off run 88 and the own checks
+22. The release bars took 20 minutes in release-1.1 and 17 in
+release-1.1b.
 
 What was not run or not judged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,6 +217,19 @@ typical corner on placement parasitics, and the derived insertion
 (1.624 ns at slow) rests on a model of the network's loads
 (``doc/floorplan.rst``).
 
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed are the ``core_clk`` network of one stage count with cloned gates,
+the engine's own trunk and the SRAM leads per macro, its derivation, the
+clock report by stage, gate and SRAM, the tree-stage power script, the
+hand-off SDC files with resolved budgets, every release target, the clean
+build network-64c with its whole sign-off run, own checks and renewed
+``runs/signoff.csv``, and the release bars on its build (run release-1.1).
+Also closed is the uninterrupted clean build network-64d with its whole
+sign-off run, own checks and release bars (release-1.1b). Nothing of
+release 1.1 is open.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -124,10 +241,13 @@ Known weaknesses
   node that each SRAM hangs on, with no finer trim.
 * The first derivation of the insertion missed the views by 0.316 ns; the
   derivation in ``doc/floorplan.rst`` now rests on the as-built loads.
-* Release 1.0's weaknesses below stand, except that 3 of the 128
-  ``pt_in_data`` pins, not 43, load the chip's driver with more than 40 fF,
-  189 of the 218 input diodes, not 214, stand more than 50 um from their
-  pins (up to 110 um), and setup is +0.126 ns against +0.023 ns.
+* The incremental detailed router left double-width trunk nets open, so the
+  ECO reroutes them afresh. The trunk rule's width is kept.
+* Release 1.0's open items and weaknesses below stand, except that 3 of the
+  128 ``pt_in_data`` pins, not 43, load the chip's driver with more than
+  40 fF (up to 46 fF), 189 of the 218 input diodes, not 214, stand more than
+  50 um from their pins (up to 110 um), and setup is +0.126 ns against
+  +0.023 ns.
 
 How to reproduce
 ~~~~~~~~~~~~~~~~
@@ -177,8 +297,144 @@ Documents                 specification (``doc/plan.rst``), interface,
                           floorplan, integration guide, verification notes
 ========================= ====================================================
 
-The views are built files and are not committed. ``make views`` rebuilds
-them from the final database, and ``make check-views`` checks them.
+``make views`` writes ``stowe_scr.gds``, ``stowe_scr.lef``, the netlist
+``stowe_scr.v`` with scan, ``stowe_scr_{slow,typ,fast}.lib`` and ``.spef``,
+``stowe_scr_{func,shift}_{slow,typ,fast}.sdc`` with the port budgets
+resolved for each corner, ``stowe_scr_pins.txt`` and ``stowe_scr_power.txt``
+into ``build/flow/views``. The views are built files and are not committed.
+``make views`` rebuilds them from the final database, and
+``make check-views`` checks them. For release 1.0, ``doc/integration.rst``
+described release-64e's views.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures come from run release-64e (RTL of commit ``813e196``, flow of commit
+``6833be2``, recorded in ``runs/release.rst``) unless the last column names
+another run. "Whole sign-off run" is release-64e's run with ``--record``,
+and the release run release-1.0 and the clean rebuild release-64f read the
+same figures. Runs closure-64, second-pass-64 and first-pass-64 are the
+earlier passes (``runs/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Transmit rate, sustained full load
+     - exactly 12 cycles per sample
+     - 12
+     - whole sign-off run, bench run ``workload``
+   * - Bench runs on RTL and netlists
+     - all pass
+     - 14 of 14 bench items, 20 of 20 gate-level items
+     - whole sign-off run
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - passes (2 of 2 items)
+     - whole sign-off run
+   * - RTL line and branch coverage
+     - 90%
+     - passes (3 of 3 items)
+     - whole sign-off run
+   * - Equivalence, RTL match, crossings, structure
+     - pass
+     - pass
+     - whole sign-off run
+   * - Crossbar latency, bank address to engine input
+     - at most 7 cycles
+     - 5
+     - ``scripts/check_crossbar_latency.sh``
+   * - Die area
+     - 2,290,000 to 2,300,000 um2
+     - 2,297,783 um2 (1,917.60 x 1,198.26 um, fixed)
+     - ``scripts/check_floorplan.tcl``
+   * - Placed cells, final
+     - measured size (``doc/plan.rst``)
+     - 51,579, fill aside
+     - ``scripts/check_floorplan.tcl`` on ``7_final.odb``
+   * - Utilization, floorplan / final
+     - 52% at the floorplan
+     - 52.2% / 65.0%
+     - ``scripts/check_floorplan.tcl``
+   * - North band density, final
+     - at most 60%
+     - 57.6%
+     - ``scripts/check_floorplan.tcl`` on ``7_final.odb``
+   * - Setup slack, slow corner, routed
+     - not negative
+     - +0.023 ns
+     - whole sign-off run
+   * - Hold slack, slow / typical / fast, routed
+     - not negative
+     - +0.138 / +0.138 / +0.074 ns
+     - whole sign-off run
+   * - Clock-pin slew at typical
+     - at most 150 ps
+     - 127.1 ps worst (16 of 16 items pass); 167.49 ps at 4 of 6,645 pins
+       in release-64d
+     - whole sign-off run, ``scripts/report_clock_groups.sh``
+   * - Port-register clock skew to the mean, slow / typical / fast
+     - at most 0.5 ns
+     - 0.340 / 0.221 / 0.190 ns
+     - ``scripts/report_clock_groups.sh``
+   * - Port-register clock skew
+     - at most 0.5 ns
+     - passes
+     - whole sign-off run
+   * - Slew and capacitance
+     - Liberty limits
+     - no pin over (worst SRAM output 59.4 of 64 fF)
+     - whole sign-off run
+   * - Antennas
+     - none
+     - none
+     - whole sign-off run
+   * - Static IR drop
+     - 3% per rail
+     - 0.29% VDD, 0.12% VSS (estimates, typical)
+     - whole sign-off run
+   * - Routing, LVS
+     - clean
+     - pass
+     - whole sign-off run
+   * - DRC (kit deck, extra rule sets included)
+     - clean
+     - no marker (87 minutes); no marker without the extra sets in
+       release-1.0
+     - whole sign-off run, release run
+   * - Release bars
+     - nothing open, figures within 2% of ``runs/signoff.csv``
+     - SIGNOFF PASS, 30 checks, every figure equal
+     - release run release-1.0
+   * - Power at typical: full / idle / one beam pair
+     - idle at most 15%, one pair at most 40% of full
+     - 63.27 mW / 8.65 mW (13.7%) / 23.22 mW (36.7%) (estimates, typical
+       only)
+     - ``scripts/power_workloads.sh``
+   * - Flip-flops behind clock gates
+     - at least 85%
+     - 99.0%
+     - ``scripts/check_gating.tcl``
+   * - Scan shift, 8 chains
+     - exact lengths
+     - passes
+     - ``scripts/scan_shift_sim.sh``
+   * - No unknown control output after reset
+     - none
+     - none
+     - ``scripts/sim_four_state.sh``
+   * - Hand-off views
+     - every view present, arcs within 10 ps of flat timing
+     - passes
+     - ``scripts/check_views.sh``
+
+Every target of the table above is met, and ``signoff/pending`` is empty.
+The checks ``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply
+in the sign-off runs, since the configuration lists none.
 
 What was run
 ~~~~~~~~~~~~
@@ -224,6 +480,22 @@ typical and fast in both modes, worst clock pin 127.1 ps at typical against
 63.27 mW at full load with 8.65 mW (13.7%) idle and 23.22 mW (36.7%) for one
 beam pair.
 
+Run times
+~~~~~~~~~
+
+In run closure-64 at ``THREADS=8`` the stages to GDS took about 115 minutes
+(detailed routing 42, the ECO 37), the whole sign-off run about 110 minutes
+and the own checks about 20 more. In run release-64a, with a second build
+beside it on the same machine, detailed routing took 53 minutes and the
+first ECO round 98, most of it in three antenna rounds. In run release-64c,
+alone on its machine, they took 51 and 48 minutes. In run release-64d the
+stages to GDS took 145 minutes, the whole sign-off run 122 (its DRC 121)
+and the own checks 22 on this machine. In run release-64f the stages to GDS
+took 126 minutes and the whole sign-off run 133, with the release bars run
+beside it. The release run release-1.0 took 19 minutes, since the sign-off
+command leaves the kit's extra DRC rule sets out of a release run of this
+size.
+
 What was not run or not judged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -250,12 +522,57 @@ cell delays), the static drop (typical corner, ideal supplies at the
 TopMetal1 straps), and the arc margin rule of the integration guide for
 inputs captured on the latest branch.
 
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed are:
+
+* the specification (``doc/plan.rst``), the interface
+  (``doc/interface.rst``), the review table (``doc/design_review.rst``) and
+  the bit-exact reference model
+* the RTL (frozen at ``813e196``), the testbench, coverage and mutants in
+  CI, unit assertions on the clock gate enables and multiplier operands
+  (``tests/unit/gating``) and the four-state simulation in CI
+* the constraints for the ``func`` and ``shift`` modes, and the fixed
+  outline
+* the flow from synthesis to GDS, described below
+* the hand-off views with SPEF, the integration guide
+  (``doc/integration.rst``) on release-64e's views and these release notes
+* release-64e and the clean rebuild release-64f, which passed the whole
+  sign-off run and the release bars
+
+The flow places the pass-through stages at their edges with designed
+repeaters (``flow/pass_through.tcl``). It stitches scan, puts buffers beside
+the SRAM pins, builds the register tree with its balancing delay behind the
+clock gates and the SRAM tree, repairs at both corners and routes on Metal2
+to Metal5. A fence keeps the north band's logic out of the south band in
+global placement. The tree stage adds far-register clock buffers, and a
+diode is placed beside each data input. A routed ECO in two rounds on the
+sign-off command's parasitics trims the port registers, adds far-sink clock
+buffers, repairs slew, setup and hold with margins, and repairs antennas on
+the final wires. The second round repairs only a figure under 0.03 ns,
+spaces an SRAM output net over its load limit and strengthens the driver of
+a register clock pin over 140 ps at typical.
+
+Open are the items below, none of them a target of the specification.
+Not built were designed repeaters in the middle-row gaps for the nets
+between the engine and the output reorder, separate leaf buffers for the
+port registers of each edge, and a change of the scan stitching order
+between gated branches. Not run were any chip-level check with the views, a
+density check (the block has no metal fill), scan capture mode and test
+patterns, and power or drop at the slow and fast corners, as listed under
+"What was not run or not judged" above. The weaknesses follow.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 * The global-route stage does not repeat bit for bit at 8 threads (its
   pin-access records differ between builds), although every stage has given
-  the same figures in each clean build (``runs/grt-repeatability.rst``).
+  the same figures in each clean build (``runs/grt-repeatability.rst``,
+  ``runs/release.rst``).
+* An ECO round's estimate of the nets that it changes is not trusted where
+  they cross the middle row. A trial of the second round on closure-64's
+  database estimated +0.084 ns where sign-off then read -0.004 ns.
 * The tree stage hangs far-register buffers on a tree buffer with long wires;
   the second ECO round repairs the clock pins that this slows, but the tree
   stage does not size that buffer for its load.
@@ -283,5 +600,4 @@ From a clean checkout with an empty ``build/``::
 builds every stage to GDS, runs the whole sign-off run with ``--record`` and
 every own check, the views among them (``make views`` writes them and
 ``make check-views`` checks them). Keep ``THREADS``
-the same between calls. In release-64d the stages to GDS took 145 minutes,
-the whole sign-off run 122 and the own checks 22 on this machine.
+the same between calls. The run times are given above.
