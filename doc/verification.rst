@@ -296,6 +296,212 @@ slack hidden. The power sum was seen to fail on a report without the leakage
 column, with a short line, with a power that is not a number, without one
 listed cell and on a list that names a cell twice.
 
+Saturation status (release 1.2)
+-------------------------------
+
+The SATURATION register (0x0004) is tested from the interface document and
+the specification, at the ports only. The patch files in ``eco/saturation/``
+add two bench runs, ``saturation`` and ``saturation_reset``, and extend the
+ring run. The workload run is unchanged, so its stimulus, power window and
+figures are those of release 1.1.
+
+How the tests work
+~~~~~~~~~~~~~~~~~~
+
+The model reports each event of the register: ``Router.run`` returns
+``saturation``, a sorted list of (set cycle, bit). A gained bin of tx t at
+0x7FFF or 0x8000 sets bit t at the end of its engine input cycle, and a
+written sample pair of tx t at 0x7FF or 0x800 sets bit 4 + t at the end of
+the cycle after its buffer write. ``model/gen_cases.py`` builds the cases
+``saturation`` and ``saturation_reset`` from these events. Each receive beam
+in use is loaded with one block of exactly N samples and then left alone, so
+every period transforms the same block and the events come back at the same
+cycles. A single clamped bin is made with a tone on one receive bin. A single
+full-scale output sample is made with a pulse that all eight slots build
+together, at gain 2400 (9.4). The generator refuses a SATURATION read whose
+value depends on where the read lands in its execute window, and checks that
+each labelled read expects the value that its purpose needs. The labels are
+written to ``checks.txt`` in the case folder, and the bench prints each check
+as ``check N, LABEL: pass`` or ``FAIL``.
+
+Some tests need a frame executed in an exact core cycle. The bench holds
+``ring_clk`` low and restarts it in step with a chosen core cycle c, so the
+frame sent on it executes in cycle c + D. D is measured once per run on the
+map copy edge at the end of cycle P - 1: a COMMIT write executed at that edge
+stays pending, and a COMMIT read executed there still sees a pending request.
+A binary search over c gives D for reads and for writes (37 cycles each at
+POINTS = 64). The stretched low phase is a slow ring cycle, which the ring
+node must accept at any time.
+
+Tests
+~~~~~
+
+============================= ================================================================ ================
+Test                          What it checks                                                   Run
+============================= ================================================================ ================
+Gain flags                    One clamped bin of tx0 to tx3 (bins 8, 17, 34 and N - 1, at +I,  saturation
+                              -I, +Q and -Q) sets its own flag and no other, read while the
+                              beam runs
+Output flags                  One full-scale sample pair of tx0 to tx3 (indices N/4, N/2 + 5,  saturation
+                              N - 14 and N - 1, at +I, -I, +Q and -Q, both lanes) sets its own
+                              flag and no other
+Write of 0                    Writes of 0x0000 and of 0xFF00 with every other flag's bit set   saturation
+                              leave each of the eight flags set
+Read                          A read whose data field is 0xFFFF leaves each flag set, after    saturation
+                              every beam has stopped
+Clear, every beam disabled    Each flag is cleared by a write of its bit after ENABLE is 0     saturation
+                              and the engine has emptied, and reads 0 afterwards
+Readable cycle                A read executed in the cycle whose end sets the flag returns 0,  saturation
+                              a read one cycle later returns it (gain flag 0, output flag 5)
+Set over clear                A clear executed in the cycle whose end sets the flag leaves it  saturation
+                              set, and a clear one cycle later clears it (flags 0 and 5)
+Window end                    Bin N - 1 of tx3 clamps in cycle P - 1, the last bin of the last saturation
+                              inverse window, and flag 3 is read in the next period
+Unrouted bin                  tx0's clamp bin, with bank value 8128 and gain 4095, sets no     saturation
+                              flag when its receive beam has no block and when its route bit
+                              is 0
+Dropped sample                A tx1 block whose sample N/4 - 1 is at full scale and whose kept saturation
+                              samples are not sets no flag
+Register access               0x0004 is answered with code 00 for reads and writes, bits       ring
+                              [15:8] read 0 after a write of 0xFFFF, and 0x0005 is rejected
+Ring reset alone              All eight flags set, a ring reset in a quiet stretch, then a     saturation_reset
+                              read in the first cycle the node takes a frame returns 0x00FF
+Event during a ring reset     Flags cleared, then a ring reset of 15 edges across tx0's clamp; saturation_reset
+                              the first read after it returns flag 0
+Lost clear response           A clear whose response is dropped by a ring reset one ring cycle saturation_reset
+                              after its last byte, an event after it, a read that shows flag
+                              0, a clear of what the read showed, and a read of 0
+Core reset                    All eight flags set, a core reset inside tx0's inverse window,   saturation_reset
+                              a read at once after the release (code 00 or 01) and a read
+                              executed by the core, both 0
+============================= ================================================================ ================
+
+Every SATURATION read in these runs checks all 16 bits, so bits [15:8] are
+checked to read 0 throughout. The reads of the new cases carry 0xFFFF in
+their data field, which must clear nothing.
+
+Results
+~~~~~~~
+
+All twelve runs pass on the RTL with ``eco/saturation/rtl.patch`` applied, at
+POINTS = 64. The workload, idle and one_beam runs drive the same values on
+every port in every cycle, with the same ring clock edges, as the release 1.1
+bench (compared by a hash of the ports, outside the repository), and print
+the same power window (319,942.5 ns to 354,502.5 ns).
+
+========================================== =================================================
+Check                                      Result
+========================================== =================================================
+``python3 model/test_model.py``            27 passed, 0 failed
+``python3 model/gen_twiddle.py --check``   up to date
+``python3 model/gen_cases.py``             every release 1.1 case byte for byte, and the two
+                                           new cases (62 and 9 labelled reads)
+Bench, 12 runs                             pass, 10.3 s of simulation (``rtl_simulation_s``);
+                                           saturation 2.5 s, saturation_reset 1.1 s
+Coverage                                   lines 100% (884 of 884), branches 99.3% (291 of
+                                           293)
+Mutants                                    27 of 30 caught over all modules, 19 of 20 in
+                                           control logic
+========================================== =================================================
+
+The bench, coverage and mutant figures above come from this command, run
+while the tests were written, from the root of a patched copy with a copy of
+``signoff/stowe_scr.toml`` whose ``design`` names the patched
+``design.json``::
+
+    signoff run stowe_scr_eco.toml --only design,bench,coverage,mutants -j 4
+
+In the build, the bench reads the two new cases from the patched copy
+(``+cases=build/eco/saturation/src/tests/cases``, which
+``scripts/eco_design_json.py`` adds to those two runs), and
+``signoff/stowe_scr_saturation.toml`` runs the same checks on it.
+
+The two branches not covered are in release 1.1 code
+(``scr_reset_sync.sv`` line 21 and ``scr_ring_node.sv`` line 262). The four
+survivors are the ones listed under Mutants above. One drawn mutant lies in the
+new logic (``hit_saturation`` stuck at 1 in the decode of rejected
+addresses), and the ring run catches it.
+
+Broken RTL
+~~~~~~~~~~
+
+Each fault below was put into a copy of the patched RTL, outside the
+repository, and all twelve runs were made with ``+max_errors=1000``. No
+other run failed.
+
+============================================ ================ ==========================================
+Fault                                        Failing run      Failing checks
+============================================ ================ ==========================================
+Clear wins over a set at the same edge       saturation       set over clear, flags 0 and 5
+Ring reset clears the flags                  saturation_reset ring reset alone, event during a ring
+                                                              reset, flag 0 before the lost clear
+Gain event without ``src_valid``, so the     saturation       flag 3 cleared with every beam disabled
+held last bin of tx3 sets flag 3 again                        (reads 0x08), the next read (0x09)
+Dropped overlap samples raise output events  saturation       dropped sample (reads 0x20), output flag
+                                                              of tx0
+0x0004 still rejected                        ring,            every SATURATION access (code 10)
+                                             saturation,
+                                             saturation_reset
+Flags clocked by the acknowledge gate, which saturation,      every flag set by traffic between ring
+ticks only at the end of a ring access       saturation_reset accesses
+============================================ ================ ==========================================
+
+Because the sign-off draw put only one mutant into the new logic, fourteen
+single-point faults were also placed there by hand and run on the ring,
+saturation and saturation_reset runs. Every one fails at least one run.
+
+================================================== ==================================
+Fault                                              Failing runs
+================================================== ==================================
+Gain compare 0x7FFF read as 0x7FFE                 saturation, saturation_reset
+Gain compare 0x8000 read as 0x8001                 saturation, saturation_reset
+Gain event ignores Q                               saturation, saturation_reset
+Gain event compares one bit of the beam            saturation, saturation_reset
+Output compare 0x7FF read as 0x7FE                 saturation, saturation_reset
+Output compare 0x800 read as 0x801                 saturation
+Output event ignores even-lane Q                   saturation
+Output event ignores odd-lane I                    saturation
+Output event compares one bit of the beam          saturation
+Output event one cycle early (not registered)      saturation (readable cycle, set over
+                                                   clear of flag 5)
+Gain event one cycle late                          saturation (readable cycle, clear one
+                                                   edge after, flag 0)
+Clear for as long as the request is held           saturation, saturation_reset
+Clear by a read's data bits                        saturation (read with every data bit
+                                                   set), saturation_reset
+Flags read with the nibbles swapped                saturation, saturation_reset
+================================================== ==================================
+
+The fault that clears by a read's data bits passed both new runs until the
+reads were given 0xFFFF in their data field and each flag was read twice
+after its beam stopped. The other thirteen faults were run before that
+change, which only adds reads.
+
+Weaknesses
+~~~~~~~~~~
+
+The exact-cycle tests rest on two assumptions: a SATURATION access and a
+COMMIT access take the same number of cycles from the ring to the core, and
+that number is fixed once ``ring_clk`` restarts in step with the core. Both
+hold for the release 1.1 handshake, which does not decode the address before
+it executes. If either changes, the readable-cycle checks fail rather than
+pass.
+
+Each of the four output fields is tested with one sign only (even lane +I
+and +Q, odd lane -I and -Q), and each gain field with both signs on
+different beams. The readable-cycle and set-over-clear checks cover one gain
+flag and one output flag.
+
+The lost-response test accepts either outcome of the dropped write, as the
+host must. The run does not report whether the core executed it.
+
+The first access after the core reset was answered with code 00 in this
+run, so the code 01 path of that read is not exercised here (the ring run
+covers it for other registers).
+
+The runs were made at POINTS = 64 only, on RTL only. The gate-level runs of
+the sign-off tool were not made.
+
 Gate-level and whole-run results
 --------------------------------
 

@@ -59,13 +59,20 @@ def main():
         else:
             parent[keys[-1]] = rewrite(value)
 
-    # Point every bench run at the copy's cases
+    # Point the runs of the new cases at the copy
     # The bench reads its cases from the project's root unless +cases names
-    # another folder, and the new cases exist only in the copy.
+    # another folder. Runs whose cases the repository holds keep their
+    # plusargs, and so their names, as in the base.
     cases = args.copy / "tests" / "cases"
     bench = design.get("bench") or {}
-    if cases.is_dir() and bench.get("plusargs"):
-        bench["plusargs"] = [f"{entry} +cases={cases.as_posix()}" for entry in bench["plusargs"]]
+    entries = []
+    for entry in bench.get("plusargs") or []:
+        tests = [word.split("=", 1)[1] for word in entry.split() if word.startswith("+test=")]
+        if tests and (cases / tests[0]).is_dir() and not (Path("tests/cases") / tests[0]).is_dir():
+            entry = f"{entry} +cases={cases.as_posix()}"
+        entries.append(entry)
+    if entries:
+        bench["plusargs"] = entries
 
     # Check that the RTL and the bench come from the copy
     for name in design.get("files", []) + design.get("bench", {}).get("files", []):

@@ -18,8 +18,8 @@ if not cells:
 print(f"eco_image: {len(cells)} added cells")
 
 # Mark each added cell on a layer of its own
-# A cell is a few microns wide, so each mark is a square of 12 um around it
-# to stay visible in a picture of the whole die.
+# A cell is a few microns wide, so each mark is a black square of 16 um
+# around it, to stay visible over the routing in a picture of the whole die.
 view = pya.LayoutView()
 view.load_layout(f"{build}/final.gds", True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
@@ -29,14 +29,14 @@ mark_layer = layout.layer(1000, 0)
 marks = top.shapes(mark_layer)
 for name, master, x0, y0, x1, y1 in cells:
     cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
-    box = pya.DBox(cx - 6, cy - 6, cx + 6, cy + 6)
+    box = pya.DBox(cx - 8, cy - 8, cx + 8, cy + 8)
     marks.insert(pya.DPath([pya.DPoint(box.left, box.bottom), pya.DPoint(box.right, box.bottom),
                             pya.DPoint(box.right, box.top), pya.DPoint(box.left, box.top),
-                            pya.DPoint(box.left, box.bottom)], 2.0))
+                            pya.DPoint(box.left, box.bottom)], 3.0))
 props = pya.LayerPropertiesNode()
 props.source = "1000/0@1"
-props.fill_color = 0xff0000
-props.frame_color = 0xff0000
+props.fill_color = 0x000000
+props.frame_color = 0x000000
 props.dither_pattern = 0
 props.name = "ECO cells"
 view.insert_layer(view.end_layers(), props)
