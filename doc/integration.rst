@@ -27,6 +27,47 @@ chains are those of release 1.0. Its insertion delay is about half of release
 1.0's, so a chip balanced to release 1.0 must balance again (see Clocks).
 Release 1.0's figures are in this guide as of commit ``4ca14b4``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the SATURATION register at ring address 0x0004
+(``doc/interface.rst``). In releases 1.0 and 1.1 that address is rejected
+with code 10, so ring software that must run on either release can read
+0x0004 and take code 10 as "no saturation status". The change is a
+functional ECO on the release 1.1 layout: the ports, pins, pin order,
+outline, supply grid, placement of every release 1.1 cell and the clock
+tree are kept (the sign-off command's frozen check, run saturation-64a),
+and 167 cells and 6 diodes are added beside them. The rest of this guide
+describes release 1.1, and its figures hold for release 1.2 except where
+the table below gives another.
+
+``make ECO=saturation views`` writes the release 1.2 views into
+``build/eco/saturation/flow/views``, from the ECO's final database and its
+own sign-off parasitics, and ``make ECO=saturation check-views`` checks
+them. Use those views, not release 1.1's, with a release 1.2 block.
+
+============================================= ============================ ============================
+Figure                                        Release 1.1 (network-64c)    Release 1.2 (saturation-64a)
+============================================= ============================ ============================
+``core_clk`` mean register arrival, slow,     1.649, 1.048, 0.699 ns       1.645, 1.043, 0.695 ns
+typical, fast (views)
+``core_clk`` hand-off arrival at slow,        1.5489 to 1.7119 ns          1.5369 to 1.6987 ns
+earliest to latest register (SDC)
+``core_clk`` hand-off arrival at typical      1.0295 to 1.1379 ns          1.0176 to 1.1247 ns
+``core_clk`` hand-off arrival at fast         0.6778 to 0.7491 ns          0.6791 to 0.7506 ns
+``ring_clk`` mean register arrival            0.673, 0.439, 0.305 ns       0.673, 0.439, 0.306 ns
+``core_clk`` registers                        6,583                        6,595, all 8 stages from
+                                                                           the pin
+Power at typical: full, idle, one pair        58.454, 7.267, 21.829 mW     58.575, 7.358, 21.928 mW
+(estimates)
+Scan chain lengths                            941, 941, 941, 940, 940,     941, 941, 953, 940, 940,
+                                              940, 940, 62                 940, 940, 62
+============================================= ============================ ============================
+
+A chip balanced to release 1.1 stays balanced within 0.014 ns, which is
+inside the tolerance of the clock table below. Test patterns made for
+release 1.1 must be made again, because chain 2 is 12 flip-flops longer.
+
 Views
 -----
 

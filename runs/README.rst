@@ -1,7 +1,8 @@
 Stowe-SCR runs
 ==============
 
-Each row is one run of the flow in ``build/flow``. Placement rows are at the
+Each row is one run of the flow in ``build/flow``, or of the release 1.2 ECO
+in ``build/eco/saturation``. Placement rows are at the
 slow corner (slow_1p08V_125C) with the func constraints, ideal clocks and
 placement parasitics. Routed rows come from the sign-off tool's timing with
 extracted parasitics, worst over both modes; their DRC column gives the
@@ -52,6 +53,7 @@ network-64c         64     routed    +0.126   0        +0.073  0        0       
 release-1.1         64     routed    +0.126   0        +0.073  0        0       release bars on network-64c, SIGNOFF PASS
 network-64d         64     routed    +0.126   0        +0.073  0        0       uninterrupted clean build, SIGNOFF PASS, same DEF
 release-1.1b        64     routed    +0.126   0        +0.073  0        0       release bars on network-64d, SIGNOFF PASS
+saturation-64a      64     ECO       +0.122   0        +0.072  0        0       release 1.2 ECO, --only run; 167 added, 20 removed
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
@@ -61,6 +63,11 @@ same file byte for byte. Release 1.0's file, from release-64e and
 release-64f, is that of commit ``4ca14b4``.
 
 Records:
+
+* ``saturation-eco.rst``: release 1.2, the SATURATION register as a
+  functional ECO on release 1.1's final database: the development trials
+  of the ECO script, the build saturation-64a, its whole sign-off run and
+  own checks, and the before-and-after table against network-64c.
 
 * ``clock-network.rst``: release 1.1, the diagnosis of the 1.0 ``core_clk``
   tree, the tree-stage trials of the new network and the builds made with
@@ -98,7 +105,10 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64_network_a.png`` (routed layout of network-64a,
+Pictures: ``img/route_n64_saturation_a.png`` and
+``img/route_n64_saturation_a_zoom.png`` (routed layout of saturation-64a,
+release 1.2, with every cell that the ECO added marked by a black square,
+and the area around them), ``img/route_n64_network_a.png`` (routed layout of network-64a,
 release 1.1's network), ``img/clock_network_64a.png`` (its ``core_clk``
 network over the floorplan: trunks in red for the engine and blue for the
 rest, tap nets in light colours, gates dark red, clones orange, buffers in a

@@ -57,5 +57,5 @@ bottom = min(c[3] for c in cells) - 40
 right = max(c[4] for c in cells) + 40
 top_edge = max(c[5] for c in cells) + 40
 view.zoom_box(pya.DBox(left, bottom, right, top_edge))
-view.save_image(f"{build}/final_eco_zoom.png", 2000, 2000)
+view.save_image(f"{build}/final_eco_zoom.png", 1000, 1000)
 print("eco_image: wrote", f"{build}/final_eco_zoom.png")
