@@ -1,6 +1,118 @@
 Stowe-SCR release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the SATURATION status register (0x0004, RW1C) of
+``doc/interface.rst``: four sticky flags for a gained bin of tx0 to tx3 at a
+16-bit full-scale code and four for a transmit sample written at a 12-bit
+full-scale code. It is made the way a late change is made to a signed-off
+hard block. The RTL, testbench, cases, constraints and scripts of release
+1.1 stay as they are, so the flow rebuilds release 1.1's final database,
+and the change is two patches in ``eco/saturation/`` and a scripted
+functional ECO on that database (``flow/eco_diff.py``,
+``flow/eco_saturation.tcl``). The run records are in
+``runs/saturation-eco.rst``, and the routed layout with the added cells
+marked in ``runs/img/route_n64_saturation_a.png``.
+
+Content
+~~~~~~~
+
+============================== ==============================================================
+Change                         Where
+============================== ==============================================================
+Flags, clear and read path     ``u_config``: ``saturation[7:0]`` on the free-running
+                               ``core_clk``, an event wins over a clear, 0x0004 decoded
+Gain events                    ``u_crossbar``: the engine source register, qualified by
+                               ``src_valid``
+Output events                  ``u_output``: the output buffer's write registers, qualified
+                               by ``wr_en`` and registered at their source
+                               (``output_event[3:0]``)
+Scan                           the 12 new flip-flops at the end of chain 2 (953 long)
+Layout                         167 cells and 6 antenna diodes added, 20 removed, no start
+                               cell moved; 9 repeaters in the middle-row gap
+============================== ==============================================================
+
+Interface change
+~~~~~~~~~~~~~~~~
+
+Address 0x0004 was rejected with code 10 in releases 1.0 and 1.1, and is
+accepted in release 1.2, where a read returns the flags in bits [7:0] and a
+write clears the flags whose data bit is 1. A host must not send a clear
+twice: after a lost write response it reads SATURATION again and clears only
+the bits that the read shows. Chain 2 of the scan chains grows from 941 to
+953 flip-flops, so test patterns for release 1.1 do not fit release 1.2.
+The ports, pins, pin order, outline and supply grid are those of release
+1.1, as the frozen check shows, and the clock arrivals at the block's
+registers differ from release 1.1's by at most 0.013 ns (see
+``doc/integration.rst``).
+
+What was run
+~~~~~~~~~~~~
+
+* The patched testbench and model on the patched RTL (``make test`` runs
+  ``function-eco`` in CI): 12 bench runs, the new ``saturation`` and
+  ``saturation_reset`` runs with 62 and 9 checks among them, and the
+  broken-RTL table of ``doc/verification.rst``.
+* Build saturation-64a (``make ECO=saturation gds THREADS=8``, 20 minutes)
+  and a run of the ECO's configuration with ``--only
+  frozen,goals,equiv,parasitics,slack,clocks,electrical``.
+* The whole sign-off run of ``signoff/stowe_scr_saturation.toml`` with
+  ``--record`` on saturation-64a: SIGNOFF PASS with 30 checks in 111
+  minutes, DRC with the kit's extra rule sets among them; setup +0.122 ns,
+  hold +0.224, +0.142 and +0.072 ns at slow, typical and fast; 167 cells
+  added, 20 removed, none moved and 564 nets rerouted.
+* Build saturation-64b, the same ECO from a fresh clone of ``7c16dc4``,
+  which gave a byte-identical DEF, netlist, abstract and scan chain file.
+* Every own check of the ECO (``make ECO=saturation own-checks``): all
+  passed, with 58.575 mW at full load, 12.6% idle, 37.4% for one pair,
+  98.8% gating, chain lengths 941, 941, 953, 940, 940, 940, 940 and 62,
+  crossbar latency 5, the views checked against flat timing, and every
+  ``core_clk`` register at 8 stages.
+* The release bars on the release 1.1 build after these changes (run
+  release-1.1c, ``signoff run signoff/stowe_scr.toml --release``): SIGNOFF
+  PASS with 30 checks and nothing open.
+* The release bars on saturation-64a (``signoff run
+  signoff/stowe_scr_saturation.toml --release``): RELEASE_SAT.
+
+What was not run or not judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* One ``make signoff`` from a clean checkout that rebuilds both the base
+  and the ECO and runs both configurations with ``--record``, and the
+  release bars on both builds after it. Until they have run, release 1.2
+  is not signed off.
+* The items that releases 1.0 and 1.1 did not run (chip-level checks,
+  density, scan capture and patterns, power and drop at the slow and fast
+  corners) are not run for release 1.2 either.
+
+Estimates
+~~~~~~~~~
+
+Power and static drop are estimates at the typical corner, with activity
+from a run without cell delays.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The netlist difference finds its candidates from the structure of the
+  two flattened RTL versions and proves each one with z3. It handles added
+  registers and changed register data inputs only, and stops on anything
+  else (a changed clock or reset, a removed register, a changed port).
+* The exact-cycle bench checks rest on a SATURATION access taking as many
+  cycles from the ring to the core as a COMMIT access; see
+  ``doc/verification.rst`` for the other limits of the new tests.
+* Release 1.1's weaknesses stand.
+
+How to reproduce
+~~~~~~~~~~~~~~~~
+
+``make ECO=saturation gds THREADS=8`` builds the change on the release 1.1
+build in ``build/flow``, building that first if it is missing, and
+``make signoff THREADS=8`` rebuilds both from a clean checkout and runs both
+sign-off configurations and every own check on each.
+
 Release 1.1
 -----------
 
@@ -28,8 +140,10 @@ The release is built from the design, flow, constraints and sign-off
 configuration of commit ``b93a5b8``, whose ``runs/signoff.csv`` holds the
 figures of the whole sign-off run of network-64c. The flow last changed at
 ``b680b79``, and every stage's inputs are the same from there to
-``b93a5b8``. Commits after ``b93a5b8`` change only the README, ``doc/`` and
-``runs/``. The views are those of release 1.0's list (below), rebuilt by
+``b93a5b8``. The commits after ``b93a5b8`` and up to ``12dd0ac`` change only
+the README, ``doc/`` and ``runs/``, and the release 1.2 commits after them
+add the ECO's files and leave every stage input of ``build/flow`` as it is.
+The views are those of release 1.0's list (below), rebuilt by
 ``make views``; the hand-off SDC files are now one per mode and corner with
 the port budgets resolved, and read alone (``doc/integration.rst``).
 ``doc/integration.rst`` describes network-64c's views, with the 1.1 clock
@@ -277,8 +391,8 @@ Content
 
 The release is built from the design, flow, constraints and sign-off
 configuration of commit ``4ca14b4``: RTL frozen at commit ``813e196``, flow
-of commit ``6833be2``. Commits after ``4ca14b4`` change only the README,
-``doc/`` and ``runs/``.
+of commit ``6833be2``. The commits after ``4ca14b4`` that precede release
+1.1's work change only the README, ``doc/`` and ``runs/``.
 
 ========================= ====================================================
 Item                      Where
@@ -299,9 +413,9 @@ Documents                 specification (``doc/plan.rst``), interface,
 
 ``make views`` writes ``stowe_scr.gds``, ``stowe_scr.lef``, the netlist
 ``stowe_scr.v`` with scan, ``stowe_scr_{slow,typ,fast}.lib`` and ``.spef``,
-``stowe_scr_{func,shift}_{slow,typ,fast}.sdc`` with the port budgets
-resolved for each corner, ``stowe_scr_pins.txt`` and ``stowe_scr_power.txt``
-into ``build/flow/views``. The views are built files and are not committed.
+both SDC files, ``stowe_scr_pins.txt`` and ``stowe_scr_power.txt`` into
+``build/flow/views`` (the SDC files per mode and corner with resolved
+budgets came with release 1.1). The views are built files and are not committed.
 ``make views`` rebuilds them from the final database, and
 ``make check-views`` checks them. For release 1.0, ``doc/integration.rst``
 described release-64e's views.

@@ -516,3 +516,15 @@ change. The scan shift simulation passed on the routed netlist
 The power check of that run integrates the workload run's window on the
 routed netlist. ``scripts/power_workloads.sh`` runs the same check on the
 idle and one_beam windows and compares them with full load.
+
+The whole sign-off run of the release 1.2 ECO (build saturation-64a,
+``runs/saturation-eco.rst``) ran the patched bench's twelve runs on the
+patched RTL (bench, 16 of 16 items) and on the synthesized and the ECO's
+routed netlist from three random starts and from all ones (gatesim, 24 of
+24 items), proved the ECO's netlist equal to the patched synthesis and to
+the patched RTL with scan held off (equiv and rtl, 6 of 6 items each), and
+drew its own mutants on the patched RTL: 27 of 30 caught over all modules
+and 19 of 20 in control logic, with the same four survivors as release 1.1.
+One drawn mutant lay in the new logic (``hit_saturation`` in the decode of
+rejected addresses), and the ring run caught it. The scan shift simulation
+passed on the ECO's netlist with chain 2 at 953 flip-flops.

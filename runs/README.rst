@@ -53,11 +53,15 @@ network-64c         64     routed    +0.126   0        +0.073  0        0       
 release-1.1         64     routed    +0.126   0        +0.073  0        0       release bars on network-64c, SIGNOFF PASS
 network-64d         64     routed    +0.126   0        +0.073  0        0       uninterrupted clean build, SIGNOFF PASS, same DEF
 release-1.1b        64     routed    +0.126   0        +0.073  0        0       release bars on network-64d, SIGNOFF PASS
-saturation-64a      64     ECO       +0.122   0        +0.072  0        0       release 1.2 ECO, --only run; 167 added, 20 removed
+saturation-64a      64     ECO       +0.122   0        +0.072  0        0       release 1.2 ECO, whole run SIGNOFF PASS; 63.1%
+saturation-64b      64     ECO       not run                   not run  not run fresh clone, same DEF and netlist as 64a
+release-1.1c        64     routed    +0.126   0        +0.073  0        0       release bars on the 1.1 build, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the figures of the whole sign-off run of network-64c, the clean build
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its
+``stowe_scr_saturation`` rows hold the figures of the whole sign-off run of
+the release 1.2 ECO on saturation-64a. Its ``stowe_scr`` rows hold the
+figures of the whole sign-off run of network-64c, the clean build
 of release 1.1, which ended in SIGNOFF PASS; network-64a and network-64d wrote the
 same file byte for byte. Release 1.0's file, from release-64e and
 release-64f, is that of commit ``4ca14b4``.
@@ -67,7 +71,9 @@ Records:
 * ``saturation-eco.rst``: release 1.2, the SATURATION register as a
   functional ECO on release 1.1's final database: the development trials
   of the ECO script, the build saturation-64a, its whole sign-off run and
-  own checks, and the before-and-after table against network-64c.
+  own checks, the identical rebuild saturation-64b, the release bars on
+  the release 1.1 build (release-1.1c) and on saturation-64a, and the
+  before-and-after table against network-64c.
 
 * ``clock-network.rst``: release 1.1, the diagnosis of the 1.0 ``core_clk``
   tree, the tree-stage trials of the new network and the builds made with

@@ -84,8 +84,39 @@ Checks on saturation-64a
 A run of the ECO's configuration with ``--only
 frozen,goals,equiv,parasitics,slack,clocks,electrical`` (4.5 minutes, out
 folder ``build/signoff/sat_quick``) passed every check but goals, which
-lacked the bench and outline figures that such a run does not measure. The
-whole run follows below.
+lacked the bench and outline figures that such a run does not measure.
+
+The whole sign-off run of ``signoff/stowe_scr_saturation.toml`` with
+``--record`` (``-j 8``, 111 minutes, most of it the DRC with the kit's extra
+rule sets) ended in SIGNOFF PASS with 30 checks; ``rebuilt``, ``levels``,
+``faults`` and ``record`` did not apply, and the run wrote
+``stowe_scr_saturation``'s 16 figures into ``runs/signoff.csv`` beside
+``stowe_scr``'s, which it left as they were. Its first start was stopped
+after 3 minutes, because ``power`` and ``ir`` could not find the workload
+run, whose name the ``+cases`` plusarg had changed. Only the two new runs
+take that plusarg now, and the run was started again.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 314 s
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  gatesim      24 of 24 items passed, 897 s
+   PASS  rtl          6 of 6 items passed, 1013 s
+   PASS  mutants      2 of 2 items passed, 1022 s
+   PASS  drc          3 of 3 items passed, 6672 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... power_mw=58.575 period_ns=7.5 setup_slack_ns=0.12172 hold_slack_ns=0.072055 ...
+   SIGNOFF PASS stowe_scr_saturation: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its goals read 167 cells added (at most 360), 20 removed (at most 40), 0
+moved and 564 nets rerouted (at most 800). Static drop is 0.35% on VDD
+(4.21 mV) and 0.11% on VSS, as in release 1.1, and the worst clock-pin slew
+at typical 70.65 ps (estimates, typical).
+
+The release bars of release 1.1 were run again on its build after these
+changes (run release-1.1c, ``signoff run signoff/stowe_scr.toml --release``,
+28 minutes beside the ECO's whole run): SIGNOFF PASS with 30 checks and
+nothing open. RELEASE_SAT
 
 Own checks (``make ECO=saturation own-checks THREADS=8``, 25 minutes, beside
 the whole run): every one passed.
@@ -107,6 +138,16 @@ clock-report         all 6,595 ``core_clk`` registers at 8 stages; 1.534 to 1.96
 
 Power is an estimate at the typical corner, from activity without cell
 delays.
+
+Build saturation-64b
+--------------------
+
+``make ECO=saturation gds THREADS=8`` in a fresh clone of commit
+``7c16dc4``, with the release 1.1 build linked into its build folder, on the
+other seven cores while the whole run below was in its DRC. It took 33
+minutes (the ECO stage 1,837 s beside the DRC, against 1,106 s alone). Its
+patch table, DEF, netlist, abstract and scan chains are byte-identical to
+those of saturation-64a, so the ECO rebuilds exactly from committed files.
 
 Before and after
 ----------------
@@ -131,5 +172,4 @@ Crossbar latency, transmit rate                     5, 12                       
 ECO stage time                                      none                          18 minutes
 =================================================== ============================= =============================
 
-The slack figures of the saturation-64a column come from the ``--only`` run
-above.
+The saturation-64a column comes from its whole sign-off run and own checks.

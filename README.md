@@ -2,26 +2,26 @@
 
 Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite payload processor. It cuts four 8-bit receive beams into overlapping blocks, transforms them with one shared engine, builds four transmit spectra from 8-bin slots of any receive spectrum through a double-buffered routing map and a per-bin gain, and transforms them back into four 12-bit transmit beams by overlap-save. A 128-bit pass-through bus crosses the block in two register stages, and a register ring on its own clock carries the map, gains, enables and status. The block is one flat level, `stowe_scr`, in IHP SG13G2 at 133 MHz, with seven 256x32 SRAMs.
 
-![Routed layout of run network-64a, the same DEF as network-64c, release 1.1](runs/img/route_n64_network_a.png)
+![Routed layout of build saturation-64a, release 1.2, with the cells that the ECO added marked in black](runs/img/route_n64_saturation_a.png)
 
 ## Release 1.2
 
-Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional ECO on the routed release 1.1 database (`doc/plan.rst`).
+Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional ECO on the routed release 1.1 database (`doc/plan.rst`, `eco/saturation/`). The figures come from build saturation-64a (commit `f0e0451`, `runs/saturation-eco.rst`): its whole sign-off run of `signoff/stowe_scr_saturation.toml` with `--record`, its own checks, and the patched bench.
 
-| Figure | Release 1.1 (network-64c) | Target | Release 1.2 | Run |
-|---|---|---|---|---|
-| Patched testbench on the patched RTL and the ECO netlist, coverage, mutants | pass | pass | TBD | TBD |
-| Equivalence and RTL match of the ECO netlist | pass | pass | TBD | TBD |
-| `[frozen]`: ports, pins, pin order, outline, placement and clock tree kept | not applicable | kept, only the listed exceptions | TBD | TBD |
-| Start cells moved | not applicable | 0 | TBD | TBD |
-| Cells added, removed, nets rerouted | not applicable | at most twice the estimate (360, 40, 800) | TBD | TBD |
-| Stages from the pin to every register | 8 | 8 | TBD | TBD |
-| Setup slack at slow, whole sign-off run | +0.126 ns | at least +0.05 ns | TBD | TBD |
-| Hold slack at slow / typical / fast | +0.225 / +0.142 / +0.073 ns | not negative | TBD | TBD |
-| Power at typical, full load, idle and one-pair ratios, gating share | 58.45 mW, 12.4%, 37.3% (estimates), 99.0% | at most 59.0 mW, 15%, 40%, at least 85% | TBD | TBD |
-| Crossbar latency (cycles), transmit rate (cycles per sample) | 5, 12 | 5, 12 | TBD | TBD |
-| Scan chains | 8, shift simulation passes | 8, new lengths in `doc/plan.rst`, shift simulation passes | TBD | TBD |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with `--record`, then `--release` | TBD | TBD |
+| Figure | Release 1.1 (network-64c) | Target | Release 1.2 (saturation-64a) |
+|---|---|---|---|
+| Patched testbench on the patched RTL and the ECO netlist, coverage, mutants | pass | pass, with the new tests | bench 16 of 16, gate-level 24 of 24, coverage and mutants pass |
+| Equivalence and RTL match of the ECO netlist | pass | pass | pass (6 of 6 each) |
+| `[frozen]`: ports, pins, pin order, outline, placement, clock tree | not applicable | kept, only listed exceptions | 7 of 7, 20 removed cells and 12 added registers listed |
+| Start cells moved | not applicable | 0 | 0 |
+| Cells added, removed, nets rerouted | not applicable | at most 360, 40, 800 (twice the estimate) | 167, 20, 564 |
+| Stages from the pin to every register | 8 | 8 | 8 for all 6,595 |
+| Setup slack at slow, whole sign-off run | +0.126 ns | at least +0.05 ns | +0.122 ns |
+| Hold slack at slow / typical / fast | +0.225 / +0.142 / +0.073 ns | not negative | +0.224 / +0.142 / +0.072 ns |
+| Power at typical: full load, idle, one pair (estimates), gating share | 58.45 mW, 12.4%, 37.3%, 99.0% | at most 59.0 mW, 15%, 40%, at least 85% | 58.58 mW, 12.6%, 37.4%, 98.8% |
+| Crossbar latency, transmit rate (cycles) | 5, 12 | 5, 12 | 5, 12 |
+| Scan chains | 8, shift simulation passes | 8, new lengths in `doc/plan.rst`, passes | 8, chain 2 at 953, passes |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with `--record`, then `--release` | whole run of the ECO's configuration: SIGNOFF PASS with `--record`, 30 checks; release bars: RELEASE_SAT; one clean `make signoff` of both: not yet run |
 
 ## Releases
 
@@ -29,23 +29,23 @@ Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional E
 |---|---|---|---|
 | 1.0 | `4ca14b4` | release-64e, release-1.0, release-64f (`runs/release.rst`) | signed off, SIGNOFF PASS with `--record` and with `--release` |
 | 1.1 | `b93a5b8` | network-64c, release-1.1, network-64d, release-1.1b; first build network-64a (`runs/clock-network.rst`) | signed off, SIGNOFF PASS with `--record` (network-64c, network-64d) and with `--release` (release-1.1, release-1.1b) |
-| 1.2 | TBD | TBD | TBD |
+| 1.2 | not yet released | saturation-64a, saturation-64b, release-1.1c (`runs/saturation-eco.rst`) | built and signed off per configuration; the clean `make signoff` of both is still to run |
 
 Either release rebuilds from its commit with `make signoff THREADS=8` in a clean checkout, and the tables and history of releases 1.0 and 1.1 are in `doc/release_notes.rst`.
 
 ## What is closed and what is open
 
-Release 1.2: TBD.
+Release 1.2: closed are the specification of the register, the RTL and test patches, the netlist difference and the ECO script, build saturation-64a with every own check and the whole sign-off run of its configuration (SIGNOFF PASS with `--record`), the identical rebuild saturation-64b from a fresh clone, and the release bars on the release 1.1 build (release-1.1c). Open: one clean `make signoff` that rebuilds both and runs both configurations, its time, and the release bars on both builds after it. `signoff/pending` is empty.
 
 Releases 1.0 and 1.1 are signed off. Their weaknesses and open items, none of them a target of the specification, are in `doc/release_notes.rst`.
 
 ## Running
 
-`make test` is the test command, which CI runs through `.ci/run`. It checks the generated twiddle table and test cases, runs the model's self-tests, the unit tests and the four-state simulation, runs `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, and runs the flow through placement with the floorplan check and `signoff run --early`. Its step `function-eco` runs the release 1.2 ECO's model self-tests and `signoff run signoff/stowe_scr_saturation.toml --only design,bench` on the patched copy of the sources.
+`make test` is the test command, which CI runs through `.ci/run`. It checks the generated twiddle table and cases, runs the model's self-tests, the unit tests, the four-state simulation and `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the floorplan check and `signoff run --early`, and in `function-eco` runs the release 1.2 model's self-tests and `signoff run signoff/stowe_scr_saturation.toml --only design,bench` on the patched copy of the sources.
 
-`make signoff THREADS=8` rebuilds the release 1.1 base in `build/flow` and the release 1.2 ECO in `build/eco/saturation` from a clean checkout. It runs the whole sign-off run of both configurations with `--record` and every own check on each (final floorplan, clock gating, scan shift simulation, four-state simulation, power workloads, crossbar latency, views and clock report), with the base's sign-off run beside the ECO's build. Sign-off runs take `SIGNOFF_THREADS=7`. With `SIGNOFF_FLAGS=--release` on a signed-off build it runs the release bars instead, which allow nothing open and compare every figure with `runs/signoff.csv`. `make ECO=saturation gds` builds the ECO alone in `build/eco/saturation`, and makes the base's final database first if it is missing.
+`make signoff THREADS=8` rebuilds the release 1.1 base in `build/flow` and the release 1.2 ECO in `build/eco/saturation` from a clean checkout, runs both sign-off configurations with `--record` (at `SIGNOFF_THREADS=7`, the base's beside the ECO's build) and every own check on each. `SIGNOFF_FLAGS=--release` runs the release bars instead. `make ECO=saturation gds` builds the ECO alone, and makes the base's final database first if it is missing.
 
-Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` and `views`, and the checks are `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report` and `clock-report-tree` (see `doc/verification.rst`). `signoff-run` and `own-checks` run one configuration's sign-off run and own checks, `eco-source` makes the ECO's patched copy, and `eco-image` draws the ECO's layout with its added cells marked. With `ECO=saturation`, `synth`, `finish` (the ECO stage), `gds`, `views`, `eco-image`, `signoff-run`, `own-checks` and each own check work on the ECO's build. `make views` needs a `make power` of the same final database. Build products go to `build/`. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
+Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` and `views`, and the checks are `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report` and `clock-report-tree` (`doc/verification.rst`). `signoff-run` and `own-checks` serve one configuration, `eco-source` makes the ECO's patched copy and `eco-image` draws its layout with the added cells marked. With `ECO=saturation` they work on the ECO's build. `make views` needs a `make power` of the same final database. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
 ## Tools
 
