@@ -73,8 +73,9 @@ What was run
 * The release bars on the release 1.1 build after these changes (run
   release-1.1c, ``signoff run signoff/stowe_scr.toml --release``): SIGNOFF
   PASS with 30 checks and nothing open.
-* The release bars on saturation-64a (``signoff run
-  signoff/stowe_scr_saturation.toml --release``): RELEASE_SAT.
+* The release bars on saturation-64a (run release-1.2a, ``signoff run
+  signoff/stowe_scr_saturation.toml --release``): SIGNOFF PASS with 31
+  checks and nothing open, every figure within 2% of ``runs/signoff.csv``.
 
 What was not run or not judged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

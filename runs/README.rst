@@ -56,6 +56,7 @@ release-1.1b        64     routed    +0.126   0        +0.073  0        0       
 saturation-64a      64     ECO       +0.122   0        +0.072  0        0       release 1.2 ECO, whole run SIGNOFF PASS; 63.1%
 saturation-64b      64     ECO       not run                   not run  not run fresh clone, same DEF and netlist as 64a
 release-1.1c        64     routed    +0.126   0        +0.073  0        0       release bars on the 1.1 build, SIGNOFF PASS
+release-1.2a        64     ECO       +0.122   0        +0.072  0        0       release bars on saturation-64a, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its

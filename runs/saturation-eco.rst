@@ -116,7 +116,16 @@ at typical 70.65 ps (estimates, typical).
 The release bars of release 1.1 were run again on its build after these
 changes (run release-1.1c, ``signoff run signoff/stowe_scr.toml --release``,
 28 minutes beside the ECO's whole run): SIGNOFF PASS with 30 checks and
-nothing open. RELEASE_SAT
+nothing open. The release bars on saturation-64a itself (run release-1.2a,
+``signoff run signoff/stowe_scr_saturation.toml -j 8 --release``, 22
+minutes) ended in SIGNOFF PASS with 31 checks, nothing open and every
+figure within 2% of the rows that the whole run had recorded. The kit's
+extra DRC rule sets are left out of a release run of this size, as in
+release 1.1's.
+
+Release 1.2 is not released yet: one ``make signoff`` of a clean checkout,
+which rebuilds the base and the ECO and runs both configurations and every
+own check, and the release bars on both builds after it, are still to run.
 
 Own checks (``make ECO=saturation own-checks THREADS=8``, 25 minutes, beside
 the whole run): every one passed.

@@ -21,7 +21,7 @@ Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional E
 | Power at typical: full load, idle, one pair (estimates), gating share | 58.45 mW, 12.4%, 37.3%, 99.0% | at most 59.0 mW, 15%, 40%, at least 85% | 58.58 mW, 12.6%, 37.4%, 98.8% |
 | Crossbar latency, transmit rate (cycles) | 5, 12 | 5, 12 | 5, 12 |
 | Scan chains | 8, shift simulation passes | 8, new lengths in `doc/plan.rst`, passes | 8, chain 2 at 953, passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with `--record`, then `--release` | whole run of the ECO's configuration: SIGNOFF PASS with `--record`, 30 checks; release bars: RELEASE_SAT; one clean `make signoff` of both: not yet run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with `--record`, then `--release` | whole run of the ECO's configuration: SIGNOFF PASS with `--record`, 30 checks; release bars on its build (release-1.2a): SIGNOFF PASS, 31 checks, nothing open; one clean `make signoff` of both: not yet run |
 
 ## Releases
 
@@ -29,13 +29,13 @@ Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional E
 |---|---|---|---|
 | 1.0 | `4ca14b4` | release-64e, release-1.0, release-64f (`runs/release.rst`) | signed off, SIGNOFF PASS with `--record` and with `--release` |
 | 1.1 | `b93a5b8` | network-64c, release-1.1, network-64d, release-1.1b; first build network-64a (`runs/clock-network.rst`) | signed off, SIGNOFF PASS with `--record` (network-64c, network-64d) and with `--release` (release-1.1, release-1.1b) |
-| 1.2 | not yet released | saturation-64a, saturation-64b, release-1.1c (`runs/saturation-eco.rst`) | built and signed off per configuration; the clean `make signoff` of both is still to run |
+| 1.2 | not yet released | saturation-64a, saturation-64b, release-1.1c, release-1.2a (`runs/saturation-eco.rst`) | built and signed off per configuration; the clean `make signoff` of both is still to run |
 
 Either release rebuilds from its commit with `make signoff THREADS=8` in a clean checkout, and the tables and history of releases 1.0 and 1.1 are in `doc/release_notes.rst`.
 
 ## What is closed and what is open
 
-Release 1.2: closed are the specification of the register, the RTL and test patches, the netlist difference and the ECO script, build saturation-64a with every own check and the whole sign-off run of its configuration (SIGNOFF PASS with `--record`), the identical rebuild saturation-64b from a fresh clone, and the release bars on the release 1.1 build (release-1.1c). Open: one clean `make signoff` that rebuilds both and runs both configurations, its time, and the release bars on both builds after it. `signoff/pending` is empty.
+Release 1.2: closed are the specification of the register, the RTL and test patches, the netlist difference and the ECO script, build saturation-64a with every own check and the whole sign-off run of its configuration (SIGNOFF PASS with `--record`), the identical rebuild saturation-64b from a fresh clone, the release bars on its build (release-1.2a) and on the release 1.1 build (release-1.1c). Open: one clean `make signoff` that rebuilds both and runs both configurations, its time, and the release bars on both builds after it. `signoff/pending` is empty.
 
 Releases 1.0 and 1.1 are signed off. Their weaknesses and open items, none of them a target of the specification, are in `doc/release_notes.rst`.
 
