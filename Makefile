@@ -438,10 +438,13 @@ own-checks:
 
 # Base and ECO from a clean checkout, each with its sign-off run and own checks
 # Flow stages and own checks run at THREADS and sign-off runs at
-# SIGNOFF_THREADS, at most one of each at a time, so that the two together fit
-# the machine. The base's sign-off run goes beside the ECO's build, and the
-# ECO's beside the base's own checks. The two sign-off runs never overlap,
-# because both record into runs/signoff.csv.
+# SIGNOFF_THREADS, so that a flow job and a sign-off run, or two sign-off
+# runs, fit the machine together. The base's sign-off run starts beside the
+# ECO's build, and the ECO's as soon as that build is done. Run one after the
+# other, the two sign-off runs and their DRC would take the whole command to
+# about six hours. Each run records its own rows of runs/signoff.csv at its
+# end, and the two ends lie far apart, since the ECO's run starts after its
+# build.
 ECO_RESULT_DIR := build/eco/$(RELEASE_ECO)
 signoff:
 	@start=$$(date +%s); mkdir -p build $(ECO_RESULT_DIR); \
@@ -451,10 +454,11 @@ signoff:
 	echo "signoff: sign-off run of stowe_scr beside the $(RELEASE_ECO) ECO's build $$(date +%T)"; \
 	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1 & base_run=$$!; \
 	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) gds; eco_build=$$?; \
-	wait $$base_run; \
-	echo "signoff: own checks of stowe_scr beside the $(RELEASE_ECO) ECO's sign-off run $$(date +%T)"; \
 	if [ $$eco_build -eq 0 ]; then \
+	  echo "signoff: sign-off run of the $(RELEASE_ECO) ECO beside stowe_scr's $$(date +%T)"; \
 	  $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff-run > $(ECO_RESULT_DIR)/signoff-run.out 2>&1 & eco_run=$$!; fi; \
+	wait $$base_run; \
+	echo "signoff: own checks of stowe_scr $$(date +%T)"; \
 	$(MAKE) --no-print-directory ECO= own-checks 2>&1 | tee build/own-checks.out; \
 	if [ $$eco_build -eq 0 ]; then \
 	  wait $$eco_run; \
