@@ -43,7 +43,7 @@ Releases 1.0 and 1.1 are signed off. Their weaknesses and open items, none of th
 
 `make test` is the test command, which CI runs through `.ci/run`. It checks the generated twiddle table and cases, runs the model's self-tests, the unit tests, the four-state simulation and `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the floorplan check and `signoff run --early`, and in `function-eco` runs the release 1.2 model's self-tests and `signoff run signoff/stowe_scr_saturation.toml --only design,bench` on the patched copy of the sources.
 
-`make signoff THREADS=8` rebuilds the release 1.1 base in `build/flow` and the release 1.2 ECO in `build/eco/saturation` from a clean checkout, runs both sign-off configurations with `--record` (at `SIGNOFF_THREADS=7`, the base's beside the ECO's build) and every own check on each. `SIGNOFF_FLAGS=--release` runs the release bars instead. `make ECO=saturation gds` builds the ECO alone, and makes the base's final database first if it is missing.
+`make signoff THREADS=8` rebuilds the release 1.1 base in `build/flow` and the release 1.2 ECO in `build/eco/saturation` from a clean checkout, runs both sign-off configurations with `--record` side by side (at `SIGNOFF_THREADS=7`, the base's starting beside the ECO's build) and every own check on each. Its time is printed at the end; from the stage and run times so far it should take about four and a half hours, and it has not yet run whole. `SIGNOFF_FLAGS=--release` runs the release bars instead. `make ECO=saturation gds` builds the ECO alone, and makes the base's final database first if it is missing.
 
 Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` and `views`, and the checks are `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report` and `clock-report-tree` (`doc/verification.rst`). `signoff-run` and `own-checks` serve one configuration, `eco-source` makes the ECO's patched copy and `eco-image` draws its layout with the added cells marked. With `ECO=saturation` they work on the ECO's build. `make views` needs a `make power` of the same final database. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
