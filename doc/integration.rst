@@ -68,6 +68,11 @@ A chip balanced to release 1.1 stays balanced within 0.014 ns, which is
 inside the tolerance of the clock table below. Test patterns made for
 release 1.1 must be made again, because chain 2 is 12 flip-flops longer.
 
+The release's clean ``make signoff`` (commit ``6bc778c``) rebuilt the ECO as
+saturation-64c, and the views and hand-off SDC files that its
+``check-views`` built and passed are byte-identical to saturation-64a's,
+from which the column above comes.
+
 Views
 -----
 

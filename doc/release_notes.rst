@@ -16,6 +16,10 @@ functional ECO on that database (``flow/eco_diff.py``,
 ``runs/saturation-eco.rst``, and the routed layout with the added cells
 marked in ``runs/img/route_n64_saturation_a.png``.
 
+The release is built from commit ``6bc778c``, whose ``make signoff`` ran
+whole from a clean checkout. The commits after it change only the README,
+``doc/`` and ``runs/``.
+
 Content
 ~~~~~~~
 
@@ -76,14 +80,23 @@ What was run
 * The release bars on saturation-64a (run release-1.2a, ``signoff run
   signoff/stowe_scr_saturation.toml --release``): SIGNOFF PASS with 31
   checks and nothing open, every figure within 2% of ``runs/signoff.csv``.
+* The release: ``make signoff THREADS=8`` in a fresh clone of commit
+  ``6bc778c`` with an empty build folder, 4 h 10 min in all. It rebuilt the
+  base (network-64e) with a DEF, netlist and scan chain file byte-identical
+  to network-64c's, and the ECO (saturation-64c) with a patch table, DEF,
+  netlist, abstract and scan chain file byte-identical to saturation-64a's.
+  Both configurations ended in SIGNOFF PASS with ``--record`` (29 and 30
+  checks, DRC with the kit's extra rule sets), every own check passed on
+  each, and both runs wrote ``runs/signoff.csv`` byte for byte as
+  committed.
+* The release bars after it, in the same clone: release-1.1d
+  (``signoff/stowe_scr.toml --release`` on network-64e) SIGNOFF PASS with 30
+  checks, and release-1.2b (``signoff/stowe_scr_saturation.toml --release``
+  on saturation-64c) SIGNOFF PASS with 31 checks, nothing open in either.
 
 What was not run or not judged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* One ``make signoff`` from a clean checkout that rebuilds both the base
-  and the ECO and runs both configurations with ``--record``, and the
-  release bars on both builds after it. Until they have run, release 1.2
-  is not signed off.
 * The items that releases 1.0 and 1.1 did not run (chip-level checks,
   density, scan capture and patterns, power and drop at the slow and fast
   corners) are not run for release 1.2 either.
@@ -109,10 +122,14 @@ Known weaknesses
 How to reproduce
 ~~~~~~~~~~~~~~~~
 
-``make ECO=saturation gds THREADS=8`` builds the change on the release 1.1
-build in ``build/flow``, building that first if it is missing, and
-``make signoff THREADS=8`` rebuilds both from a clean checkout and runs both
-sign-off configurations and every own check on each.
+From a clean checkout of ``6bc778c`` with an empty ``build/``::
+
+    make signoff THREADS=8
+
+rebuilds both the base and the ECO and runs both sign-off configurations
+with ``--record`` and every own check on each (4 h 10 min on 15 cores).
+``make ECO=saturation gds THREADS=8`` builds the change alone on the release
+1.1 build in ``build/flow``, building that first if it is missing.
 
 Release 1.1
 -----------

@@ -527,4 +527,9 @@ drew its own mutants on the patched RTL: 27 of 30 caught over all modules
 and 19 of 20 in control logic, with the same four survivors as release 1.1.
 One drawn mutant lay in the new logic (``hit_saturation`` in the decode of
 rejected addresses), and the ring run caught it. The scan shift simulation
-passed on the ECO's netlist with chain 2 at 953 flip-flops.
+passed on the ECO's netlist with chain 2 at 953 flip-flops. The release's
+clean ``make signoff`` of commit ``6bc778c`` ran both whole runs again on
+builds network-64e and saturation-64c, which are byte-identical to
+network-64c and saturation-64a, with the same results (SIGNOFF PASS, 29
+and 30 checks, the same mutant survivors), and every own check passed on
+each.

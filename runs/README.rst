@@ -57,6 +57,10 @@ saturation-64a      64     ECO       +0.122   0        +0.072  0        0       
 saturation-64b      64     ECO       not run                   not run  not run fresh clone, same DEF and netlist as 64a
 release-1.1c        64     routed    +0.126   0        +0.073  0        0       release bars on the 1.1 build, SIGNOFF PASS
 release-1.2a        64     ECO       +0.122   0        +0.072  0        0       release bars on saturation-64a, SIGNOFF PASS
+network-64e         64     routed    +0.126   0        +0.073  0        0       clean make signoff, SIGNOFF PASS, same DEF as 64c
+saturation-64c      64     ECO       +0.122   0        +0.072  0        0       same make signoff, SIGNOFF PASS, same DEF as 64a
+release-1.1d        64     routed    +0.126   0        +0.073  0        0       release bars on network-64e, SIGNOFF PASS
+release-1.2b        64     ECO       +0.122   0        +0.072  0        0       release bars on saturation-64c, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its
@@ -64,7 +68,9 @@ release-1.2a        64     ECO       +0.122   0        +0.072  0        0       
 the release 1.2 ECO on saturation-64a. Its ``stowe_scr`` rows hold the
 figures of the whole sign-off run of network-64c, the clean build
 of release 1.1, which ended in SIGNOFF PASS; network-64a and network-64d wrote the
-same file byte for byte. Release 1.0's file, from release-64e and
+same file byte for byte. The clean ``make signoff`` of release 1.2
+(network-64e and saturation-64c) wrote both names' rows again byte for
+byte. Release 1.0's file, from release-64e and
 release-64f, is that of commit ``4ca14b4``.
 
 Records:
@@ -73,7 +79,9 @@ Records:
   functional ECO on release 1.1's final database: the development trials
   of the ECO script, the build saturation-64a, its whole sign-off run and
   own checks, the identical rebuild saturation-64b, the release bars on
-  the release 1.1 build (release-1.1c) and on saturation-64a, and the
+  the release 1.1 build (release-1.1c) and on saturation-64a, the clean
+  ``make signoff`` of both builds (network-64e, saturation-64c) with the
+  release bars after it (release-1.1d, release-1.2b), and the
   before-and-after table against network-64c.
 
 * ``clock-network.rst``: release 1.1, the diagnosis of the 1.0 ``core_clk``

@@ -123,9 +123,8 @@ figure within 2% of the rows that the whole run had recorded. The kit's
 extra DRC rule sets are left out of a release run of this size, as in
 release 1.1's.
 
-Release 1.2 is not released yet: one ``make signoff`` of a clean checkout,
-which rebuilds the base and the ECO and runs both configurations and every
-own check, and the release bars on both builds after it, are still to run.
+The clean ``make signoff`` of both builds and the release bars after it are
+in the section "Clean make signoff" below.
 
 Own checks (``make ECO=saturation own-checks THREADS=8``, 25 minutes, beside
 the whole run): every one passed.
@@ -157,6 +156,62 @@ other seven cores while the whole run below was in its DRC. It took 33
 minutes (the ECO stage 1,837 s beside the DRC, against 1,106 s alone). Its
 patch table, DEF, netlist, abstract and scan chains are byte-identical to
 those of saturation-64a, so the ECO rebuilds exactly from committed files.
+
+Clean make signoff: network-64e and saturation-64c
+--------------------------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``6bc778c`` with an
+empty build folder, on the whole machine (15 cores). It rebuilt the release
+1.1 base (network-64e) and the ECO on it (saturation-64c), ran both
+configurations with ``--record`` and every own check on each, and ended
+with exit status 0 after 4 h 10 min in all::
+
+   stowe_scr
+   SIGNOFF PASS stowe_scr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     PASS check-final ... PASS clock-report (8 of 8)
+   stowe_scr_saturation
+   SIGNOFF PASS stowe_scr_saturation: 30 passed; not applicable: rebuilt, levels, faults, record
+     PASS check-final ... PASS clock-report (8 of 8)
+   signoff: 4 h 10 min in all
+
+=============================== ============= ==================================================
+Step                            Time (UTC)    Result
+=============================== ============= ==================================================
+Base build, network-64e         07:57 - 09:27 89 minutes; DEF, netlist and scan chain file
+                                              byte-identical to the release 1.1 build
+Base sign-off run, ``--record`` 09:27 - 11:00 SIGNOFF PASS, 29 checks, 93 minutes (DRC 5,576 s),
+                                              beside the ECO's build and then its run
+ECO build, saturation-64c       09:27 - 09:48 21 minutes; patch table, DEF, netlist, abstract and
+                                              scan chain file byte-identical to saturation-64a's
+ECO sign-off run, ``--record``  09:48 - 11:38 SIGNOFF PASS, 30 checks, 110 minutes (DRC 6,604 s)
+Base own checks                 11:00 - 11:28 8 of 8 passed
+ECO own checks                  11:38 - 12:07 8 of 8 passed
+=============================== ============= ==================================================
+
+Both runs wrote ``runs/signoff.csv`` byte for byte as committed, so the
+figures of network-64e equal those of network-64c and the figures of
+saturation-64c those of saturation-64a: setup +0.126 and +0.122 ns, hold
+at fast +0.073 and +0.072 ns, 58.454 and 58.575 mW. The ECO's frozen
+check read 167 cells added, 20 removed, 0 moved and 564 nets rerouted, and
+its static drop 0.35% on VDD (4.21 mV). The own checks gave the figures of
+the table under "Checks on saturation-64a" for the ECO, and those of
+network-64c for the base (49,170 placed cells, gating 99.0%, 58.454 mW,
+idle 12.4%, one pair 37.3%, chains of 941 and 940 flip-flops and 62).
+
+The release bars then ran in the same clone, each with ``signoff run
+CONFIG -j 7 --release`` and its own out folder: the base's from 11:28, once
+its own checks had ended, beside the end of the ECO's run and then the
+ECO's own checks, and the ECO's from 11:49, after the base's:
+
+* release-1.1d, ``signoff/stowe_scr.toml`` on network-64e: SIGNOFF PASS
+  with 30 checks, nothing open, and ``record`` 18 of 18 against
+  ``runs/signoff.csv``; 21 minutes.
+* release-1.2b, ``signoff/stowe_scr_saturation.toml`` on saturation-64c:
+  SIGNOFF PASS with 31 checks, nothing open, and ``record`` 18 of 18
+  against ``runs/signoff.csv``; 26 minutes.
+
+A release run of over 10,000 cells leaves out the kit's extra DRC rule
+sets, which both ``--record`` runs ran.
 
 Before and after
 ----------------

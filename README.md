@@ -6,7 +6,7 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ## Release 1.2
 
-Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional ECO on the routed release 1.1 database (`doc/plan.rst`, `eco/saturation/`). The figures come from build saturation-64a (commit `f0e0451`, `runs/saturation-eco.rst`): its whole sign-off run of `signoff/stowe_scr_saturation.toml` with `--record`, its own checks, and the patched bench.
+Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional ECO on the routed release 1.1 database (`doc/plan.rst`, `eco/saturation/`). The figures come from build saturation-64a (commit `f0e0451`, `runs/saturation-eco.rst`): its whole sign-off run of `signoff/stowe_scr_saturation.toml` with `--record`, its own checks, and the patched bench. The clean `make signoff` on commit `6bc778c` rebuilt it byte for byte as saturation-64c and gave the same figures.
 
 | Figure | Release 1.1 (network-64c) | Target | Release 1.2 (saturation-64a) |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional E
 | Power at typical: full load, idle, one pair (estimates), gating share | 58.45 mW, 12.4%, 37.3%, 99.0% | at most 59.0 mW, 15%, 40%, at least 85% | 58.58 mW, 12.6%, 37.4%, 98.8% |
 | Crossbar latency, transmit rate (cycles) | 5, 12 | 5, 12 | 5, 12 |
 | Scan chains | 8, shift simulation passes | 8, new lengths in `doc/plan.rst`, passes | 8, chain 2 at 953, passes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with `--record`, then `--release` | whole run of the ECO's configuration: SIGNOFF PASS with `--record`, 30 checks; release bars on its build (release-1.2a): SIGNOFF PASS, 31 checks, nothing open; one clean `make signoff` of both: not yet run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with `--record`, then `--release` | one clean `make signoff` of both (network-64e, saturation-64c, 4 h 10 min): SIGNOFF PASS with `--record`, 29 and 30 checks, every own check passes; release bars on both (release-1.1d, release-1.2b): SIGNOFF PASS, 30 and 31 checks, nothing open |
 
 ## Releases
 
@@ -29,21 +29,21 @@ Release 1.2 adds the SATURATION register (`doc/interface.rst`) as a functional E
 |---|---|---|---|
 | 1.0 | `4ca14b4` | release-64e, release-1.0, release-64f (`runs/release.rst`) | signed off, SIGNOFF PASS with `--record` and with `--release` |
 | 1.1 | `b93a5b8` | network-64c, release-1.1, network-64d, release-1.1b; first build network-64a (`runs/clock-network.rst`) | signed off, SIGNOFF PASS with `--record` (network-64c, network-64d) and with `--release` (release-1.1, release-1.1b) |
-| 1.2 | not yet released | saturation-64a, saturation-64b, release-1.1c, release-1.2a (`runs/saturation-eco.rst`) | built and signed off per configuration; the clean `make signoff` of both is still to run |
+| 1.2 | `6bc778c` | network-64e, saturation-64c, release-1.1d, release-1.2b; first build saturation-64a (`runs/saturation-eco.rst`) | signed off, SIGNOFF PASS with `--record` for both configurations in one clean `make signoff`, and with `--release` on both builds |
 
 Either release rebuilds from its commit with `make signoff THREADS=8` in a clean checkout, and the tables and history of releases 1.0 and 1.1 are in `doc/release_notes.rst`.
 
 ## What is closed and what is open
 
-Release 1.2: closed are the specification of the register, the RTL and test patches, the netlist difference and the ECO script, build saturation-64a with every own check and the whole sign-off run of its configuration (SIGNOFF PASS with `--record`), the identical rebuild saturation-64b from a fresh clone, the release bars on its build (release-1.2a) and on the release 1.1 build (release-1.1c). Open: one clean `make signoff` that rebuilds both and runs both configurations, its time, and the release bars on both builds after it. `signoff/pending` is empty.
+Release 1.2 is signed off: one clean `make signoff` of commit `6bc778c` rebuilt the base (network-64e) and the ECO (saturation-64c) byte for byte as the earlier builds, passed both configurations with `--record` and every own check, and the release bars passed on both builds (release-1.1d, release-1.2b). Nothing of it is open and `signoff/pending` is empty. Its weaknesses and the checks that no release has run (chip-level checks, scan patterns, power and drop at slow and fast) are in `doc/release_notes.rst`.
 
-Releases 1.0 and 1.1 are signed off. Their weaknesses and open items, none of them a target of the specification, are in `doc/release_notes.rst`.
+Releases 1.0 and 1.1 are signed off; their weaknesses and open items, none a target of the specification, are listed there too.
 
 ## Running
 
 `make test` is the test command, which CI runs through `.ci/run`. It checks the generated twiddle table and cases, runs the model's self-tests, the unit tests, the four-state simulation and `signoff run signoff/stowe_scr.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the floorplan check and `signoff run --early`, and in `function-eco` runs the release 1.2 model's self-tests and `signoff run signoff/stowe_scr_saturation.toml --only design,bench` on the patched copy of the sources.
 
-`make signoff THREADS=8` rebuilds the release 1.1 base in `build/flow` and the release 1.2 ECO in `build/eco/saturation` from a clean checkout, runs both sign-off configurations with `--record` side by side (at `SIGNOFF_THREADS=7`, the base's starting beside the ECO's build) and every own check on each. Its time is printed at the end; from the stage and run times so far it should take about four and a half hours, and it has not yet run whole. `SIGNOFF_FLAGS=--release` runs the release bars instead. `make ECO=saturation gds` builds the ECO alone, and makes the base's final database first if it is missing.
+`make signoff THREADS=8` rebuilds the release 1.1 base in `build/flow` and the release 1.2 ECO in `build/eco/saturation` from a clean checkout, runs both sign-off configurations with `--record` side by side (at `SIGNOFF_THREADS=7`, the base's starting beside the ECO's build) and every own check on each. Its time is printed at the end: 4 h 10 min on 15 cores for commit `6bc778c`. `SIGNOFF_FLAGS=--release` runs the release bars instead. `make ECO=saturation gds` builds the ECO alone, and makes the base's final database first if it is missing.
 
 Single stages are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` and `views`, and the checks are `check-floorplan`, `early`, `check-final`, `check-gating`, `scan-sim`, `four-state`, `power`, `check-views`, `clock-report` and `clock-report-tree` (`doc/verification.rst`). `signoff-run` and `own-checks` serve one configuration, `eco-source` makes the ECO's patched copy and `eco-image` draws its layout with the added cells marked. With `ECO=saturation` they work on the ECO's build. `make views` needs a `make power` of the same final database. Keep `THREADS` the same between calls, since it is part of every stage's inputs.
 
