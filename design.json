@@ -72,7 +72,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_min",
-      "+test=ring"
+      "+test=ring",
+      "+test=saturation",
+      "+test=saturation_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -159,7 +159,7 @@ Address        Name       Access Content
                                  1 while a commit is pending
 0x0003         STATUS     RO     [3:0] has-block flags of rx0 to rx3, [7:4] transmit
                                  beams sending, [8] commit pending
-0x0004         SATURATION RW1C   release 1.2 only: [3:0] gain clamp of tx0 to tx3,
+0x0004         SATURATION RW1C   from release 1.2: [3:0] gain clamp of tx0 to tx3,
                                  [7:4] output clamp of tx0 to tx3; 0 after a core
                                  reset
 0x0100 + 16t+j MAP        RW     shadow entry of tx t, slot j (j < N/8): [6] route,
@@ -172,8 +172,8 @@ Every other address is rejected with code 10. In release 1.1 (and 1.0)
 0x0004 is one of them: a read or write of it is rejected with code 10.
 Accepting it is the interface change of release 1.2.
 
-Saturation status (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Saturation status
+~~~~~~~~~~~~~~~~~
 
 SATURATION holds eight sticky flags. Bits [15:8] read 0 and are ignored on
 write.

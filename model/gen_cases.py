@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Stowe-SCR bench case generator"""
 
+import cmath
+import math
 import random
 import re
 import sys
@@ -35,17 +37,28 @@ EXEC_LAST = 90
 ACCESS = 110
 SLACK = 16
 
+# The bench measures the delay from a ring clock aligned to a core cycle to
+# the execute cycle, and then sends a frame to execute in an exact cycle.
+# It needs the ring free EXACT_LEAD cycles before that cycle.
+CALIBRATE_PERIODS = 24
+EXACT_LEAD = 120
+RING_RESET_SPAN = 40
+
 # Ring frame fields
 READ = 0x00
 WRITE = 0x40
 KIND_ACCESS = 0
 KIND_RING_RESET = 1
 KIND_CUT = 2
+KIND_CALIBRATE = 3
+KIND_EXACT = 4
+KIND_CLEAR_SHOWN = 5
 KIND_END = 15
 
 ENABLE = 0x0001
 COMMIT = 0x0002
 STATUS = 0x0003
+SATURATION = 0x0004
 POINTS = 0x0000
 
 
@@ -88,6 +101,7 @@ class Segment:
         self.end = None
         self.reset_after = 0
         self.reset_length = 0
+        self.saturation_ops = []
 
     # Ring frames
 
@@ -120,6 +134,99 @@ class Segment:
 
     def wait_until(self, cycle):
         self.hold = cycle
+
+    # SATURATION accesses, whose expected data come from the model's events
+
+    def saturation_op(self, what, data, window, op):
+        op.update(saturation=what, window=window)
+        self.saturation_ops.append((op, data))
+
+    def saturation_read(self, at, mask=0xFFFF, codes=(0,)):
+        # Fill the read's data field, which must clear nothing
+        self.frame(READ, SATURATION, 0xFFFF, 0, codes, mask=mask, at=at)
+        self.saturation_op("read", 0, (at + EXEC_FIRST, at + SLACK + EXEC_LAST), self.ops[-1])
+
+    def saturation_clear(self, data, at):
+        self.frame(WRITE, SATURATION, data, data, at=at)
+        self.saturation_op("clear", data, (at + EXEC_FIRST, at + SLACK + EXEC_LAST), self.ops[-1])
+
+    def saturation_exact(self, header, data, cycle):
+        """A SATURATION access that the core executes in the given cycle."""
+        self.frame(header, SATURATION, data, data, at=cycle - EXACT_LEAD, kind=KIND_EXACT,
+                   duration=EXACT_LEAD + ACCESS)
+        op = self.ops[-1]
+        op.update(not_before=cycle, slack=0)
+        self.saturation_op("read" if header == READ else "clear", data, (cycle, cycle), op)
+
+    def saturation_after_ring_reset(self, at, edges, mask=0xFFFF):
+        """A ring reset, then a SATURATION read in the first cycle the node takes a frame."""
+        self.frame(0, 0, 0, 0, codes=(), kind=KIND_RING_RESET, param=edges, at=at,
+                   duration=RING_RESET_SPAN + edges * RING_CYCLE)
+        first = at + (edges + 2) * RING_CYCLE
+        self.frame(READ, SATURATION, 0xFFFF, 0, mask=mask, at=None, duration=ACCESS)
+        self.saturation_op("read", 0, (int(first) + EXEC_FIRST, at + SLACK + RING_RESET_SPAN + int(
+            edges * RING_CYCLE) + EXEC_LAST), self.ops[-1])
+
+    def saturation_dropped_clear(self, data, at, after_bytes):
+        """A SATURATION write whose response a ring reset drops; the core may or may not execute it."""
+        self.frame(WRITE, SATURATION, data, 0, codes=(), kind=KIND_RING_RESET, param=(after_bytes << 4) | 3,
+                   at=at, duration=RING_RESET_SPAN + 8 * RING_CYCLE)
+        self.saturation_op("maybe", data, (at + EXEC_FIRST, at + SLACK + EXEC_LAST), self.ops[-1])
+
+    def saturation_clear_shown(self, at):
+        """Clear exactly the flags that the last SATURATION read returned."""
+        self.frame(WRITE, SATURATION, 0, 0, at=at, kind=KIND_CLEAR_SHOWN)
+        self.saturation_op("shown", 0, (at + EXEC_FIRST, at + SLACK + EXEC_LAST), self.ops[-1])
+
+    def calibrate(self, at):
+        """Let the bench measure the ring-to-core delay on the map copy edge."""
+        commits = [c for c, what, _ in self.map_events if what == "commit"]
+        if not commits or any(what == "write" and c > max(commits) for c, what, _ in self.map_events):
+            raise ScheduleError("calibration needs the shadow map equal to the active map")
+        self.frame(0, COMMIT, 0, 0, codes=(), at=at, kind=KIND_CALIBRATE,
+                   duration=CALIBRATE_PERIODS * PERIOD)
+
+    def resolve_saturation(self, events):
+        """Fill in the expected data of every SATURATION access from the model's events."""
+        cleared = [(0, 0)] * 8
+        shown = None
+        shown_window = None
+        for op, data in self.saturation_ops:
+            first, last = op["window"]
+            what = op["saturation"]
+            if what == "read":
+                value = 0
+                unknown = 0
+                for bit in range(8):
+                    times = [c for c, b in events if b == bit]
+                    clear_first, clear_last = cleared[bit]
+                    surely = any(clear_last <= c < first for c in times)
+                    maybe = any(clear_first <= c < last for c in times)
+                    if surely:
+                        value |= 1 << bit
+                    elif maybe:
+                        unknown |= 1 << bit
+                if unknown & op["mask"]:
+                    raise ScheduleError(f"SATURATION read at {first} to {last} is ambiguous in bits {unknown:02x}")
+                op["expect"] = value
+                shown = value | unknown
+                shown_window = first
+            elif what == "shown":
+                if shown is None:
+                    raise ScheduleError("SATURATION clear of the shown flags without a read")
+                if any(shown_window <= c < last for c, _ in events):
+                    raise ScheduleError(f"an event between the SATURATION read at {shown_window} and its clear")
+                for bit in range(8):
+                    cleared[bit] = (first, last)
+            else:
+                for bit in range(8):
+                    if (data >> bit) & 1:
+                        clear_first, clear_last = cleared[bit]
+                        if what == "maybe":
+                            # Unknown whether the core executed it: keep the earlier clear as the earliest
+                            cleared[bit] = (clear_first, last)
+                        else:
+                            cleared[bit] = (first, last)
 
     # Registers with effects on the datapath
 
@@ -227,6 +334,7 @@ class Case:
         self.name = name
         self.random = random.Random(seed)
         self.segments = []
+        self.labels = []
 
     def segment(self, gains=None):
         segment = Segment(gains)
@@ -244,6 +352,8 @@ class Case:
             tail = 1 if segment.reset_after else 0
             tx = segment.expected(segment.end, tail)
             segment.tx = tx
+            if segment.saturation_ops:
+                segment.resolve_saturation(segment.result.saturation)
             lines.append(f"{segment.end:06x}{segment.reset_after:02x}{segment.reset_length:02x}000000")
             write_hex(folder / f"s{index}_ring.hex", [ring_line(op) for op in segment.ops]
                       + [ring_line(dict(not_before=0, slack=0, kind=KIND_END, codes=(), header=0,
@@ -258,6 +368,8 @@ class Case:
             summary.append(f"segment {index}: {segment.end} cycles, {len(segment.ops)} frames, {counts}")
         lines.append("ffffff0000000000")
         write_hex(folder / "case.hex", lines)
+        if self.labels:
+            (folder / "checks.txt").write_text("".join(f"{label}\n" for label in self.labels))
         (folder / "README").write_text(f"Generated by {COMMAND} {self.name}\n")
         for line in summary:
             print(f"gen_cases: {self.name}: {line}", flush=True)
@@ -709,6 +821,325 @@ def case_after_reset():
     return case
 
 
+# Saturation cases
+
+SATURATION_GAIN = 2400
+CLAMP_GAIN = 4095
+PULSE_AMPLITUDE = 230
+TONE_AMPLITUDE = 127
+READ_AT = 60
+WRITE_AT = 170
+
+# Gain clamp bin of each transmit beam, each fed by its own receive beam
+CLAMP_BINS = (8, 17, 34, N - 1)
+
+# Sign and part of each beam's clamp: +I, -I, +Q, -Q
+CLAMP_SIGNS = (1, -1, 1j, -1j)
+
+# Output clamp index of each beam: the first kept one, an odd one, an even one, the last
+CLAMP_SAMPLES = (N // 4, N // 2 + 5, N - 14, N - 1)
+
+
+def saturation_route(j):
+    """Slot j of every transmit beam takes receive beam j mod 4, slot j / 4."""
+    return 1, j % 4, j // 4
+
+
+def clamp_source(t):
+    k = CLAMP_BINS[t]
+    _, r, slot = saturation_route(k // 8)
+    return r, 8 * slot + k % 8
+
+
+def block_from_bins(bins, label):
+    block = []
+    for n in range(N):
+        value = sum(x * cmath.exp(2j * math.pi * b * n / N) for b, x in bins.items()) / N
+        i_part, q_part = round(value.real), round(value.imag)
+        if max(abs(i_part), abs(q_part)) > 127:
+            raise ScheduleError(f"{label}: receive block exceeds 8 bits")
+        block.append((i_part, q_part))
+    return block
+
+
+def tone_bins(t, amplitude):
+    r, b = clamp_source(t)
+    return r, {b: amplitude * N * CLAMP_SIGNS[t]}
+
+
+def pulse_bins(sample, sign):
+    """Receive bins that give one transmit sample of size PULSE_AMPLITUDE * gain through every slot."""
+    bins = [{} for _ in range(4)]
+    for j in range(SLOTS):
+        _, r, slot = saturation_route(j)
+        for i in range(8):
+            k = 8 * j + i
+            bins[r][8 * slot + i] = PULSE_AMPLITUDE * sign * cmath.exp(-2j * math.pi * k * sample / N)
+    return bins
+
+
+def tone_blocks(t):
+    r, bins = tone_bins(t, TONE_AMPLITUDE)
+    return {r: block_from_bins(bins, f"tx{t} clamp tone")}
+
+
+def pulse_blocks(sample, sign, label):
+    return {r: block_from_bins(bins, label) for r, bins in enumerate(pulse_bins(sample, sign))}
+
+
+def all_flag_blocks():
+    """A pulse on every transmit beam, with each clamp bin raised in phase far enough to clamp."""
+    sample = CLAMP_SAMPLES[0]
+    bins = pulse_bins(sample, 1)
+    for t in range(4):
+        r, b = clamp_source(t)
+        bins[r][b] = 2900 * cmath.exp(-2j * math.pi * CLAMP_BINS[t] * sample / N)
+    return {r: block_from_bins(beam, "every flag") for r, beam in enumerate(bins)}
+
+
+def saturation_setup(seg):
+    for t in range(4):
+        for j in range(SLOTS):
+            seg.write_map(t, j, *saturation_route(j))
+    for t in range(4):
+        for k in range(N):
+            seg.write_gain(t, k, CLAMP_GAIN if k == CLAMP_BINS[t] else SATURATION_GAIN)
+    commit = period_at(seg.clock + 50, 100)
+    seg.commit(commit)
+    return commit // PERIOD + 1
+
+
+def load_blocks(seg, period, blocks, tx_mask):
+    """Enable the beams, load one block into each receive beam, and return the first period whose
+    SATURATION read sees the events of the first inverse blocks."""
+    rx_mask = sum(1 << r for r in blocks)
+    at = period * PERIOD + WRITE_AT
+    seg.write_enable((tx_mask << 4) | rx_mask, at)
+    start = at + EXEC_LAST + 20
+    for r, block in blocks.items():
+        seg.stream(r, start + r, N, lambda i, block=block: block[i])
+    return (start + FRAME * N + FRAME) // PERIOD + 2
+
+
+def stop_beams(seg, period, tx_mask=0):
+    seg.write_enable(tx_mask << 4, period * PERIOD + WRITE_AT)
+
+
+def flag_phase(seg, period, blocks, t, bit, checks):
+    """One flag from its own event: read it, keep it through writes of 0, clear it with every beam off."""
+    p = load_blocks(seg, period, blocks, 1 << t)
+    others = 0xFF & ~(1 << bit)
+    seg.saturation_read(p * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} alone"))
+    seg.saturation_clear(0x0000, p * PERIOD + WRITE_AT)
+    seg.saturation_read((p + 1) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} after a write of 0"))
+    seg.saturation_clear(0xFF00 | others, (p + 1) * PERIOD + WRITE_AT)
+    seg.saturation_read((p + 2) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} after clearing every other bit"))
+    stop_beams(seg, p + 2)
+    seg.saturation_read((p + 3) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} after every beam stopped"))
+    seg.saturation_read((p + 3) * PERIOD + WRITE_AT)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} after a read with every data bit set"))
+    seg.saturation_clear(1 << bit, (p + 4) * PERIOD + READ_AT)
+    seg.saturation_read((p + 4) * PERIOD + WRITE_AT)
+    checks.append((seg.ops[-1], 0, f"flag {bit} cleared with every beam off"))
+    return p + 5
+
+
+def exact_trials(seg, period, bit, set_cycle, checks):
+    """Reads and clears in exact cycles around an event that sets its flag at the end of set_cycle
+    (a period offset) in every period."""
+    p = period
+    seg.saturation_clear(1 << bit, p * PERIOD + READ_AT)
+    seg.saturation_exact(READ, 0xFFFF, p * PERIOD + set_cycle)
+    checks.append((seg.ops[-1], 0, f"flag {bit} read in the cycle of its event"))
+    p += 1
+    seg.saturation_clear(1 << bit, p * PERIOD + READ_AT)
+    seg.saturation_exact(READ, 0xFFFF, p * PERIOD + set_cycle + 1)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} read one cycle after its event"))
+    p += 1
+    seg.saturation_exact(WRITE, 1 << bit, p * PERIOD + set_cycle)
+    p += 1
+    seg.saturation_read(p * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 1 << bit, f"flag {bit} cleared at the edge of its event (set over clear)"))
+    seg.saturation_exact(WRITE, 1 << bit, p * PERIOD + set_cycle + 1)
+    p += 1
+    seg.saturation_read(p * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0, f"flag {bit} cleared one edge after its event"))
+    return p
+
+
+def output_set_cycle(t, sample):
+    """Period offset at whose end the output flag of tx t is set by its sample."""
+    m = next(m for m in range(N // 2) if model.stream_index(m, N) == sample & ~1)
+    write = model.Router(N).output_cycle((5 + t) * N, m) + 1
+    return (write + 1) % PERIOD
+
+
+def label_checks(case, checks):
+    """Number the checks in the frames' param field, so that the bench can name them."""
+    if len(checks) > 255:
+        raise ScheduleError(f"{case.name}: more than 255 labelled checks")
+    for index, (op, _, label) in enumerate(checks):
+        op["param"] = index + 1
+        case.labels.append(label)
+
+
+def check_saturation(case, checks):
+    for op, value, label in checks:
+        if op["expect"] != value:
+            raise ScheduleError(f"{case}: {label}: the model gives {op['expect']:02x}, expected {value:02x}")
+    print(f"gen_cases: {case}: {len(checks)} SATURATION reads agree with their purpose", flush=True)
+
+
+def case_saturation():
+    """Each flag from its own event, exact cycles, unrouted bins and dropped samples."""
+    case = Case("saturation", 10)
+    seg = case.segment()
+    checks = []
+    p = saturation_setup(seg)
+    seg.calibrate(p * PERIOD + WRITE_AT)
+    p += CALIBRATE_PERIODS + 1
+
+    # Clamp each beam's gain, tx0 in exact cycles, tx3 in the window's last bin
+    for t in range(4):
+        blocks = tone_blocks(t)
+        if t == 0:
+            first = load_blocks(seg, p, blocks, 1)
+            seg.saturation_read(first * PERIOD + READ_AT)
+            checks.append((seg.ops[-1], 0x01, "flag 0 before the exact trials"))
+            p = exact_trials(seg, first + 1, 0, 5 * N + CLAMP_BINS[0], checks)
+            stop_beams(seg, p)
+            p += 2
+        p = flag_phase(seg, p, blocks, t, t, checks)
+
+    # Leave the clamp bin unrouted, by its receive beam and by its route bit
+    r, _ = clamp_source(0)
+    blocks = tone_blocks(0)
+    first = load_blocks(seg, p, blocks, 1)
+    seg.saturation_read(first * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0x01, "flag 0 before the unrouted checks"))
+    stop_beams(seg, first, 1)
+    seg.saturation_clear(0xFF, (first + 1) * PERIOD + WRITE_AT)
+    seg.saturation_read((first + 4) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0, "tx0 clamp bin routed from a beam without a block"))
+    p = first + 4
+    stop_beams(seg, p)
+    seg.write_map(0, CLAMP_BINS[0] // 8, 0, r, 0, at=(p + 1) * PERIOD + READ_AT)
+    seg.commit((p + 1) * PERIOD + WRITE_AT)
+    first = load_blocks(seg, p + 2, blocks, 1)
+    seg.saturation_read((first + 1) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0, "tx0 clamp bin with a route bit of 0"))
+    p = first + 1
+    stop_beams(seg, p)
+    seg.write_map(0, CLAMP_BINS[0] // 8, *saturation_route(CLAMP_BINS[0] // 8), at=(p + 1) * PERIOD + READ_AT)
+    seg.commit((p + 1) * PERIOD + WRITE_AT)
+    p += 2
+
+    # Drop a full-scale sample, then clamp each beam's output
+    dropped = pulse_blocks(N // 4 - 1, 1, "dropped sample")
+    first = load_blocks(seg, p, dropped, 1 << 1)
+    seg.saturation_read((first + 1) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0, "full-scale dropped sample of tx1"))
+    stop_beams(seg, first + 1)
+    p = first + 3
+    dropped_periods = (first - 1, first + 1)
+    for t in range(4):
+        blocks = pulse_blocks(CLAMP_SAMPLES[t], CLAMP_SIGNS[t], f"tx{t} output clamp")
+        if t == 1:
+            first = load_blocks(seg, p, blocks, 1 << 1)
+            seg.saturation_read(first * PERIOD + READ_AT)
+            checks.append((seg.ops[-1], 0x20, "flag 5 before the exact trials"))
+            p = exact_trials(seg, first + 1, 5, output_set_cycle(1, CLAMP_SAMPLES[1]), checks)
+            stop_beams(seg, p)
+            p += 2
+        p = flag_phase(seg, p, blocks, t, 4 + t, checks)
+    seg.end = p * PERIOD + WRITE_AT + ACCESS
+    label_checks(case, checks)
+    case.write()
+    check_saturation("saturation", checks)
+
+    # Confirm that only the dropped sample was at full scale
+    result = seg.result
+    blocks = [result.blocks[q][1] for q in range(*dropped_periods) if result.blocks[q][1] is not None]
+    if not blocks:
+        raise ScheduleError("saturation: no tx1 block while the dropped sample is loaded")
+    for block in blocks:
+        if not any(model.full_scale(v, model.TX_BITS) for v in block[N // 4 - 1]):
+            raise ScheduleError(f"saturation: dropped sample {N // 4 - 1} of tx1 is {block[N // 4 - 1]}")
+        if any(model.full_scale(v, model.TX_BITS) for x in block[N // 4:] for v in x):
+            raise ScheduleError("saturation: a kept sample of the dropped-sample block is at full scale")
+    last_bin = {c % PERIOD for c, bit in result.saturation if bit == 3}
+    if last_bin != {PERIOD - 1}:
+        raise ScheduleError(f"saturation: tx3 clamps in period cycles {sorted(last_bin)}, not only in the last")
+    events = {}
+    for _, bit in result.saturation:
+        events[bit] = events.get(bit, 0) + 1
+    print(f"gen_cases: saturation: events by flag {dict(sorted(events.items()))}", flush=True)
+    return case
+
+
+def case_saturation_reset():
+    """Flags through ring resets and a core reset, and the host's clear after a lost response."""
+    case = Case("saturation_reset", 11)
+    seg = case.segment()
+    checks = []
+    p = saturation_setup(seg)
+
+    # Set every flag, then reset the ring alone
+    first = load_blocks(seg, p, all_flag_blocks(), 0xF)
+    seg.saturation_read(first * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0xFF, "every flag set"))
+    seg.saturation_after_ring_reset((first + 1) * PERIOD + READ_AT, 3)
+    checks.append((seg.ops[-1], 0xFF, "every flag kept through a ring reset"))
+    stop_beams(seg, first + 2)
+    p = first + 4
+
+    # Let an event come during a long ring reset
+    first = load_blocks(seg, p, tone_blocks(0), 1)
+    seg.saturation_clear(0xFF, first * PERIOD + WRITE_AT)
+    seg.saturation_after_ring_reset(first * PERIOD + 5 * N + CLAMP_BINS[0] - 30, 15)
+    checks.append((seg.ops[-1], 0x01, "flag 0 set during a ring reset"))
+
+    # Lose a clear's response, then read and clear what the read shows
+    p = first + 1
+    seg.saturation_read(p * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0x01, "flag 0 before the lost clear"))
+    seg.saturation_dropped_clear(0x01, p * PERIOD + WRITE_AT, 6)
+    seg.saturation_read(p * PERIOD + 5 * N + CLAMP_BINS[0] + 12)
+    checks.append((seg.ops[-1], 0x01, "flag 0 from the event after the lost clear"))
+    seg.saturation_clear_shown(p * PERIOD + 5 * N + CLAMP_BINS[0] + 12 + ACCESS)
+    seg.saturation_read((p + 1) * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0, "flags after clearing what the read showed"))
+
+    # Set every flag again, then reset the core in mid-traffic
+    p += 1
+    stop_beams(seg, p, 0)
+    p += 2
+    first = load_blocks(seg, p, all_flag_blocks(), 0xF)
+    seg.saturation_read(first * PERIOD + READ_AT)
+    checks.append((seg.ops[-1], 0xFF, "every flag set before the core reset"))
+    seg.end = (first + 1) * PERIOD + 5 * N + 40
+    seg.reset_after = 1
+    seg.reset_length = 3
+    gains = seg.gains
+
+    # Read at once after the reset, then once the core executes
+    after = case.segment(gains)
+    after.frame(READ, SATURATION, 0, 0, codes=(0, 1))
+    checks.append((after.ops[-1], 0, "first access after the core reset"))
+    after.read(SATURATION, 0)
+    checks.append((after.ops[-1], 0, "every flag cleared by the core reset"))
+    after.read(ENABLE, 0)
+    after.end = 2 * PERIOD
+    label_checks(case, checks)
+    case.write()
+    check_saturation("saturation_reset", checks)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "idle": case_idle,
@@ -719,6 +1150,8 @@ BUILDERS = {
     "reset_core": case_reset_core,
     "reset_ring": case_reset_ring,
     "after_reset": case_after_reset,
+    "saturation": case_saturation,
+    "saturation_reset": case_saturation_reset,
 }
 
 

@@ -251,6 +251,23 @@ def kept(block_out, n):
     return list(block_out[n // 4:])
 
 
+def full_scale(value, bits):
+    return value in ((1 << (bits - 1)) - 1, -(1 << (bits - 1)))
+
+
+def saturation_flags(events, cleared, cycle):
+    """SATURATION as a read in cycle reads it, after a clear of every flag in cycle cleared.
+
+    events is a list of (set cycle, bit): the flag is set at the end of its set
+    cycle, and an event at the clear's own edge survives the clear.
+    """
+    flags = 0
+    for set_cycle, bit in events:
+        if cleared <= set_cycle < cycle:
+            flags |= 1 << bit
+    return flags
+
+
 def rx_word(sample):
     i, q = sample
     return ((q & 0xFF) << 8) | (i & 0xFF)
@@ -431,6 +448,7 @@ class RouterResult:
         self.spectra = [[None] * 4 for _ in range(periods)]
         self.blocks = [[None] * 4 for _ in range(periods)]
         self.block_starts = [[None] * 4 for _ in range(periods)]
+        self.saturation = []
 
 
 class Router:
@@ -474,7 +492,11 @@ class Router:
         Returns a RouterResult: tx[t] is the list of (tvalid cycle, 24-bit word)
         of beam t. forward_tags[p][r], inverse_tags[p][t], spectra[p][r] (bank
         contents or None), blocks[p][t] (sat12 inverse block or None) and
-        block_starts[p][t] are kept for tests.
+        block_starts[p][t] are kept for tests. saturation lists the events of
+        the SATURATION register as (set cycle, bit), sorted: a gained bin of tx t
+        at a 16-bit full-scale code sets bit t at the end of its engine input
+        cycle, and a written sample pair of tx t with a 12-bit full-scale code
+        sets bit 4 + t at the end of the cycle after its buffer write.
         """
         n = self.n
         period = self.period
@@ -529,7 +551,10 @@ class Router:
                     route, r, slot = map_entry(maps[p][t][k // 8], n)
                     if route and result.forward_tags[p][r]:
                         source = result.spectra[p][r][8 * slot + k % 8]
-                        bins.append(gain_bin(source, gain_at(p, t, k, start + k - XBAR_LATENCY)))
+                        gained = gain_bin(source, gain_at(p, t, k, start + k - XBAR_LATENCY))
+                        bins.append(gained)
+                        if any(full_scale(v, IN_BITS) for v in gained):
+                            result.saturation.append((start + k, t))
                     else:
                         bins.append((0, 0))
                 block_out = inverse_block(bins, n)
@@ -542,6 +567,10 @@ class Router:
                         continue
                     write = self.output_cycle(start, m) + 1
                     buffer_events.append((write, 0, t, index, (block_out[index], block_out[index + 1])))
+                    if any(full_scale(v, TX_BITS) for v in block_out[index] + block_out[index + 1]):
+                        result.saturation.append((write + 1, 4 + t))
+
+        result.saturation.sort()
 
         # Pacer block starts
         for p in range(periods):

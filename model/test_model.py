@@ -369,6 +369,66 @@ def test_router_gain_write_timing():
     assert before.blocks[3][0] == plain.blocks[3][0]
 
 
+def static_block_run(n, beam, block, tx_beam, maps, gains, periods=4):
+    """One receive block loaded once, so that every period transforms the same block."""
+    events = [[] for _ in range(4)]
+    events[beam] = [(20 + 12 * i, model.rx_word(block[i])) for i in range(n)]
+    return model.Router(n).run(periods, events, enable_writes=[(0, (1 << beam) | (16 << tx_beam))],
+                               maps=maps, gains=gains)
+
+
+def test_saturation_gain_events():
+    n = 64
+    period = model.period_length(n)
+    tone = [(round(127 * math.cos(2 * math.pi * 3 * i / n)), round(127 * math.sin(2 * math.pi * 3 * i / n)))
+            for i in range(n)]
+    maps = [[(0, 0, 0)] * (n // 8) for _ in range(4)]
+    maps[2][5] = (1, 1, 0)
+    gains = [[256] * n for _ in range(4)]
+    gains[2][43] = 4095
+    result = static_block_run(n, 1, tone, 2, maps, gains)
+    expected = [(p * period + 7 * n + 43, 2) for p in range(4) if result.forward_tags[p][1]]
+    assert expected and result.saturation == expected, result.saturation
+
+    # The same bin unrouted, by its route bit, sets nothing
+    maps[2][5] = (0, 1, 0)
+    assert static_block_run(n, 1, tone, 2, maps, gains).saturation == []
+    say(f"a clamped bin of tx2 sets flag 2 at the end of its engine input cycle, "
+        f"{expected[0][0] % period} of each period; unrouted it sets nothing")
+
+
+def test_saturation_output_events():
+    n = 64
+    period = model.period_length(n)
+    maps = [[(1, 0, 0)] * (n // 8) for _ in range(4)]
+    gains = [[1024] * n for _ in range(4)]
+
+    # A constant block through every slot gives a comb at every 8th sample
+    result = static_block_run(n, 0, [(127, 0)] * n, 1, maps, gains)
+    block = next(result.blocks[p][1] for p in range(4) if result.forward_tags[p][0])
+    assert block[0] == (2047, 0) and block[16] == (2047, 0) and block[1] == (0, 0)
+    writes = []
+    for m in range(n // 2):
+        index = model.stream_index(m, n)
+        if index >= n // 4 and index % 8 == 0:
+            writes.append(model.Router(n).output_cycle(6 * n, m) + 2)
+    expected = sorted((p * period + w, 5) for p in range(4) if result.inverse_tags[p][1]
+                      and result.forward_tags[p][0] for w in writes)
+    assert [event for event in result.saturation if event[1] == 5] == expected
+    assert all(bit == 5 for _, bit in result.saturation)
+    say(f"full-scale kept samples of tx1 set flag 5 at the end of the cycle after their write, "
+        f"{len(writes)} writes a block; samples 0 and 8 are dropped")
+
+
+def test_saturation_flags_read_and_clear():
+    events = [(100, 0), (200, 4)]
+    assert model.saturation_flags(events, 0, 100) == 0
+    assert model.saturation_flags(events, 0, 101) == 0x01
+    assert model.saturation_flags(events, 100, 300) == 0x11
+    assert model.saturation_flags(events, 101, 300) == 0x10
+    assert model.saturation_flags(events, 201, 300) == 0
+
+
 def test_receive_spacing_is_checked():
     n = 64
     events = [[(0, 0), (11, 0)], [], [], []]

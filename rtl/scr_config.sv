@@ -32,7 +32,9 @@ module scr_config
   input  logic                  gain_done,
   input  logic [GAIN_BITS-1:0]  gain_rdata,
   input  logic [3:0]            rx_has_block,
-  input  logic [3:0]            tx_active
+  input  logic [3:0]            tx_active,
+  input  logic [3:0]            gain_event,
+  input  logic [3:0]            output_event
 );
 
   typedef enum logic [1:0] {
@@ -49,6 +51,7 @@ module scr_config
   logic        hit_enable;
   logic        hit_commit;
   logic        hit_status;
+  logic        hit_saturation;
   logic        hit_map;
   logic        hit_gain;
   logic        rejected;
@@ -59,6 +62,8 @@ module scr_config
   logic        enable_clk;
   logic        gain_clk;
   logic        ack_clk;
+  logic [7:0]  saturation;
+  logic [7:0]  saturation_clear;
 
   // Request synchronizer
   scr_sync2 u_req_sync (
@@ -82,14 +87,15 @@ module scr_config
   assign hit_enable = req_addr == 16'h0001;
   assign hit_commit = req_addr == 16'h0002;
   assign hit_status = req_addr == 16'h0003;
+  assign hit_saturation = req_addr == 16'h0004;
   assign hit_map    = req_addr[15:6] == 10'h004 && 32'(req_addr[3:0]) < SLOTS;
   assign hit_gain   = req_addr[15:9] == 7'h01 && 32'(req_addr[6:0]) < POINTS;
 
   always_comb begin
     if (req_write) begin
-      rejected = !(hit_enable || hit_commit || hit_map || hit_gain);
+      rejected = !(hit_enable || hit_commit || hit_saturation || hit_map || hit_gain);
     end else begin
-      rejected = !(hit_points || hit_enable || hit_commit || hit_status || hit_map || hit_gain);
+      rejected = !(hit_points || hit_enable || hit_commit || hit_status || hit_saturation || hit_map || hit_gain);
     end
   end
 
@@ -163,6 +169,21 @@ module scr_config
     end
   end
 
+  // SATURATION register
+  // Sticky flags on the free-running clock: [3:0] gain events of tx0 to tx3,
+  // [7:4] output events. A write clears the flags whose data bit is 1 in its
+  // execute cycle, and an event in the same cycle wins over the clear. Only
+  // the core reset clears them.
+  assign saturation_clear = (execute && req_write && hit_saturation) ? req_wdata[7:0] : 8'h00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturation <= '0;
+    end else begin
+      saturation <= {output_event, gain_event} | (saturation & ~saturation_clear);
+    end
+  end
+
   // Commit pulse
   assign commit = execute && req_write && hit_commit && req_wdata[0];
 
@@ -224,6 +245,9 @@ module scr_config
     end
     if (hit_status) begin
       read_value[8:0] = {commit_pending, tx_active, rx_has_block};
+    end
+    if (hit_saturation) begin
+      read_value[7:0] = saturation;
     end
     if (hit_map) begin
       read_value = map_value;

@@ -22,7 +22,8 @@ module scr_crossbar
   output logic                  src_valid,
   output logic [1:0]            src_beam,
   output logic [IN_BITS-1:0]    src_re,
-  output logic [IN_BITS-1:0]    src_im
+  output logic [IN_BITS-1:0]    src_im,
+  output logic [3:0]            gain_event
 );
 
   localparam int PRODUCT_BITS = IN_BITS + GAIN_BITS;
@@ -242,6 +243,19 @@ module scr_crossbar
       src_re <= '0;
       src_im <= '0;
     end
+  end
+
+  // Gain saturation events
+  // src_valid is high in the cycle after the source register loaded, so
+  // each bin gives one event pulse, and a held value gives none. An
+  // unrouted bin is loaded as zero and never gives an event.
+  function automatic logic full_scale_gained(input logic [IN_BITS-1:0] value);
+    return value == 16'h7fff || value == 16'h8000;
+  endfunction
+
+  for (genvar t = 0; t < 4; t++) begin : g_gain_event
+    assign gain_event[t] = src_valid && src_beam == 2'(t) &&
+                           (full_scale_gained(src_re) || full_scale_gained(src_im));
   end
 
 endmodule

@@ -33,7 +33,8 @@ module scr_output_reorder
   output logic [23:0]           tx_data1,
   output logic [23:0]           tx_data2,
   output logic [23:0]           tx_data3,
-  output logic [3:0]            tx_active
+  output logic [3:0]            tx_active,
+  output logic [3:0]            output_event
 );
 
   localparam int REMAIN_BITS = $clog2(ADVANCE + 1);
@@ -101,6 +102,31 @@ module scr_output_reorder
   always_ff @(posedge write_clk) begin
     wr_data_even <= {8'd0, saturate(in_even_im), saturate(in_even_re)};
     wr_data_odd  <= {8'd0, saturate(in_odd_im), saturate(in_odd_re)};
+  end
+
+  // Output saturation events
+  // wr_en is high in the cycle after the write registers loaded, so each
+  // written sample pair gives one event pulse. The dropped overlap samples
+  // are never loaded and never give an event. The beam is the top field of
+  // the write address.
+  function automatic logic full_scale_sample(input logic [TX_BITS-1:0] value);
+    return value == 12'h7ff || value == 12'h800;
+  endfunction
+
+  logic [3:0] output_full;
+
+  for (genvar t = 0; t < 4; t++) begin : g_output_event
+    assign output_full[t] = wr_en && wr_addr[HALF_BITS +: 2] == 2'(t) &&
+                            (full_scale_sample(wr_data_even[11:0]) || full_scale_sample(wr_data_even[23:12]) ||
+                             full_scale_sample(wr_data_odd[11:0]) || full_scale_sample(wr_data_odd[23:12]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_event <= '0;
+    end else begin
+      output_event <= output_full;
+    end
   end
 
   // Pace each transmit beam

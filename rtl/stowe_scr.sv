@@ -167,6 +167,7 @@ module stowe_scr
   logic [GAIN_BITS-1:0] gain_rd_data;
 
   logic [MAP_BITS-1:0]  map_active [4][SLOTS];
+  logic [3:0]           gain_event;
 
   scr_crossbar u_crossbar (
     .clk               (core_clk),
@@ -188,7 +189,8 @@ module stowe_scr
     .src_valid         (xbar_valid),
     .src_beam          (xbar_beam),
     .src_re            (xbar_re),
-    .src_im            (xbar_im)
+    .src_im            (xbar_im),
+    .gain_event        (gain_event)
   );
 
   // Engine input select; the sources are never valid together
@@ -381,6 +383,7 @@ module stowe_scr
   logic [3:0]  tx_valid;
   logic [23:0] tx_data [4];
   logic [3:0]  tx_active;
+  logic [3:0]  output_event;
 
   scr_output_reorder u_output (
     .clk           (core_clk),
@@ -410,7 +413,8 @@ module stowe_scr
     .tx_data1      (tx_data[1]),
     .tx_data2      (tx_data[2]),
     .tx_data3      (tx_data[3]),
-    .tx_active     (tx_active)
+    .tx_active     (tx_active),
+    .output_event  (output_event)
   );
 
   scr_sram_2p u_obuf_even (
@@ -497,7 +501,9 @@ module stowe_scr
     .gain_done      (cfg_gain_done),
     .gain_rdata     (cfg_gain_rdata),
     .rx_has_block   (rx_has_block),
-    .tx_active      (tx_active)
+    .tx_active      (tx_active),
+    .gain_event     (gain_event),
+    .output_event   (output_event)
   );
 
   // Pass-through

@@ -20,12 +20,16 @@ module stowe_scr_tb;
   localparam logic [15:0] ADDR_ENABLE = 16'h0001;
   localparam logic [15:0] ADDR_COMMIT = 16'h0002;
   localparam logic [15:0] ADDR_STATUS = 16'h0003;
+  localparam logic [15:0] ADDR_SATURATION = 16'h0004;
   localparam logic [15:0] ADDR_MAP = 16'h0100;
   localparam logic [15:0] MAP_MASK = 16'h0070 | 16'((1 << SLOT_BITS) - 1);
   localparam logic [15:0] ADDR_GAIN = 16'h0200;
   localparam int KIND_ACCESS = 0;
   localparam int KIND_RING_RESET = 1;
   localparam int KIND_CUT = 2;
+  localparam int KIND_CALIBRATE = 3;
+  localparam int KIND_EXACT = 4;
+  localparam int KIND_CLEAR_SHOWN = 5;
   localparam int KIND_END = 15;
 
   // Design ports
@@ -111,6 +115,12 @@ module stowe_scr_tb;
     end
   end
 
+  // A hold stretches one low phase of ring_clk until core cycle ring_hold_cycle
+  // starts, so that the next frame starts a known number of core cycles later.
+  bit   ring_hold = 1'b0;
+  int   ring_hold_cycle;
+  logic ring_hold_due;
+
   initial begin
     int offset_ps;
     ring_clk = 1'b0;
@@ -121,6 +131,11 @@ module stowe_scr_tb;
     #(ring_offset_ns);
     forever begin
       #(ring_half_ns) ring_clk = ~ring_clk;
+      if (ring_hold && !ring_clk) begin
+        wait (ring_hold_due);
+        #(ring_offset_ns);
+        ring_hold = 1'b0;
+      end
     end
   end
 
@@ -156,6 +171,7 @@ module stowe_scr_tb;
   end
 
   assign cycle = int'(tick - base);
+  assign ring_hold_due = cycle >= ring_hold_cycle;
 
   // Ring cycle count, the same rule on ring_clk
   longint ring_tick;
@@ -535,6 +551,113 @@ module stowe_scr_tb;
     ring_frames.delete();
   endtask
 
+  // Exact execute cycles
+  // Each delay runs from the core cycle in which a held ring_clk restarts to the
+  // cycle in which the core executes the frame sent on it.
+  localparam int DELAY_SHORTEST = 8;
+  localparam int DELAY_LONGEST = 72;
+
+  int exact_read_delay = -1;
+  int exact_write_delay = -1;
+
+  task automatic ring_align(input int start);
+    if (cycle > start - 12) begin
+      fail($sformatf("ring clock hold for core cycle %0d asked at cycle %0d", start, cycle));
+    end
+    while (cycle < start - 12) @(negedge core_clk);
+    ring_hold_cycle = start;
+    ring_hold = 1'b1;
+    wait (!ring_hold);
+    if (cycle != start) begin
+      fail($sformatf("ring clock restarted in core cycle %0d, expected %0d", cycle, start));
+    end
+  endtask
+
+  // Find the next cycle with a period offset
+  function automatic int next_at(input int from, input int offset);
+    int start;
+    start = from - from % PERIOD + offset;
+    return start >= from ? start : start + PERIOD;
+  endfunction
+
+  // Try a COMMIT write against the copy edge
+  task automatic commit_write_trial(input int offset, output bit pending);
+    int code;
+    logic [15:0] value;
+    int start;
+    start = next_at(cycle + 20, offset);
+    ring_align(start);
+    ring_access(HEADER_WRITE, ADDR_COMMIT, 16'h0001, 4'b0001, 16'h0001, 16'hffff, code, value);
+    while (cycle < start - start % PERIOD + PERIOD + 60) @(negedge ring_clk);
+    ring_access(HEADER_READ, ADDR_COMMIT, 16'h0, 4'b0001, 16'h0, 16'h0, code, value);
+    pending = value[0];
+  endtask
+
+  // Try a COMMIT read against the copy edge
+  task automatic commit_read_trial(input int offset, output bit pending);
+    int code;
+    logic [15:0] value;
+    int start;
+    start = next_at(cycle + 200, offset);
+    while (cycle < start - start % PERIOD + 60) @(negedge ring_clk);
+    ring_access(HEADER_WRITE, ADDR_COMMIT, 16'h0001, 4'b0001, 16'h0001, 16'hffff, code, value);
+    ring_align(start);
+    ring_access(HEADER_READ, ADDR_COMMIT, 16'h0, 4'b0001, 16'h0, 16'h0, code, value);
+    pending = value[0];
+  endtask
+
+  // Find the delays on the map copy edge at the end of cycle P - 1, which a
+  // COMMIT write executed there misses and a COMMIT read executed there sees.
+  task automatic calibrate_exact();
+    int early;
+    int late;
+    int middle;
+    bit pending;
+    early = PERIOD - 1 - DELAY_LONGEST;
+    late = PERIOD - 1 - DELAY_SHORTEST;
+    commit_write_trial(early, pending);
+    if (pending) fail($sformatf("calibration: COMMIT write started at offset %0d missed the copy edge", early));
+    commit_write_trial(late, pending);
+    if (!pending) fail($sformatf("calibration: COMMIT write started at offset %0d was copied", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      commit_write_trial(middle, pending);
+      if (pending) late = middle;
+      else early = middle;
+    end
+    exact_write_delay = PERIOD - 1 - late;
+
+    early = PERIOD - 1 - DELAY_LONGEST;
+    late = PERIOD - 1 - DELAY_SHORTEST;
+    commit_read_trial(early, pending);
+    if (!pending) fail($sformatf("calibration: COMMIT read started at offset %0d missed the request", early));
+    commit_read_trial(late, pending);
+    if (pending) fail($sformatf("calibration: COMMIT read started at offset %0d saw the request", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      commit_read_trial(middle, pending);
+      if (pending) early = middle;
+      else late = middle;
+    end
+    exact_read_delay = PERIOD - 1 - early;
+    $display("calibration: a frame on a ring clock restarted in core cycle c executes in cycle c + %0d (read), c + %0d (write)",
+             exact_read_delay, exact_write_delay);
+  endtask
+
+  // Send a frame that the core executes in the given cycle
+  task automatic exact_access(input int execute, input logic [7:0] header, input logic [15:0] address,
+                              input logic [15:0] data, input logic [3:0] codes, input logic [15:0] expect_data,
+                              input logic [15:0] mask, output int code, output logic [15:0] value);
+    int delay;
+    delay = header == HEADER_READ ? exact_read_delay : exact_write_delay;
+    if (delay < 0) begin
+      fail("exact access before calibration");
+      return;
+    end
+    ring_align(execute - delay);
+    ring_access(header, address, data, codes, expect_data, mask, code, value);
+  endtask
+
   // Case files
   logic [63:0]  case_segments [MAX_SEGMENTS + 1];
   logic [127:0] ring_ops [MAX_OPS];
@@ -586,7 +709,29 @@ module stowe_scr_tb;
     endcase
   endtask
 
+  // Load the names of labelled checks
+  string check_labels [$];
+  int    checks_passed = 0;
+  int    checks_failed = 0;
+
+  task automatic load_labels(input string path);
+    int handle;
+    string line;
+    check_labels.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) return;
+    while ($fgets(line, handle) != 0) begin
+      if (line.len() != 0 && line[line.len() - 1] == "\n") begin
+        line = line.substr(0, line.len() - 2);
+      end
+      check_labels.push_back(line);
+    end
+    $fclose(handle);
+  endtask
+
   // Play the ring frames of one segment at their cycles
+  logic [15:0] last_saturation = 16'h0;
+
   task automatic play_ring();
     int code;
     logic [15:0] value;
@@ -613,14 +758,40 @@ module stowe_scr_tb;
       end
 
       // Wait for the frame's cycle, and refuse a frame that leaves late
-      while (cycle < not_before) @(negedge ring_clk);
-      if (slack != 0 && cycle > not_before + slack) begin
-        fail($sformatf("ring frame %0d for cycle %0d left %0d cycles late", i, not_before, cycle - not_before));
+      if (kind != KIND_EXACT) begin
+        while (cycle < not_before) @(negedge ring_clk);
+        if (slack != 0 && cycle > not_before + slack) begin
+          fail($sformatf("ring frame %0d for cycle %0d left %0d cycles late", i, not_before, cycle - not_before));
+        end
       end
 
       case (kind)
-        KIND_ACCESS: begin
-          ring_access(header, address, data, codes, expect_data, mask, code, value);
+        KIND_ACCESS, KIND_EXACT, KIND_CLEAR_SHOWN: begin
+          int errors_before;
+          errors_before = errors;
+          if (kind == KIND_EXACT) begin
+            exact_access(not_before, header, address, data, codes, expect_data, mask, code, value);
+          end else if (kind == KIND_CLEAR_SHOWN) begin
+            ring_access(header, address, last_saturation, codes, last_saturation, mask, code, value);
+          end else begin
+            ring_access(header, address, data, codes, expect_data, mask, code, value);
+          end
+          if (header == HEADER_READ && address == ADDR_SATURATION && code == 0) begin
+            last_saturation = value;
+          end
+          if (param != 0 && param <= check_labels.size()) begin
+            if (errors == errors_before) begin
+              checks_passed++;
+              $display("check %0d, %s: pass (%04x at core cycle %0d)", param, check_labels[param - 1], value, cycle);
+            end else begin
+              checks_failed++;
+              $display("check %0d, %s: FAIL (%04x, expected %04x)", param, check_labels[param - 1], value,
+                       expect_data);
+            end
+          end
+        end
+        KIND_CALIBRATE: begin
+          calibrate_exact();
         end
         KIND_RING_RESET: begin
           int bytes;
@@ -651,10 +822,16 @@ module stowe_scr_tb;
   endtask
 
   // Play a generated case from the reset that has just been released
+  // A build can point the bench at its own copy of the cases with +cases=DIR
   task automatic play_case(input string name);
+    string root;
     string folder;
-    folder = {"tests/cases/", name};
+    if (!$value$plusargs("cases=%s", root)) begin
+      root = "tests/cases";
+    end
+    folder = {root, "/", name};
     load_hex({folder, "/case.hex"}, 0, 0);
+    load_labels({folder, "/checks.txt"});
     for (int segment = 0; segment < MAX_SEGMENTS && !stop_run; segment++) begin
       int last_cycle;
       int reset_kind;
@@ -878,9 +1055,17 @@ module stowe_scr_tb;
     reg_read(ADDR_ENABLE, 16'h0);
     reg_read(ADDR_COMMIT, 16'h0);
     reg_read(ADDR_STATUS, 16'h0);
+    reg_read(ADDR_SATURATION, 16'h0);
     expect_code(HEADER_WRITE, ADDR_POINTS, 16'h1234, 2, 16'h1234);
     expect_code(HEADER_WRITE, ADDR_STATUS, 16'h00ff, 2, 16'h00ff);
     reg_read(ADDR_POINTS, 16'(POINTS));
+
+    // Accept SATURATION, upper byte zero
+    $display("ring: SATURATION");
+    expect_code(HEADER_WRITE, ADDR_SATURATION, 16'hffff, 0, 16'hffff);
+    expect_code(HEADER_READ, ADDR_SATURATION, 16'h5a5a, 0, 16'h0000);
+    expect_code(HEADER_WRITE, ADDR_SATURATION, 16'h0000, 0, 16'h0000);
+    expect_code(HEADER_READ, ADDR_SATURATION, 16'ha5a5, 0, 16'h0000);
 
     // Enable register
     $display("ring: ENABLE, MAP, GAIN and COMMIT");
@@ -1214,7 +1399,7 @@ module stowe_scr_tb;
   endtask
 
     int gain_bins [7] = '{0, 1, 2, POINTS / 2 - 1, POINTS / 2, POINTS - 2, POINTS - 1};
-  logic [15:0] bad_addresses [8] = '{16'h0004, 16'h00ff, 16'h0140, 16'h01ff, 16'h0400, 16'h1000, 16'h8001, 16'hffff};
+  logic [15:0] bad_addresses [8] = '{16'h0005, 16'h00ff, 16'h0140, 16'h01ff, 16'h0400, 16'h1000, 16'h8001, 16'hffff};
 
   // Watchdog
   initial begin
@@ -1282,7 +1467,7 @@ module stowe_scr_tb;
       "reset_min": begin
         test_reset_min();
       end
-      "enable", "disable", "map", "reset_core", "reset_ring": begin
+      "enable", "disable", "map", "reset_core", "reset_ring", "saturation", "saturation_reset": begin
         start_up();
         pt_playing = 1'b1;
         play_case(test_name);
@@ -1294,6 +1479,9 @@ module stowe_scr_tb;
 
     $display("%s: %0d transmit samples, %0d pass-through cycles, %0d ring accesses checked",
              test_name, checks_tx, checks_pt, checks_ring);
+    if (checks_passed + checks_failed != 0) begin
+      $display("%s: %0d labelled checks passed, %0d failed", test_name, checks_passed, checks_failed);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
