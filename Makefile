@@ -11,10 +11,9 @@ EXTRA_RTL ?=
 
 # Functional ECO on the release database
 # ECO names a change under eco/ and builds it in build/eco/ECO; without it the
-# base is built. make signoff and make test take RELEASE_ECO as well.
-RELEASE_ECO := saturation
+# block is built from its own sources.
 ECO ?=
-ECO_NAME := $(or $(ECO),$(RELEASE_ECO))
+ECO_NAME := $(ECO)
 ECO_DIR := build/eco/$(ECO_NAME)
 ECO_BASE := build/flow
 
@@ -62,16 +61,16 @@ export BUILD_DIR THREADS SDC_FILE RTL_FILES
 
 # Stage inputs, hashed by content
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
-FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl constraints/stowe_scr_frame_1.2.def
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/pass_through.tcl flow/place_bands.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/pass_through.tcl flow/place_bands.tcl flow/spares.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 REPORT_INPUTS := $(BUILD_DIR)/4_place.odb flow/place_report.tcl flow/settings.tcl $(SDC_FILE)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/sram_pins.tcl flow/clock_network.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
 ROUTE_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/settings.tcl
-FINISH_INPUTS := $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl flow/settings.tcl
+FINISH_INPUTS := $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl flow/spare_list.tcl flow/settings.tcl
 GDS_INPUTS := $(BUILD_DIR)/7_final.odb flow/settings.tcl
 
 # Replace the hash file only when the inputs' content changed
@@ -91,7 +90,7 @@ define run_stage
 @echo "== $(1): done $$(date +%T)"
 endef
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image views check-views ci-flow clean FORCE \
+.PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image spare-image views check-views ci-flow clean FORCE \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff \
   eco-source function-eco signoff-run own-checks eco-image
 
@@ -333,6 +332,7 @@ views: gds $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/stowe_scr_$(corne
 	cp $(BUILD_DIR)/7_final.v $(BUILD_DIR)/views/stowe_scr.v
 	cp $(BUILD_DIR)/stowe_scr.lef $(BUILD_DIR)/views/stowe_scr.lef
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/stowe_scr.gds
+	cp $(BUILD_DIR)/spare_list.txt $(BUILD_DIR)/views/stowe_scr_spares.txt
 	python3 flow/views_tables.py --odb $(BUILD_DIR)/7_final.odb --power $(POWER_DIR) $(BUILD_DIR)/views
 
 check-views: views
@@ -359,6 +359,10 @@ images: place
 
 final-image: gds
 	klayout -zz -r flow/route_image.py -rd build=$(BUILD_DIR)
+
+# Picture of the routed layout with the spare groups marked
+spare-image: gds
+	klayout -zz -r scripts/spare_image.py -rd build=$(BUILD_DIR)
 
 # Picture of an ECO's routed layout with its added cells marked
 eco-image: gds
@@ -436,46 +440,26 @@ own-checks:
 	  if $(MAKE) --no-print-directory $$check > $(RESULT_DIR)/$$check.out 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($(RESULT_DIR)/$$check.out)"; status=1; fi; done; exit $$status
 
-# Base and ECO from a clean checkout, each with its sign-off run and own checks
-# Flow stages and own checks run at THREADS and sign-off runs at
-# SIGNOFF_THREADS, so that a flow job and a sign-off run, or two sign-off
-# runs, fit the machine together. The base's sign-off run starts beside the
-# ECO's build, and the ECO's as soon as that build is done. Run one after the
-# other, the two sign-off runs and their DRC would take the whole command to
-# about six hours. Each run records its own rows of runs/signoff.csv at its
-# end, and the two ends lie far apart, since the ECO's run starts after its
-# build.
-ECO_RESULT_DIR := build/eco/$(RELEASE_ECO)
+# Block from a clean checkout, with its sign-off run and own checks
+# Flow stages and own checks run at THREADS and the sign-off run at
+# SIGNOFF_THREADS.
 signoff:
-	@start=$$(date +%s); mkdir -p build $(ECO_RESULT_DIR); \
-	rm -f $(foreach result,build $(ECO_RESULT_DIR),$(result)/signoff.log $(result)/signoff-run.out $(result)/own-checks.out); \
+	@start=$$(date +%s); mkdir -p build; \
+	rm -f build/signoff.log build/signoff-run.out build/own-checks.out; \
 	echo "signoff: building stowe_scr $$(date +%T)"; \
 	$(MAKE) --no-print-directory ECO= gds || exit 1; \
-	echo "signoff: sign-off run of stowe_scr beside the $(RELEASE_ECO) ECO's build $$(date +%T)"; \
-	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1 & base_run=$$!; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) gds; eco_build=$$?; \
-	if [ $$eco_build -eq 0 ]; then \
-	  echo "signoff: sign-off run of the $(RELEASE_ECO) ECO beside stowe_scr's $$(date +%T)"; \
-	  $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff-run > $(ECO_RESULT_DIR)/signoff-run.out 2>&1 & eco_run=$$!; fi; \
-	wait $$base_run; \
+	echo "signoff: sign-off run of stowe_scr $$(date +%T)"; \
+	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1; \
 	echo "signoff: own checks of stowe_scr $$(date +%T)"; \
 	$(MAKE) --no-print-directory ECO= own-checks 2>&1 | tee build/own-checks.out; \
-	if [ $$eco_build -eq 0 ]; then \
-	  wait $$eco_run; \
-	  echo "signoff: own checks of the $(RELEASE_ECO) ECO $$(date +%T)"; \
-	  $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) own-checks 2>&1 | tee $(ECO_RESULT_DIR)/own-checks.out; fi; \
 	status=0; \
-	for result in build $(ECO_RESULT_DIR); do \
-	  name=stowe_scr; [ $$result = build ] || name=stowe_scr_$(RELEASE_ECO); \
-	  echo; echo "$$name"; \
-	  verdict=$$(tail -1 $$result/signoff.log 2> /dev/null); \
-	  echo "$${verdict:-no sign-off verdict}"; \
-	  [[ $$verdict == "SIGNOFF PASS"* ]] || status=1; \
-	  grep -E '^(PASS|FAIL) ' $$result/own-checks.out 2> /dev/null | sed 's/^/  /' || echo "  no own checks"; \
-	  for check in $(OWN_CHECKS); do \
-	    grep -qE "^PASS $$check$$" $$result/own-checks.out 2> /dev/null || status=1; done; \
-	done; \
-	[ $$eco_build -eq 0 ] || { echo "FAIL the $(RELEASE_ECO) ECO's build, see the lines above"; status=1; }; \
+	echo; echo stowe_scr; \
+	verdict=$$(tail -1 build/signoff.log 2> /dev/null); \
+	echo "$${verdict:-no sign-off verdict}"; \
+	[[ $$verdict == "SIGNOFF PASS"* ]] || status=1; \
+	grep -E '^(PASS|FAIL) ' build/own-checks.out 2> /dev/null | sed 's/^/  /' || echo "  no own checks"; \
+	for check in $(OWN_CHECKS); do \
+	  grep -qE "^PASS $$check$$" build/own-checks.out 2> /dev/null || status=1; done; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo; echo "signoff: $$(( seconds / 3600 )) h $$(( seconds % 3600 / 60 )) min in all"; exit $$status
 
@@ -501,9 +485,10 @@ function:
 	tail -1 build/function.log | grep -q 'SIGNOFF PARTIAL'
 	! grep -qE '^(FAIL|ERROR)' build/function.log
 
-# Model self-tests and bench of the ECO's patched sources
+# Model self-tests and bench of an ECO's patched sources
 ECO_FUNCTION_OUT ?= build/signoff/eco_function
 function-eco: $(ECO_DIR)/design.json
+	@test -n "$(ECO)" || { echo "function-eco: give ECO=NAME"; exit 1; }
 	cd $(ECO_DIR)/src && python3 model/gen_twiddle.py --check && python3 model/test_model.py
 	signoff run signoff/stowe_scr_$(ECO_NAME).toml --only design,bench -j $(THREADS) --out $(ECO_FUNCTION_OUT) 2>&1 | \
 	  tee $(ECO_DIR)/function.log
@@ -511,7 +496,7 @@ function-eco: $(ECO_DIR)/design.json
 	! grep -qE '^(FAIL|ERROR)' $(ECO_DIR)/function.log
 
 # Everything that CI runs
-test: model-test unit-test four-state function function-eco ci-flow
+test: model-test unit-test four-state function ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)

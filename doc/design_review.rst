@@ -288,8 +288,8 @@ The plan of release 1.2 (the SATURATION register, made as a functional ECO
 on the routed release 1.1 database) was reviewed against normal operation,
 resets, clears and mode changes, and against the timing, clock, scan, power
 and sign-off budgets. The fixes below are built into ``eco/saturation/``,
-``flow/eco_diff.py``, ``flow/eco_saturation.tcl`` and
-``signoff/stowe_scr_saturation.toml``.
+``flow/eco_diff.py``, ``flow/eco_saturation.tcl`` and, at release 1.2's
+commit, ``signoff/stowe_scr_saturation.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +357,96 @@ and sign-off budgets. The fixes below are built into ``eco/saturation/``,
        response and to clear only the bits that the read shows.
      - The bench case of a ring reset during a clear's response, followed
        by the read-and-clear sequence.
+
+Findings on the release 1.3 spare cells
+---------------------------------------
+
+The plan of release 1.3 (the SATURATION register in the source, and spare
+cells for a later metal-only change) was reviewed by reading, against
+normal operation of the flow with the spares in, mode changes, a later
+metal-only change, and the density, power, timing and sign-off budgets. The
+fixes below are built into ``flow/spares.tcl``, ``flow/spare_list.tcl``,
+``flow/floorplan.tcl``, ``scripts/check_floorplan.tcl``,
+``scripts/extract_frame.tcl`` and ``signoff/stowe_scr.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A 150 um grid at the tile centres has 104 points, 29 of them on
+       SRAMs, so 75 groups. The middle-row gaps are 80 um wide and their
+       centres 517 um apart, so no grid origin puts a group into both, and
+       a row site in the 21 um strip above an output buffer is about 227 um
+       from the nearest group. Release 1.2 needed nine repeaters in those
+       gaps.
+     - Groups are also placed in each middle-row gap, with four more
+       ``sg13g2_buf_4``, beside each SRAM's pin edge, and by query at the
+       farthest row site. The floorplan check measures every row site.
+     - The floorplan check (``spare gaps`` and ``spare reach``), seen to
+       fail with ``spare_query_0`` removed; the spare list.
+   * - E2
+     - serious
+     - Release 1.2's twelve registers all hang on ungated leaves, since a
+       status flag behind another group's gate loses events (D1). Spare
+       flip-flops only on gated leaves could not build that change again
+       in metal, because a metal-only change can add no gate.
+     - Each group has one flip-flop below a buffer in a gate's place and
+       one on the nearest gated leaf of its band. The spare list names each
+       flip-flop's gate and enable.
+     - The floorplan check (one free and one gated flip-flop in each
+       group); the spare section of the clock report; the gating check and
+       the idle power with the spares counted.
+   * - E3
+     - serious
+     - Every antenna repair places new ``sg13g2_antennanp`` cells, and
+       release 1.2 needed six diodes on three nets. A metal-only change is
+       held to the base layers, fill included, so it could add neither a
+       diode nor a hold buffer, and its first long net would fail
+       sign-off.
+     - Each group holds four antenna diodes and one
+       ``sg13g2_dlygate4sd3_1``.
+     - The floorplan check of each group's content; the spare list's
+       counts by master. The next metal-only change uses them.
+   * - E4
+     - serious
+     - The ``[frozen]`` start of release 1.2 was its own base database, and
+       no routed database is committed, so in a clean ``make signoff`` the
+       check has no start. ``make signoff`` also built release 1.2's ECO by
+       default.
+     - ``[frozen]`` starts from ``constraints/stowe_scr_frame_1.2.def``,
+       the die, rows, macros and pins that ``scripts/extract_frame.tcl``
+       wrote from release 1.2's final database. ``make signoff`` builds
+       ``stowe_scr`` alone.
+     - The frozen check of the clean ``make signoff``.
+   * - E5
+     - minor
+     - The spare flip-flops have a reset and the group had no tie-high, so
+       a register without reset or an active-high constant could not be
+       built.
+     - One ``sg13g2_tiehi`` in each group.
+     - The floorplan check of each group's content.
+   * - E6
+     - minor
+     - The pin placer assigns pins by the netlist, so the new netlist can
+       move a pin and fail ``[frozen]``.
+     - The floorplan compares every pin with the frame after
+       ``place_pins`` and places all of them from the frame if one moved.
+     - The floorplan log (0 of 466 pins moved on the release 1.3
+       netlist; both pins put back when two were moved by hand); the
+       frozen check.
+   * - E7
+     - minor
+     - The spares change the clock loads and the chains, and the chip is
+       balanced and its patterns are made for release 1.2.
+     - The core_clk mean register arrival must stay within 0.1 ns of
+       release 1.2's at each corner, and the release notes give the new
+       chain lengths.
+     - The view check against release 1.2's arrivals; the scan shift
+       simulation.

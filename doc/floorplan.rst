@@ -172,10 +172,11 @@ Bands and density
 
 The band edge is the lower edge of the middle row (y = 192.78 um). The north
 band is everything above it, the middle row included, and the south band is
-everything below it. Scan replacement and repair grow the cell area before
-placement: each of the 6,645 flip-flops grows from 49.0 um2
-(sg13g2_dfrbpq_1) to 63.5 um2 (sg13g2_sdfrbpq_1), which adds 96,400 um2, and
-repair_design adds buffers and larger cells.
+everything below it. Scan replacement, the spare groups and repair grow the
+cell area before placement: each of the 6,657 functional flip-flops grows
+from 49.0 um2 (sg13g2_dfrbpq_1) to 63.5 um2 (sg13g2_sdfrbpq_1), which adds
+96,527 um2, the spare groups add 31,806 um2, and repair_design adds buffers
+and larger cells. The figures below are those of run spares-64a.
 
 ============================================ ================================ =============
 Quantity                                     Rule                             Value
@@ -184,16 +185,61 @@ North band, gross                            1,893.60 x 990.36 um             1,
 Input buffer keep-outs                       2 x 712.83 x 146.97 um           209,530 um2
 Middle row keep-outs above the edge          3 x 436.64 x 128.78 um           168,690 um2
 North rows after cut_rows                    from the database                1,486,284 um2
-Placed cell area                             C + scan + repair                792,309 um2
-North density, derived                       0.90 x placed area / north rows  48.0%
-North density, placed                        from place_density.txt           49.9%
-South density, placed                        from place_density.txt           45.5%
+Cells at synthesis, all bands                C (floorplan.txt)                623,479 um2
+Scan replacement                             6,657 x 14.5 um2                 96,527 um2
+Spare groups, all bands                      86 groups                        31,806 um2
+Spare groups in the north band               77 groups                        28,492 um2
+Repair and pass-through buffers              the remainder of the placed area 82,743 um2
+Placed cell area, all bands                  from place_density.txt           834,555 um2
+North density, derived                       0.951 x placed area / north rows 53.4%
+North density, placed                        from place_density.txt           53.4%
+South density, placed                        from place_density.txt           36.7%
 ============================================ ================================ =============
 
-The north band holds 95.3% of the placed cells. Its density must stay at or
-below 60%, and the placement report fails if it does not. Global placement
-runs with a target density of 0.60, which keeps the cells from packing more
-tightly anywhere in the band.
+The north band holds 95.1% of the placed cell area. Its density must stay
+at or below 60%, and the placement report fails if it does not. Global
+placement runs with a target density of 0.60, which keeps the cells from
+packing more tightly anywhere in the band. The spare groups take 1.9 points
+of the north band's density.
+
+Spare groups
+~~~~~~~~~~~~
+
+``flow/spares.tcl`` places the spare groups of the specification after
+global placement, while the cells can still move aside, and fixes them
+(FIRM) before repair, legalization and the clock network. A group is laid
+in two abutting rows about 52 um long (60 um in a gap group). Its target
+spot is tried first and then spots within 100 um in order of distance, and
+the first pair of rows that is free of fixed cells and other groups takes
+it. The first three rows beyond the halo of every SRAM pin edge are kept
+free of groups, because the SRAM pin buffers are placed there. Every logic,
+delay and flip-flop data input is tied to one of the group's own tie-low
+cells, eight loads at most. The figures below are those of run spares-64c.
+
+=========== ====== ===================================================================
+Kind        Groups Target
+=========== ====== ===================================================================
+ring        1      centre of the ``ring_clk`` registers behind a gate
+gap         2      centre of each middle-row gap, between ``u_spec_even``, ``u_gain``
+                   and ``u_spec_odd``
+grid        72     centres of 13 x 8 tiles of 145.66 x 146.00 um that fall on rows;
+                   29 of the 104 centres lie on SRAMs or their halos, and 3 lie within
+                   75 um of the ring or a gap group, which takes their place
+edge        4      four rows beyond the halo at the middle of an SRAM's pin edge,
+                   where no group is within 75 um (both output buffers,
+                   ``u_spec_even`` and ``u_spec_odd``)
+query       4      the sampled row site farthest from every group, until all
+                   sampled sites lie within 140 um; all four fell in the strips
+                   between the output buffers and the middle row
+=========== ====== ===================================================================
+
+The sampling takes every tenth site of each row, so the query stops 10 um
+short of the 150 um reach. The 83 groups hold 2,168 cells and 30,701 um2,
+1.3% of the die. The floorplan check measured all 880,477 row sites of the
+placed database: the worst, at (844.56, 326.97) um above ``u_gain``, is
+126.5 um from a group's centre. With group ``spare_query_0`` removed in the
+check's session (``CHECK_DROP_GROUP=spare_query_0``) the worst site moved
+to (543.12, 164.43) um at 180.2 um, and the check failed.
 
 South band fence
 ~~~~~~~~~~~~~~~~
@@ -205,7 +251,18 @@ reorder and left 135 engine cells below the gain SRAM. A multiplier net
 from a cell above the SRAM to a register below it was routed round the SRAM
 (163 fF, 2.08 ns of slew at the slow corner) and missed setup by 0.017 ns.
 
-``flow/place_bands.tcl`` fences the south band's own logic during global
+``flow/place_bands.tcl`` also puts placement blockages over every macro
+halo and a blockage of at most 40% density over each strip between an
+output buffer and the middle row, during global placement only. The global
+placer does not see the halos, which hold no rows, and spread cells over
+them. Legalization then packed those cells into the 20.7 um strip above
+``u_obuf_even``, which reached 82% after placement and 92% after the clock
+tree on the release 1.3 netlist, and global routing overflowed along it (run
+spares-64b). With the blockages the strip is 74.7% dense after placement,
+spare groups included, and the largest legalization move fell from 186 um
+to 86 um (run spares-64c).
+
+The same script fences the south band's own logic during global
 placement: the cells of ``u_output`` and ``u_pass``, the pass-through
 repeaters, and every cell whose loads all lie among them or at output ports
 on the south edge. They form a group in an exclusive region below the band

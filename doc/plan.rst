@@ -463,14 +463,15 @@ Release 1.2     941  941  953  940  940  940  940  62
 Release 1.2 appends its twelve new flip-flops to chain 2 (see the next
 section); every other chain is unchanged.
 
-Saturation status (release 1.2)
--------------------------------
+Saturation status
+-----------------
 
-Release 1.2 adds the SATURATION register (address 0x0004) of the interface
-document, which gives the flags, the clear and the cycle counts. Release 1.1
-has no such register and rejects 0x0004 with code 10. Nothing in front of
-the registers that hold the saturated values changes: the new compares only
-load their outputs.
+The SATURATION register (address 0x0004) of the interface document gives
+the flags, the clear and the cycle counts. It came with release 1.2, which
+made it as a functional ECO on the routed release 1.1 database, and from
+release 1.3 it is part of the RTL. Release 1.1 has no such register and
+rejects 0x0004 with code 10. Nothing in front of the registers that hold the
+saturated values changes: the new compares only load their outputs.
 
 Gain events
    Taken from the engine source register of the crossbar (``src_re``,
@@ -516,17 +517,18 @@ Registers and clocks
    would miss a clear sent while every beam is disabled.
 
 Scan
-   The twelve flip-flops are scan flip-flops and form one segment at the
-   end of chain 2, the ``core_clk`` chain whose last flip-flop
+   In release 1.2 the twelve flip-flops are scan flip-flops and form one
+   segment at the end of chain 2, the ``core_clk`` chain whose last flip-flop
    (``u_output.g_pacer[1].read_position[1]_reg``) lies nearest the output
    event registers and just below the gap. The segment runs through the
    eight flags first and ends on the four output event registers, so that
    ``scan_out[2]`` is still driven from the south band; only the two shift
    connections and the four event nets cross the middle row. Chain 7 is
-   on ``ring_clk`` and takes no ``core_clk`` flip-flop.
+   on ``ring_clk`` and takes no ``core_clk`` flip-flop. From release 1.3
+   they are stitched by place with every other flip-flop.
 
-ECO size
-   The change is made on the routed release 1.1 database, and only the
+ECO size (release 1.2)
+   The change was made on the routed release 1.1 database, and only the
    cones whose function differs are replaced (``flow/eco_diff.py`` finds
    them, ``flow/eco_saturation.tcl`` applies them). The estimate below
    comes from the difference of the release 1.1 and 1.2 netlists, before
@@ -554,3 +556,89 @@ ECO size
    The detailed router can also move wires of neighbouring nets, which the
    estimate does not count.
 
+
+Spare cells
+-----------
+
+From release 1.3 the block holds groups of spare cells, so that a later
+change can be made in Metal1 to Metal5 and their vias alone. Such a change
+keeps every cell's master and place and adds no cell, not even an antenna
+diode or a hold buffer, so every cell that it may need is in the layout
+already. Each group holds the cells below, all named
+``spare_KIND_INDEX_ROLE``.
+
+======================== ===== ===============================================
+Cell                     Count Connection
+======================== ===== ===============================================
+``sg13g2_sdfrbpq_1``     2     ``flop_free`` and ``flop_gated``: D tied low,
+                               RESET_B on the reset tree, Q open but for the
+                               scan chain
+``sg13g2_inv_2``         2     inputs tied low, output open
+``sg13g2_nand2_2``       2     inputs tied low, output open
+``sg13g2_nor2_2``        2     inputs tied low, output open
+``sg13g2_and2_2``        1     inputs tied low, output open
+``sg13g2_or2_2``         1     inputs tied low, output open
+``sg13g2_xor2_1``        1     inputs tied low, output open
+``sg13g2_xnor2_1``       1     inputs tied low, output open
+``sg13g2_mux2_2``        1     inputs tied low, output open
+``sg13g2_a21oi_2``       1     inputs tied low, output open
+``sg13g2_o21ai_1``       1     inputs tied low, output open
+``sg13g2_buf_4``         1     input tied low, output open; 5 in a middle-row
+                               gap group
+``sg13g2_dlygate4sd3_1`` 1     input tied low, output open
+``sg13g2_antennanp``     4     open
+``sg13g2_tielo``         4     at most 8 loads each; 5 in a gap group
+``sg13g2_tiehi``         1     open
+======================== ===== ===============================================
+
+A group is 26 cells (31 in a gap group). The tie-high cell lets a change
+build an active-high constant or a register without reset. Logic, delay,
+diode and tie cells are marked dont_touch. The flip-flops are not, because
+the clock network and the scan stitching connect them.
+
+Spare flip-flops
+   Both flip-flops of a group are scan flip-flops on the group's clock
+   domain, ``core_clk``, or ``ring_clk`` for the one group beside the ring
+   node. ``flop_free`` hangs on a leaf below a buffer in a gate's place and
+   runs whenever the clock runs. ``flop_gated`` hangs on the gated clock of
+   the nearest register in its band that is behind a clock gate, and stops
+   with that gate's enable. Every ``core_clk`` spare is reached over the
+   network's 8 stages. RESET_B comes from the reset tree net of the nearest
+   register on the domain's reset tree (``core_rst_int_n`` or
+   ``ring_rst_int_n``), so a spare is reset with its band. A spare
+   flip-flop captures 0 in functional mode and drives only the scan input
+   of the next flip-flop in its chain. The ``core_clk`` spares are stitched
+   by place with the other registers into chains 0 to 6, and the ring group's
+   two into chain 7.
+
+Placement
+   Groups are placed after global placement and fixed before the clock
+   network, in two abutting rows each. They stand at the centres of a grid
+   of tiles of about 150 um wherever a centre falls on rows, beside the ring
+   node's registers, in each of the two middle-row gaps, and beside the
+   middle of each SRAM's pin edge where no group is within 75 um. Further
+   groups are placed by query at the row site farthest from any group until
+   every sampled site is within 140 um. No row site may lie more than
+   150 um from a group's centre (straight-line distance), and the floorplan
+   check measures every site.
+
+The spares reach no port and no functional register, so the function,
+register map, latency and rate are unchanged, and equivalence and the RTL
+match hold with them in.
+
+Spare list
+   The finish stage writes ``spare_list.txt``, which ``make views`` hands
+   off as ``stowe_scr_spares.txt``. Lines starting with ``#`` are comments.
+   The other lines are:
+
+   ============================================================ ==========================================
+   Line                                                         Content
+   ============================================================ ==========================================
+   ``group NAME KIND X Y``                                      group centre in um; KIND is ring, gap,
+                                                                grid, edge or query
+   ``cell NAME MASTER GROUP X Y``                               lower-left corner in um
+   ``flop NAME MASTER GROUP X Y CLOCK STAGES GATE ENABLE``      the flip-flop's clock port, stages from
+   ``CHAIN POSITION``                                           it, innermost clock gate and its enable
+                                                                net (none when free-running), scan chain
+                                                                and position from ``scan_in`` (1)
+   ============================================================ ==========================================

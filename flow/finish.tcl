@@ -32,6 +32,7 @@ write_def $build/7_final.def
 write_verilog -remove_cells $fill_cells $build/7_final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build/7_final_pg.v
 write_abstract_lef -bloat_occupied_layers $build/stowe_scr.lef
+source flow/spare_list.tcl
 
 # Extract parasitics for hand-off
 define_process_corner -ext_model_index 0 typical

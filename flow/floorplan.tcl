@@ -236,6 +236,89 @@ set_io_pin_constraint -region left:$pass_low-$pass_high -pin_names $west_names
 set_io_pin_constraint -region right:$pass_low-$pass_high -pin_names $east_names
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_tracks -min_distance_in_tracks
 
+# Keep the pins of release 1.2
+# The chip is built around release 1.2's pins, and place_pins may move one
+# when the netlist changes, so every pin is compared with the frame extracted
+# from that release and all are placed from the frame if any differ.
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc pins_off_frame {block frame_pins} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[pin_shapes $bterm] ne [dict get $frame_pins [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Read the frame into a database of its own
+set frame_def constraints/stowe_scr_frame_1.2.def
+set frame_db [odb::dbDatabase_create]
+odb::read_lef $frame_db $tech_lef
+odb::read_lef $frame_db $cell_lef
+foreach lef $macro_lefs {
+  odb::read_lef $frame_db $lef
+}
+set frame_block [[odb::read_def [$frame_db getTech] $frame_def] getBlock]
+set frame_pins [dict create]
+foreach bterm [$frame_block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    dict set frame_pins [$bterm getName] [pin_shapes $bterm]
+  }
+}
+odb::dbDatabase_destroy $frame_db
+
+# Check the ports against the frame
+set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
+set missing {}
+foreach name [dict keys $frame_pins] {
+  if {$name ni $ports} {
+    lappend missing $name
+  }
+}
+set added {}
+foreach name $ports {
+  if {![dict exists $frame_pins $name]} {
+    lappend added $name
+  }
+}
+if {[llength $missing] || [llength $added]} {
+  error "floorplan: the ports differ from $frame_def: [llength $missing] missing ([join [lrange $missing 0 4] ", "]), [llength $added] added ([join [lrange $added 0 4] ", "])"
+}
+
+# Place every pin from the frame if the placer moved any
+set moved [pins_off_frame $block $frame_pins]
+puts "floorplan: place_pins put [llength $moved] of [llength $ports] pins elsewhere than $frame_def"
+if {[llength $moved]} {
+  puts "floorplan: moved [join [lrange $moved 0 9] ", "][expr {[llength $moved] > 10 ? ", ..." : ""}]"
+  set tech [ord::get_db_tech]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $frame_pins [$bterm getName]] {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus PLACED
+  }
+  set moved [pins_off_frame $block $frame_pins]
+  if {[llength $moved]} {
+    error "floorplan: [llength $moved] pins still differ from $frame_def: [join [lrange $moved 0 4] ", "]"
+  }
+  puts "floorplan: placed all [llength $ports] pins from $frame_def"
+}
+
 # Replace the flip-flops by scan flip-flops here, because scan_replace
 # crashes on IHP once the power grid exists. Chains are stitched later.
 scan_replace

@@ -23,6 +23,9 @@ source flow/place_bands.tcl
 global_placement -density $place_density -timing_driven
 release_bands
 
+# Place and fix the spare groups
+source flow/spares.tcl
+
 # Free the pass-through registers, so that repair can size them
 foreach inst $pass_stage_insts {
   $inst setPlacementStatus PLACED

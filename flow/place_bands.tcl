@@ -150,13 +150,53 @@ foreach inst [$bands_block getInsts] {
 puts [format "place_bands: band edge y %.2f um; %d movable cells fenced in the south band, %d kept out of it" \
   [expr {double($band_edge) / $bands_dbu}] $south_count $north_count]
 
-# Take the fence away once global placement has run
+# Block the macro halos and thin out the strips above the output buffers
+# The global placer does not see the halos, which hold no rows, and spread
+# cells over them; legalization then packed them into the 20.7 um strip
+# between an output buffer and the middle row, 82% dense after placement and
+# 92% after the clock tree on the release 1.3 netlist, and global routing
+# overflowed along that strip (run spares-64b). The strips also take the SRAM
+# pin buffers after placement, so they are held to a lower density here.
+set band_blockages {}
+set halo [expr {round($macro_halo * $bands_dbu)}]
+foreach inst [$bands_block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - $halo)}]
+  set y0 [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set x1 [expr {min([$core xMax], [$box xMax] + $halo)}]
+  set y1 [expr {min([$core yMax], [$box yMax] + $halo)}]
+  foreach {left bottom right top} [list $x0 $y0 $x1 [$box yMin] $x0 [$box yMax] $x1 $y1 \
+      $x0 [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMin] $x1 [$box yMax]] {
+    if {$right > $left && $top > $bottom} {
+      lappend band_blockages [odb::dbBlockage_create $bands_block $left $bottom $right $top]
+    }
+  }
+}
+foreach inst [$bands_block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMax] >= $band_edge} {
+    continue
+  }
+  set box [$inst getBBox]
+  set strip [odb::dbBlockage_create $bands_block [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {$band_edge - $halo}]]
+  $strip setMaxDensity [expr {100.0 * $strip_density_max}]
+  lappend band_blockages $strip
+}
+puts "place_bands: [llength $band_blockages] blockages over the macro halos and the output buffer strips"
+
+# Take the fence and the blockages away once global placement has run
+# The legalizer would treat the strips' blockages as hard.
 proc release_bands {} {
-  global band_region band_group
+  global band_region band_group band_blockages
   foreach inst [$band_group getInsts] {
     $band_group removeInst $inst
   }
   odb::dbGroup_destroy $band_group
   odb::dbRegion_destroy $band_region
-  puts "place_bands: south band fence released"
+  foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "place_bands: south band fence and blockages released"
 }

@@ -89,6 +89,20 @@ set pass_segment_max 650.0
 set place_density 0.60
 set buffer_gain 4.0
 set north_band_density_max 0.60
+# Global placement density in the strips above the output buffers
+set strip_density_max 0.40
+
+# Spare groups (flow/spares.tcl)
+# Groups stand at the centres of tiles of about spare_pitch, and more are
+# placed until every row site lies within spare_reach of a group's centre.
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_tie_loads 8
+set spare_pitch 150.0
+set spare_reach 150.0
+set spare_query_reach 140.0
+set spare_search 100.0
+# Rows beyond an SRAM pin edge's halo kept for its pin buffers
+set spare_pin_clearance 3
 
 # Routing layers
 set signal_layer_min Metal2

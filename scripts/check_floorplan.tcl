@@ -275,6 +275,224 @@ set supply_layers [lsort -unique $supply_pins]
 result "supply layers" [expr {$top_shapes == 0 && $supply_layers eq "TopMetal1"}] \
   "$top_shapes shapes on TopMetal2, block supply pins on $supply_layers"
 
+# Spare groups
+# CHECK_DROP_GROUP removes one group in this session, to see the checks fail
+# on a layout without it.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_([a-z]+)_\d+)_} [$inst getName] -> group kind]} {
+    dict lappend groups $group $inst
+  }
+}
+if {[info exists ::env(CHECK_DROP_GROUP)]} {
+  set dropped $::env(CHECK_DROP_GROUP)
+  if {![dict exists $groups $dropped]} {
+    puts "check_floorplan: no group $dropped to remove"
+    exit 1
+  }
+  foreach inst [dict get $groups $dropped] {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+  foreach inst [dict get $groups $dropped] {
+    odb::dbInst_destroy $inst
+  }
+  dict unset groups $dropped
+  puts "check_floorplan: removed group $dropped for this check"
+}
+
+# Trace a clock pin to its port, noting any clock gate on the way
+proc clock_source {iterm} {
+  set gated 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gated]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] getName] eq $::clock_gate_cell} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [list none $gated]
+}
+
+# Content, ties, clocks and placement of each group
+set expected_logic {
+  sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_and2_2 1 sg13g2_or2_2 1 sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1 sg13g2_mux2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1
+  sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 4 sg13g2_tiehi 1
+}
+set bad_groups {}
+set centres {}
+set kinds [dict create]
+set flop_clocks [dict create]
+set tie_nets 0
+dict for {group insts} $groups {
+  regexp {^spare_([a-z]+)_} $group -> kind
+  dict incr kinds $kind
+  set counts [dict create]
+  set problems {}
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    dict incr counts $master
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    if {![$inst isFixed]} {
+      lappend problems "[$inst getName] not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || $master eq $spare_flop_cell} {
+        continue
+      }
+      if {$master eq "sg13g2_antennanp"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set tie ""
+      if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq [lindex $tie_low 0]} {
+            set tie [$pin getInst]
+          }
+        }
+      }
+      if {$tie eq "" || [llength [$net getITerms]] - 1 > $spare_tie_loads} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not tied low within $spare_tie_loads loads"
+      }
+    }
+    if {$master eq $spare_flop_cell} {
+      set data [[$inst findITerm D] getNet]
+      set reset [[$inst findITerm RESET_B] getNet]
+      if {$data eq "NULL" || ![string match spare_*_low_* [$data getName]] || $reset eq "NULL"} {
+        lappend problems "[$inst getName] data not tied low or reset open"
+      }
+      lassign [clock_source [$inst findITerm CLK]] port gated
+      dict lappend flop_clocks $group [list $port $gated]
+    }
+  }
+  set expected $expected_logic
+  dict set expected $spare_flop_cell 2
+  if {$kind eq "gap"} {
+    dict set expected sg13g2_buf_4 5
+  }
+  dict for {master count} $expected {
+    if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+      lappend problems "$master [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] of $count"
+    }
+  }
+  set clocks [lsort [dict get $flop_clocks $group]]
+  set domain [expr {$kind eq "ring" ? "ring_clk" : "core_clk"}]
+  if {$clocks ne [list [list $domain 0] [list $domain 1]]} {
+    lappend problems "flip-flop clocks $clocks, one free and one gated $domain expected"
+  }
+  if {$y1 - $y0 > 2 * round($row_height * $dbu) || $x1 - $x0 > round(100 * $dbu)} {
+    lappend problems [format "spread over %.1f x %.1f um" [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+  }
+  if {[llength $problems]} {
+    lappend bad_groups "$group: [join [lrange $problems 0 2] {, }]"
+  }
+  lappend centres [list $group $kind [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+foreach line [lrange $bad_groups 0 4] {
+  puts "      $line"
+}
+result "spare groups" [expr {[dict size $groups] > 0 && [llength $bad_groups] == 0}] \
+  "[dict size $groups] groups ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]), [llength $bad_groups] with faults"
+result "spare ring group" [expr {[dict exists $kinds ring] && [dict get $kinds ring] == 1}] "one group on ring_clk expected"
+
+# One group with extra buffers in each middle-row gap
+set middle {}
+foreach {wrapper plan} $macro_plan {
+  if {[lindex $plan 0] eq "middle"} {
+    lappend middle [[dict get $macros $wrapper] getBBox]
+  }
+}
+set middle [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $middle]
+set empty_gaps 0
+for {set index 1} {$index < [llength $middle]} {incr index} {
+  set west [lindex $middle $index-1]
+  set east [lindex $middle $index]
+  set found 0
+  foreach centre $centres {
+    lassign $centre group kind x y
+    if {$kind eq "gap" && $x > [$west xMax] && $x < [$east xMin] && $y > [$east yMin] && $y < [$east yMax]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    incr empty_gaps
+  }
+}
+result "spare gaps" [expr {[llength $middle] == 3 && $empty_gaps == 0}] \
+  "$empty_gaps of [expr {[llength $middle] - 1}] middle-row gaps without a group"
+
+# Distance from every row site to the nearest group centre
+set bucket [expr {round($spare_reach * $dbu)}]
+set buckets [dict create]
+foreach centre $centres {
+  lassign $centre group kind x y
+  dict lappend buckets [expr {$x / $bucket}],[expr {$y / $bucket}] [list $x $y]
+}
+set site [expr {round($site_width * $dbu)}]
+set worst 0.0
+set worst_site {0 0}
+set sites 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row_bucket [expr {$y / $bucket}]
+  for {set x [expr {[$box xMin] + $site / 2}]} {$x < [$box xMax]} {incr x $site} {
+    incr sites
+    set column [expr {$x / $bucket}]
+    set nearest 1e18
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key [expr {$column + $i}],[expr {$row_bucket + $j}]
+        if {[dict exists $buckets $key]} {
+          foreach point [dict get $buckets $key] {
+            set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+          }
+        }
+      }
+    }
+    if {$nearest > $bucket} {
+      foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 2], $y - [lindex $centre 3]))}]
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_site [list $x $y]
+    }
+  }
+}
+result "spare reach" [expr {$sites > 0 && [llength $centres] > 0 && $worst <= $spare_reach * $dbu}] \
+  [format "%d row sites, the worst at (%.2f, %.2f) is %.1f um from a group centre, at most %.0f um" \
+    $sites [um [lindex $worst_site 0]] [um [lindex $worst_site 1]] [um $worst] $spare_reach]
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1

@@ -69,6 +69,17 @@ if {$loose_ends} {
   puts "check_gating: $loose_ends gated clock loads are neither flip-flop clocks nor clock tree cells"
 }
 
+# Count the spare flip-flops, which are taken like any other
+set spares 0
+set spares_gated 0
+dict for {name value} $flops {
+  if {[string match spare_* $name]} {
+    incr spares
+    incr spares_gated [dict exists $gated $name]
+  }
+}
+puts "check_gating: $spares spare flip-flops counted, $spares_gated of them behind a clock gate"
+
 # Compare the gated share with its limit
 set gated_count [dict size $gated]
 set share [expr {100.0 * $gated_count / $flop_count}]

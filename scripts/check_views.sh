@@ -53,7 +53,7 @@ for mode in func shift; do
   done
 done
 for file in stowe_scr.gds stowe_scr.lef stowe_scr.v $sdc_files \
-  stowe_scr_pins.txt stowe_scr_power.txt \
+  stowe_scr_pins.txt stowe_scr_power.txt stowe_scr_spares.txt \
   stowe_scr_slow.lib stowe_scr_typ.lib stowe_scr_fast.lib \
   stowe_scr_slow.spef stowe_scr_typ.spef stowe_scr_fast.spef; do
   if [ -s "$views/$file" ]; then
@@ -210,6 +210,26 @@ if [ -n "$slow" ] && [ -n "$typ" ] && [ -n "$fast" ]; then
 else
   fail "clock-to-output missing for some corners"
 fi
+
+# Compare the core_clk mean register arrival with release 1.2's views
+# The chip was balanced to release 1.2 (run saturation-64c), so each corner
+# must stay within 0.1 ns of it. ARRIVAL_REFERENCE="slow typ fast" replaces
+# the three figures.
+read -r reference_slow reference_typ reference_fast <<< "${ARRIVAL_REFERENCE:-1.645 1.043 0.695}"
+declare -A arrival_1p2=([slow]=$reference_slow [typ]=$reference_typ [fast]=$reference_fast)
+for corner in $corners; do
+  arrival=$(sed -nE "s/^check_views: $corner flat core_clk mean register arrival ([0-9.]+) ns$/\1/p" \
+    "$work/check_${corner}_flat.log" 2> /dev/null)
+  if [ -z "$arrival" ]; then
+    fail "no $corner core_clk mean register arrival in $work/check_${corner}_flat.log"
+    continue
+  fi
+  shift_ns=$(awk -v a="$arrival" -v r="${arrival_1p2[$corner]}" 'BEGIN { printf "%+.3f", a - r }')
+  echo "check_views: $corner core_clk mean register arrival $arrival ns, release 1.2 ${arrival_1p2[$corner]} ns ($shift_ns)"
+  if ! awk -v d="$shift_ns" 'BEGIN { exit !(d <= 0.1 && d >= -0.1) }'; then
+    fail "$corner core_clk mean register arrival moved $shift_ns ns from release 1.2 (at most 0.1)"
+  fi
+done
 
 if [ $status -eq 0 ]; then
   echo "check_views: PASS"

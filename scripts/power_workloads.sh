@@ -40,6 +40,7 @@ config=${1:-signoff/stowe_scr.toml}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 workloads="workload idle one_beam"
+corners="slow_1p08V_125C fast_1p32V_m40C"
 
 fail() {
   echo "FAIL power_workloads: $*"
@@ -68,17 +69,36 @@ if [ $reuse -eq 0 ]; then
     echo "power_workloads: $name finished in $seconds s with status $status"
     [ $status -eq 0 ] || failed="$failed $name"
   done
+
+  # Run the full load with its drop at the slow and fast corners
+  # Each corner gets a run-time copy of the configuration that names it.
+  for corner in $corners; do
+    copy=$out/corner_$corner.toml
+    sed "s/^\[power\]\$/[power]\ncorner = \"$corner\"/" "$config" > "$copy"
+    grep -q "^corner = \"$corner\"" "$copy" || fail "no [power] table in $config to name $corner"
+    echo "power_workloads: running workload at $corner"
+    start=$(date +%s)
+    signoff run "$copy" --only power,ir -D workload=workload -j "$jobs" --out "$out/$corner" \
+      > "$out/$corner.log" 2>&1
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    echo "$seconds" > "$out/$corner.seconds"
+    grep -E "^(PASS|FAIL|ERROR|SIGNOFF) |^ +(error|fail|note)" "$out/$corner.log"
+    echo "power_workloads: $corner finished in $seconds s with status $status"
+    [ $status -eq 0 ] || failed="$failed $corner"
+  done
 fi
 
 # Tabulate the reports and apply the limits
-python3 - "$out" "$config" $workloads << 'EOF'
+python3 - "$out" "$config" "$corners" $workloads << 'EOF'
 import json
 import sys
 from pathlib import Path
 
 out = Path(sys.argv[1])
 config = sys.argv[2]
-names = sys.argv[3:]
+corners = sys.argv[3].split()
+names = sys.argv[4:]
 limits = {"idle": 15.0, "one_beam": 40.0}
 parts = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "workload_ns"]
 errors = []
@@ -134,6 +154,43 @@ for name in names:
                  f"{share:>7.1f}% {f'{limit:.0f}%' if limit else '-':>6} {window / 1000.0:>10.2f} {seconds:>6}")
     if limit is not None and full > 0.0 and not share <= limit:
         errors.append(f"{name}: {share:.1f}% of full load, limit {limit:.0f}%")
+# Full load and drop at the slow and fast corners
+lines += ["", f"{'corner':<16} {'total_mw':>10} {'leakage_mw':>11} {'vdd_drop_pct':>13} {'vdd_drop_mv':>12} {'run_s':>6}"]
+for corner in corners:
+    path = out / corner / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        power = report["checks"]["power"]
+        drop = report["checks"]["ir"]
+    except (OSError, ValueError, KeyError) as error:
+        errors.append(f"{corner}: no power and ir checks in {path} ({error})")
+        lines.append(f"{corner:<16} {'missing':>10}")
+        continue
+    for check_name, check in (("power", power), ("ir", drop)):
+        if check.get("status") != "pass":
+            texts = [item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass"]
+            errors.append(f"{corner}: {check_name} check is {check.get('status')}: {'; '.join(texts)}")
+    figures = dict(report.get("figures", {}))
+    for check in (power, drop):
+        figures.update(check.get("figures", {}))
+    values = []
+    for part in ("power_mw", "leakage_power_mw", "ir_drop_pct", "ir_drop_mv"):
+        figure = figures.get(part)
+        value = figure.get("value") if isinstance(figure, dict) else figure
+        if not isinstance(value, (int, float)):
+            errors.append(f"{corner}: figure {part} missing from {path}")
+            values = None
+            break
+        values.append(float(value))
+    if values is None:
+        lines.append(f"{corner:<16} {'missing':>10}")
+        continue
+    seconds = out / f"{corner}.seconds"
+    lines.append(f"{corner:<16} {values[0]:>10.3f} {values[1]:>11.4f} {values[2]:>12.2f}% {values[3]:>12.2f} "
+                 f"{seconds.read_text().strip() if seconds.is_file() else '-':>6}")
+    notes += [f"{corner}: {note}" for note in power.get("notes", []) + drop.get("notes", [])]
+lines += ["", "The corner rows are estimates: the activity is the typical run's, without cell delays."]
+
 if notes:
     lines += ["", "Notes from the power check:"] + [f"  {note}" for note in notes]
 if errors:
@@ -153,5 +210,5 @@ fi
 if [ $status -ne 0 ]; then
   fail "see $out/power_workloads.txt"
 fi
-echo "PASS power_workloads: idle and one_beam within their shares of full load"
+echo "PASS power_workloads: idle and one_beam within their shares of full load, full load at $corners"
 exit 0

@@ -525,6 +525,30 @@ for {set stage [tcl::mathfunc::min {*}$stage_keys]} {$stage <= [tcl::mathfunc::m
   lappend histogram_lines [format "%6d %9d" $stage $count]
 }
 
+# List the spare flip-flops
+# They are registers like any other and are counted in every table above.
+set spare_lines {}
+set spare_counts [dict create]
+foreach clock {core_clk ring_clk} {
+  dict for {pin_name entry} [dict get $registers $clock] {
+    if {![string match spare_* $pin_name]} {
+      continue
+    }
+    set gate [dict get $inner_gate $pin_name]
+    dict incr spare_counts [list $clock [expr {$gate eq "" ? "free" : "gated"}] [dict get $stages $pin_name]]
+    lappend spare_lines [format "%-32s %-8s %6d %8.3f %s" $pin_name $clock [dict get $stages $pin_name] \
+      [lindex $entry 0] [expr {$gate eq "" ? "none" : $gate}]]
+  }
+}
+set spare_lines [lsort $spare_lines]
+if {[llength $spare_lines] == 0} {
+  fail "no spare flip-flop found"
+}
+dict for {key count} $spare_counts {
+  lassign $key clock kind stage
+  puts "report_clock_groups: $corner $count $kind spare flip-flops on $clock at $stage stages"
+}
+
 # Walk down the core_clk network from its port
 # Every cell is marked ahead of the clock gates or behind one. A tree cell met
 # twice, or a clock pin that no register or macro owns, stops the report.
@@ -761,6 +785,16 @@ puts $out [format "%6s %9s" stages registers]
 foreach line $histogram_lines {
   puts $out $line
 }
+puts $out ""
+
+# Write the spare flip-flops
+puts $out "Spare flip-flops, $title"
+puts $out [format "%-32s %-8s %6s %8s %s" pin clock stages arrival innermost_gate]
+foreach line $spare_lines {
+  puts $out $line
+}
+puts $out ""
+puts $out "The spare flip-flops are counted with the other registers in every table of this report."
 puts $out ""
 
 # Write the gate groups

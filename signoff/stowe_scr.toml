@@ -12,6 +12,12 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/7_final.odb"
 gds = "build/flow/final.gds"
 
+# Interface of release 1.2
+[frozen]
+start = "constraints/stowe_scr_frame_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip is built around release 1.2's interface, so every release keeps its ports, pin shapes, pin order and outline"
+
 # Modes
 [[mode]]
 name = "func"
