@@ -434,24 +434,29 @@ signoff-run: gds
 	tail -1 $(RESULT_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
 
 # Own checks of the build, each run to its end
+CHECKS ?= $(OWN_CHECKS)
 own-checks:
 	@mkdir -p $(RESULT_DIR)
-	@status=0; for check in $(OWN_CHECKS); do \
+	@status=0; for check in $(CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(RESULT_DIR)/$$check.out 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($(RESULT_DIR)/$$check.out)"; status=1; fi; done; exit $$status
 
 # Block from a clean checkout, with its sign-off run and own checks
 # Flow stages and own checks run at THREADS and the sign-off run at
-# SIGNOFF_THREADS.
+# SIGNOFF_THREADS, side by side. The clock report reads the sign-off run's
+# parasitics, so it runs once that run has ended.
 signoff:
 	@start=$$(date +%s); mkdir -p build; \
 	rm -f build/signoff.log build/signoff-run.out build/own-checks.out; \
 	echo "signoff: building stowe_scr $$(date +%T)"; \
 	$(MAKE) --no-print-directory ECO= gds || exit 1; \
-	echo "signoff: sign-off run of stowe_scr $$(date +%T)"; \
-	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1; \
-	echo "signoff: own checks of stowe_scr $$(date +%T)"; \
-	$(MAKE) --no-print-directory ECO= own-checks 2>&1 | tee build/own-checks.out; \
+	echo "signoff: sign-off run and own checks of stowe_scr $$(date +%T)"; \
+	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory ECO= own-checks CHECKS="$(filter-out clock-report,$(OWN_CHECKS))" 2>&1 | \
+	  tee build/own-checks.out; \
+	wait $$run; \
+	echo "signoff: clock report of stowe_scr $$(date +%T)"; \
+	$(MAKE) --no-print-directory ECO= own-checks CHECKS=clock-report 2>&1 | tee -a build/own-checks.out; \
 	status=0; \
 	echo; echo stowe_scr; \
 	verdict=$$(tail -1 build/signoff.log 2> /dev/null); \

@@ -289,8 +289,14 @@ if {$part eq "flat"} {
         fail "unannotated driver '$name' is not a pin of the netlist"
         continue
       }
-      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-      set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      # Spare cells' outputs have no net at all
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} {
+        incr unloaded
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
       if {[llength $loads] + [llength $ports] > 0} {
         lappend loaded $name
       } else {

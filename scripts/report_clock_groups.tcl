@@ -129,7 +129,11 @@ foreach line [split $annotation "\n"] {
   }
   set driver [get_pins -quiet $name]
   if {$driver ne ""} {
+    # Spare cells' outputs have no net at all
     set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "NULL"} {
+      continue
+    }
   } elseif {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
   } else {
