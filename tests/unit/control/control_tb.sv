@@ -100,6 +100,8 @@ module control_tb;
   logic [GAIN_BITS-1:0]  cfg_gain_rdata;
   logic [3:0]            rx_has_block = 4'h5;
   logic [3:0]            tx_active = 4'hA;
+  logic [3:0]            gain_event = 4'h0;
+  logic [3:0]            output_event = 4'h0;
   logic                  gain_en;
   logic                  gain_we;
   logic [7:0]            gain_addr;
@@ -152,7 +154,9 @@ module control_tb;
     .gain_done      (cfg_gain_done),
     .gain_rdata     (cfg_gain_rdata),
     .rx_has_block   (rx_has_block),
-    .tx_active      (tx_active)
+    .tx_active      (tx_active),
+    .gain_event     (gain_event),
+    .output_event   (output_event)
   );
 
   scr_map u_map (
@@ -605,9 +609,21 @@ module control_tb;
     read_reg("COMMIT idle", 16'h0002, 16'h0000);
     write_reg("COMMIT write 0", 16'h0002, 16'hFFFE);
     read_reg("COMMIT still idle", 16'h0002, 16'h0000);
+    read_reg("SATURATION after reset", 16'h0004, 16'h0000);
+    @(posedge core_clk);
+    gain_event <= 4'b0100;
+    output_event <= 4'b0001;
+    @(posedge core_clk);
+    gain_event <= 4'h0;
+    output_event <= 4'h0;
+    read_reg("SATURATION after two events", 16'h0004, 16'h0014);
+    write_reg("SATURATION clear of gain flag 2", 16'h0004, 16'h0004);
+    read_reg("SATURATION after the clear", 16'h0004, 16'h0010);
+    write_reg("SATURATION clear of output flag 0", 16'h0004, 16'hFFFF);
+    read_reg("SATURATION after clearing all", 16'h0004, 16'h0000);
 
     $display("control: rejected addresses and reserved command");
-    check_access("unmapped read 0x0004", 2'b00, 16'h0004, 16'h1111, 2'b10, 16'h1111);
+    check_access("unmapped read 0x0005", 2'b00, 16'h0005, 16'h1111, 2'b10, 16'h1111);
     check_access("unmapped write 0x00FF", 2'b01, 16'h00FF, 16'h2222, 2'b10, 16'h2222);
     check_access("unmapped read 0x0140", 2'b00, 16'h0140, 16'h3333, 2'b10, 16'h3333);
     check_access("unmapped write 0x0400", 2'b01, 16'h0400, 16'h4444, 2'b10, 16'h4444);
