@@ -66,9 +66,9 @@ PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/pass_through.tcl flow/place_bands.tcl flow/spares.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
 REPORT_INPUTS := $(BUILD_DIR)/4_place.odb flow/place_report.tcl flow/settings.tcl $(SDC_FILE)
-CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/sram_pins.tcl flow/clock_network.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/spare_fix.tcl flow/scan.tcl flow/sram_pins.tcl flow/clock_network.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc \
   $(SDC_FILE)
-GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/spare_fix.tcl flow/settings.tcl constraints/stowe_scr_flow.sdc $(SDC_FILE)
 ROUTE_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/settings.tcl
 FINISH_INPUTS := $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl flow/spare_list.tcl flow/settings.tcl
 GDS_INPUTS := $(BUILD_DIR)/7_final.odb flow/settings.tcl
@@ -197,7 +197,7 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
 # fast corners, from the sign-off command's extraction alone, then repair,
 # diodes and a reroute of the touched nets. The run-time configuration differs
 # from signoff/stowe_scr.toml only in the database that it reads.
-ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/settings.tcl signoff/stowe_scr.toml \
+ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/spare_fix.tcl flow/settings.tcl signoff/stowe_scr.toml \
   constraints/stowe_scr_flow.sdc $(SDC_FILE)
 
 $(BUILD_DIR)/6_3_eco.hash: $(ECO_INPUTS) FORCE
@@ -213,7 +213,7 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.hash
 
 # Second ECO round: the sign-off command's extraction of the first round's
 # database, then repair again only where a figure is under the recheck margin
-ECO_TIMING_INPUTS := $(BUILD_DIR)/6_3_eco.odb flow/eco_timing.tcl flow/settings.tcl signoff/stowe_scr.toml \
+ECO_TIMING_INPUTS := $(BUILD_DIR)/6_3_eco.odb flow/eco_timing.tcl flow/spare_fix.tcl flow/settings.tcl signoff/stowe_scr.toml \
   constraints/stowe_scr_flow.sdc $(SDC_FILE)
 
 $(BUILD_DIR)/6_5_eco.hash: $(ECO_TIMING_INPUTS) FORCE

@@ -1,6 +1,7 @@
 # Stowe-SCR scan chains, clock tree and timing repair
 
 source flow/settings.tcl
+source flow/spare_fix.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -24,6 +25,7 @@ source flow/scan.tcl
 buffer_ports
 source flow/sram_pins.tcl
 repair_design
+fix_spares
 detailed_placement
 
 # Create a placed clock buffer that drives a new net
@@ -109,6 +111,7 @@ puts "cts: $moved_gates ring_clk gates moved among their registers"
 # gets a network of its own (flow/clock_network.tcl).
 create_ndr -name $network_trunk_rule -spacing {*2} -width {*2}
 source flow/clock_network.tcl
+fix_spares
 detailed_placement
 clock_tree_synthesis -clk_nets [list ring_clk {*}$ring_nets] -buf_list $clock_buffers -root_buf $clock_tree_root_cell \
   -sink_clustering_buffer $clock_sink_cell \
@@ -247,6 +250,7 @@ dict for {name pins} $regions {
   incr leaf_index
 }
 set_propagated_clock [all_clocks]
+fix_spares
 detailed_placement
 
 # Find the registers that drive each SRAM's inputs
@@ -367,6 +371,7 @@ puts "cts: $delay_count delay cells ahead of the SRAM leaves"
 if {[llength $short] > 0} {
   puts "cts: [llength $short] SRAMs lead their registers by less than the margin, left to hold repair: $short"
 }
+fix_spares
 detailed_placement
 write_db $build/5_1_tree.odb
 if {[info exists ::env(STOP_AFTER_TREE)]} {
@@ -386,6 +391,7 @@ repair_timing -setup -setup_margin $setup_margin
 set_dont_use $hold_dont_use
 repair_timing -hold -hold_margin $hold_margin
 repair_design
+fix_spares
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -401,5 +407,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Connect the supplies of the new cells
 global_connect
 
+fix_spares
 write_db $build/5_cts.odb.tmp
 file rename -force $build/5_cts.odb.tmp $build/5_cts.odb

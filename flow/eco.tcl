@@ -1,6 +1,7 @@
 # Stowe-SCR routed ECO
 
 source flow/settings.tcl
+source flow/spare_fix.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -198,6 +199,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+fix_spares
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -283,6 +285,7 @@ while {[llength [set antenna_nets [eco_antenna_nets $build/6_3_eco_antenna.rpt]]
       lappend locked $inst
     }
   }
+  fix_spares
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -306,5 +309,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+fix_spares
 write_db $build/6_3_eco.odb.tmp
 file rename -force $build/6_3_eco.odb.tmp $build/6_3_eco.odb

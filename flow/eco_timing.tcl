@@ -13,6 +13,7 @@
 # the first round does.
 
 source flow/settings.tcl
+source flow/spare_fix.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -114,6 +115,7 @@ dict for {driver pins} $clock_slew_drivers {
 if {$setup >= $eco_recheck_margin && $hold >= $eco_recheck_margin && $slew == 0 && $cap == 0
     && [dict size $clock_slew_drivers] == 0} {
   puts "eco_timing: every figure keeps the recheck margin of $eco_recheck_margin ns, the database is unchanged"
+  fix_spares
   write_db $build/6_5_eco.odb.tmp
   file rename -force $build/6_5_eco.odb.tmp $build/6_5_eco.odb
   exit
@@ -234,6 +236,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+fix_spares
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -313,6 +316,7 @@ while {[llength [set antenna_nets [eco_antenna_nets $build/6_5_eco_antenna.rpt]]
       lappend locked $inst
     }
   }
+  fix_spares
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -336,5 +340,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+fix_spares
 write_db $build/6_5_eco.odb.tmp
 file rename -force $build/6_5_eco.odb.tmp $build/6_5_eco.odb

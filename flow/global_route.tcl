@@ -1,6 +1,7 @@
 # Stowe-SCR global routing
 
 source flow/settings.tcl
+source flow/spare_fix.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -59,6 +60,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+fix_spares
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -76,6 +78,7 @@ report_worst_slack -min
 # Repair with global route parasitics
 repair_design
 global_route -start_incremental
+fix_spares
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -84,6 +87,7 @@ set_dont_use $hold_dont_use
 repair_timing -hold -hold_margin $grt_hold_margin
 repair_design
 global_route -start_incremental
+fix_spares
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -100,6 +104,7 @@ check_antennas
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+fix_spares
 write_db $build/6_1_grt.odb.tmp
 file rename -force $build/6_1_grt.odb.tmp $build/6_1_grt.odb
 
