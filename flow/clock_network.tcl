@@ -75,6 +75,16 @@ proc network_branches {points} {
   return $result
 }
 
+# Tell whether every name is a spare cell's
+proc network_spares_only {names} {
+  foreach name $names {
+    if {![string match spare_* $name]} {
+      return 0
+    }
+  }
+  return [expr {[llength $names] > 0}]
+}
+
 # Gather the sinks by gate
 # Each group holds the registers behind one gate, with the engine's gates
 # behind u_gate_engine. Registers behind no gate of their own form a group of
@@ -191,11 +201,25 @@ foreach group $groups {
     }
     $head setLocation [expr {round($head_x * $dbu)}] [expr {round($head_y * $dbu)}]
     $head setPlacementStatus PLACED
-    set drive_net [network_cell $network_drive_cell clock_drive_$drive_count $head_net $head_x [expr {$head_y + $row_height}]]
+
+    # Drive branches that reach only spare flip-flops with smaller cells
+    # A free spare flip-flop stands alone on its leaf, 150 um from the next,
+    # and with the network's cells those branches took 0.75 mW at idle, which
+    # put idle power over 15% of full load (run spares-64d).
+    set cluster_cells {}
+    foreach leaf $leaves {
+      foreach point $leaf {
+        lappend cluster_cells [[[lindex $point 2] getInst] getName]
+      }
+    }
+    set drive_cell [expr {[network_spares_only $cluster_cells] ? $network_spare_drive_cell : $network_drive_cell}]
+    set drive_net [network_cell $drive_cell clock_drive_$drive_count $head_net $head_x [expr {$head_y + $row_height}]]
     incr drive_count
     foreach leaf_point $leaf_points {
       lassign $leaf_point x y leaf
-      set leaf_net [network_cell $network_leaf_cell clock_leaf_$leaf_count $drive_net \
+      set leaf_cells [lmap point $leaf {[[lindex $point 2] getInst] getName}]
+      set leaf_cell [expr {[network_spares_only $leaf_cells] ? $network_spare_leaf_cell : $network_leaf_cell}]
+      set leaf_net [network_cell $leaf_cell clock_leaf_$leaf_count $drive_net \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       network_move [lmap point $leaf {lindex $point 2}] $leaf_net
       incr leaf_count

@@ -133,6 +133,8 @@ set network_tap_rows 4
 set network_tap_buffers 4
 set network_drive_cell sg13g2_buf_8
 set network_leaf_cell sg13g2_buf_4
+set network_spare_drive_cell sg13g2_buf_4
+set network_spare_leaf_cell sg13g2_buf_1
 set network_fanout 8
 set network_leaf_size 8
 set network_leaf_span 80.0
