@@ -175,8 +175,8 @@ band is everything above it, the middle row included, and the south band is
 everything below it. Scan replacement, the spare groups and repair grow the
 cell area before placement: each of the 6,657 functional flip-flops grows
 from 49.0 um2 (sg13g2_dfrbpq_1) to 63.5 um2 (sg13g2_sdfrbpq_1), which adds
-96,527 um2, the spare groups add 31,806 um2, and repair_design adds buffers
-and larger cells. The figures below are those of run spares-64a.
+96,527 um2, the spare groups add 30,701 um2, and repair_design adds buffers
+and larger cells. The figures below are those of run spares-64c.
 
 ============================================ ================================ =============
 Quantity                                     Rule                             Value
@@ -187,19 +187,19 @@ Middle row keep-outs above the edge          3 x 436.64 x 128.78 um           16
 North rows after cut_rows                    from the database                1,486,284 um2
 Cells at synthesis, all bands                C (floorplan.txt)                623,479 um2
 Scan replacement                             6,657 x 14.5 um2                 96,527 um2
-Spare groups, all bands                      86 groups                        31,806 um2
-Spare groups in the north band               77 groups                        28,492 um2
-Repair and pass-through buffers              the remainder of the placed area 82,743 um2
-Placed cell area, all bands                  from place_density.txt           834,555 um2
-North density, derived                       0.951 x placed area / north rows 53.4%
-North density, placed                        from place_density.txt           53.4%
-South density, placed                        from place_density.txt           36.7%
+Spare groups, all bands                      83 groups                        30,701 um2
+Spare groups in the north band               74 groups                        27,387 um2
+Repair and pass-through buffers              the remainder of the placed area 78,630 um2
+Placed cell area, all bands                  from the placed database         829,337 um2
+North density, derived                       0.949 x placed area / north rows 53.0%
+North density, placed                        from the floorplan check         53.0%
+South density, placed                        from the placed database         38.0%
 ============================================ ================================ =============
 
-The north band holds 95.1% of the placed cell area. Its density must stay
+The north band holds 94.9% of the placed cell area. Its density must stay
 at or below 60%, and the placement report fails if it does not. Global
 placement runs with a target density of 0.60, which keeps the cells from
-packing more tightly anywhere in the band. The spare groups take 1.9 points
+packing more tightly anywhere in the band. The spare groups take 1.8 points
 of the north band's density.
 
 Spare groups

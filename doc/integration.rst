@@ -27,6 +27,88 @@ chains are those of release 1.0. Its insertion delay is about half of release
 1.0's, so a chip balanced to release 1.0 must balance again (see Clocks).
 Release 1.0's figures are in this guide as of commit ``4ca14b4``.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base-layer revision of the block with release 1.2's
+function: the SATURATION register is in the RTL, and spare cells stand
+across the block for a later change in metal alone. Ports, pin shapes and
+positions, pin order, outline and supply grid are release 1.2's, checked by
+the sign-off command's frozen check against
+``constraints/stowe_scr_frame_1.2.def``, and the register map is unchanged.
+Use the release 1.3 views (``make views``) with a release 1.3 block.
+
+The figures below come from build spares-64d (``runs/spares.rst``), the
+first complete build of release 1.3, whose views passed ``make
+check-views``. The release build will differ in the clock branches that
+reach only spare flip-flops, so its figures can move slightly.
+
+============================================= ============================ ============================
+Figure                                        Release 1.2 (saturation-64a) Release 1.3 (spares-64d)
+============================================= ============================ ============================
+``core_clk`` mean register arrival, slow,     1.645, 1.043, 0.695 ns       1.655, 1.053, 0.704 ns
+typical, fast (views)
+``ring_clk`` mean register arrival            0.673, 0.439, 0.306 ns       0.676, 0.442, 0.308 ns
+``core_clk`` registers                        6,595                        6,759, 164 of them spares
+``ring_clk`` registers                        62                           64, 2 of them spares
+Power at typical: full, idle, one pair        58.575, 7.358, 21.928 mW     60.561, 9.195, 23.801 mW
+(estimates)
+Full load at slow and fast (estimates)        not run                      51.139 and 74.192 mW
+Static VDD drop at slow and fast (estimates)  not run                      0.37% (4.05 mV) and 0.34%
+                                                                           (4.54 mV)
+Scan chain lengths                            941, 941, 953, 940, 940,     966, 966, 966, 966, 965,
+                                              940, 940, 62                 965, 965, 64
+============================================= ============================ ============================
+
+A chip balanced to release 1.2 stays balanced within 0.010 ns. Test
+patterns must be made again for the new chain lengths. The corner power
+figures use the typical run's activity and each corner's cell and wire
+views, and the drop is fed over every supply pin of the block, so budget
+the chip's supply from them as estimates.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 83 spare groups. Each has 26 cells, and each of the two
+groups in the middle-row gaps has four more ``sg13g2_buf_4`` and one more
+tie cell. No row site is more than 150 um from a group's centre.
+
+======================== ===== ============================================
+Master                   Count Use
+======================== ===== ============================================
+``sg13g2_sdfrbpq_1``     166   register; D tied low, reset from the band's
+                               reset tree, in a scan chain
+``sg13g2_inv_2``         166
+``sg13g2_nand2_2``       166
+``sg13g2_nor2_2``        166
+``sg13g2_and2_2``        83
+``sg13g2_or2_2``         83
+``sg13g2_xor2_1``        83
+``sg13g2_xnor2_1``       83
+``sg13g2_mux2_2``        83    hold multiplexer for a register with enable
+``sg13g2_a21oi_2``       83
+``sg13g2_o21ai_1``       83
+``sg13g2_buf_4``         91    repeater; 5 in each gap group
+``sg13g2_dlygate4sd3_1`` 83    hold delay
+``sg13g2_antennanp``     332   antenna diode
+``sg13g2_tielo``         334   inputs of the group; at most 8 loads each
+``sg13g2_tiehi``         83    active-high constant, or RESET_B of a register
+                               without reset
+======================== ===== ============================================
+
+The spare list, ``stowe_scr_spares.txt`` among the views, gives every cell's
+name, master, group and place, and for each flip-flop its clock, stage
+count, innermost clock gate with its enable net, scan chain and position
+(the format is in ``doc/plan.rst``). To make a change, take the cells of the
+nearest group. For a register, choose the flip-flop by its clock: the
+``flop_gated`` one only if its gate's enable also stops the new register's
+logic, and otherwise the free-running ``flop_free`` one, with the group's
+``sg13g2_mux2_2`` as a hold multiplexer where the register needs an enable.
+A register must not hang behind another group's gate, because it would miss
+events while that gate is closed. Rewire only D and Q: the flip-flop keeps
+its clock, reset and scan connections, so the chains stay whole. Use the
+group's diodes for any new long net and its delay cell for hold.
+
 Release 1.2
 -----------
 

@@ -458,10 +458,13 @@ Chain           0    1    2    3    4    5    6    7 (``ring_clk``)
 =============== ==== ==== ==== ==== ==== ==== ==== ================
 Release 1.1     941  941  941  940  940  940  940  62
 Release 1.2     941  941  953  940  940  940  940  62
+Release 1.3     966  966  966  966  965  965  965  64
 =============== ==== ==== ==== ==== ==== ==== ==== ================
 
 Release 1.2 appends its twelve new flip-flops to chain 2 (see the next
-section); every other chain is unchanged.
+section); every other chain is unchanged. Release 1.3 stitches every chain
+again by place, with the 166 spare flip-flops among the others (see Spare
+cells).
 
 Saturation status
 -----------------
@@ -603,7 +606,10 @@ Spare flip-flops
    runs whenever the clock runs. ``flop_gated`` hangs on the gated clock of
    the nearest register in its band that is behind a clock gate, and stops
    with that gate's enable. Every ``core_clk`` spare is reached over the
-   network's 8 stages. RESET_B comes from the reset tree net of the nearest
+   network's 8 stages. A branch that reaches only spare flip-flops has a
+   ``sg13g2_buf_1`` leaf and a ``sg13g2_buf_4`` drive, because each free
+   spare stands alone on its leaf and the network's own cells there put
+   idle power over its limit (run spares-64d). RESET_B comes from the reset tree net of the nearest
    register on the domain's reset tree (``core_rst_int_n`` or
    ``ring_rst_int_n``), so a spare is reset with its band. A spare
    flip-flop captures 0 in functional mode and drives only the scan input

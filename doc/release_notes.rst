@@ -1,6 +1,97 @@
 Stowe-SCR release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is the block's next base-layer revision. The SATURATION register
+of release 1.2 is now in the RTL, and spare cells are placed across the
+block so that a later change can be made in Metal1 to Metal5 and their vias
+alone. The block is built again from RTL at the same outline, pins and
+targets, with ``make signoff`` building ``stowe_scr`` alone. The run records
+are in ``runs/spares.rst``, and the routed layout of build spares-64d with
+the spare groups marked in ``runs/img/route_n64_spares_d.png``. The figures
+below are spares-64d's.
+
+Content
+~~~~~~~
+
+============================== ==============================================================
+Change                         Where
+============================== ==============================================================
+SATURATION in the source       ``eco/saturation/rtl.patch`` and ``test.patch`` applied to
+                               ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+                               ``design.json``; function, register map, latency and rate
+                               are release 1.2's
+Spare groups                   83 groups of 26 cells (31 in a middle-row gap), 2,168 cells
+                               and 30,701 um2 in all, placed and fixed by
+                               ``flow/spares.tcl``; list in ``stowe_scr_spares.txt``
+Spare flip-flops               166, one free-running and one gated in each group, at 8
+                               stages on ``core_clk`` (5 on ``ring_clk`` for the ring group),
+                               stitched by place into the chains
+Placement                      blockages over the macro halos and the output buffer strips
+                               during global placement (``flow/place_bands.tcl``)
+Pins                           placed by the pin placer and checked against the frame of
+                               release 1.2 (``constraints/stowe_scr_frame_1.2.def``)
+Sign-off                       ``[frozen]`` keeps ports, pins, pin order and outline against
+                               that frame
+============================== ==============================================================
+
+Interface change
+~~~~~~~~~~~~~~~~
+
+None at the pins or in the register map: ports, pin shapes and positions,
+pin order, outline and supply grid are those of release 1.2, and every
+register, its address and its timing are unchanged. The scan chains are
+stitched again with the spare flip-flops, so their lengths change and test
+patterns for release 1.2 do not fit release 1.3:
+
+=============== ==== ==== ==== ==== ==== ==== ==== ================
+Chain           0    1    2    3    4    5    6    7 (``ring_clk``)
+=============== ==== ==== ==== ==== ==== ==== ==== ================
+Release 1.2     941  941  953  940  940  940  940  62
+Release 1.3     966  966  966  966  965  965  965  64
+=============== ==== ==== ==== ==== ==== ==== ==== ================
+
+State
+~~~~~
+
+Release 1.3 is not yet signed off. Its first complete build, spares-64d,
+came from ``make signoff`` in a clean clone of commit ``d6f9b33``
+(``runs/spares.rst``). Two own checks failed on it, and the flow has been
+changed for both since, but no build of the changed flow has run to the
+end:
+
+* A spare flip-flop was left PLACED instead of fixed by repair at global
+  route (the floorplan check of ``check-final``). The flow fixes the spare
+  cells again before every legalization (commit ``9c76b7f``).
+* Idle power was 15.2% of full load, over the 15% limit, and full load
+  60.56 mW against the release's target of 60.0 mW. The clock branches
+  that reach only spare flip-flops now use smaller buffers (commit
+  ``c5070a9``), which should bring idle to about 14.7%; full load stays
+  about 0.2 mW over the target.
+
+On spares-64d every sign-off check but DRC passed, frozen included, with
+setup +0.201 ns at slow and hold +0.228, +0.129 and +0.075 ns at slow,
+typical and fast; DRC was still running when this was written. The
+SATURATION change passed the locked testbench on the source (run
+function-13a) and on the netlist, with mutants 27 of 30 and 19 of 20 as in
+release 1.2.
+
+
+How to reproduce
+~~~~~~~~~~~~~~~~
+
+From a clean checkout with an empty ``build/``::
+
+    make signoff THREADS=8
+
+builds ``stowe_scr`` and runs its sign-off configuration with ``--record``
+and every own check. Releases 1.0, 1.1 and 1.2 build from their own commits
+(``4ca14b4``, ``b93a5b8`` and ``6bc778c``) in the same way. Release 1.2's
+patches in ``eco/saturation/`` no longer apply to the source and stay as its
+record.
+
 Release 1.2
 -----------
 

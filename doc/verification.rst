@@ -225,7 +225,37 @@ Clock gating share
 whose clock pin is reached from a clock gate through clock buffers and
 inverters, and fails below 85% or when it finds no flip-flop or no gate. It
 was seen to fail with the limit raised above the measured share and on a
-database with the gates removed.
+database with the gates removed. The spare flip-flops are counted like every
+other flip-flop, and the check prints how many there are and how many of
+them are behind a gate.
+
+Spare groups
+------------
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan`` after placement,
+``make check-final`` on the final database) checks every spare group: the
+content by master (one more ``sg13g2_buf_4`` set of four in a gap group),
+every logic, delay and data input tied low with at most 8 loads on its tie
+cell, every cell fixed, the two rows that the group spans, and one
+free-running and one gated flip-flop on the group's clock (``ring_clk`` for
+the one ring group). It then checks a gap group in each middle-row gap and
+measures the distance from the centre of every row site to the nearest group
+centre, which must be at most 150 um. With ``CHECK_DROP_GROUP=NAME`` it
+removes one group in its own session first; with ``spare_query_0`` removed
+the reach check failed at 180.2 um (run spares-64c). The clock report lists
+each spare flip-flop with its stage count, arrival and innermost gate.
+
+The view check compares the ``core_clk`` mean register arrival at each
+corner with release 1.2's (1.645, 1.043 and 0.695 ns, run saturation-64c)
+and fails beyond 0.1 ns. ``ARRIVAL_REFERENCE`` replaces the three figures.
+On spares-64d's views it passed at +0.010, +0.010 and +0.009 ns, and with
+``ARRIVAL_REFERENCE="1.445 0.843 0.495"`` it failed at every corner.
+
+``scripts/power_workloads.sh`` (``make power``) also runs the full load with
+its static drop at the slow and fast corners, each from a run-time copy of
+the configuration that names the corner under ``[power]``. These figures are
+estimates, since the activity comes from the typical run without cell
+delays.
 
 Clock report
 ------------
@@ -296,13 +326,15 @@ slack hidden. The power sum was seen to fail on a report without the leakage
 column, with a short line, with a power that is not a number, without one
 listed cell and on a list that names a cell twice.
 
-Saturation status (release 1.2)
--------------------------------
+Saturation status
+-----------------
 
 The SATURATION register (0x0004) is tested from the interface document and
-the specification, at the ports only. The patch files in ``eco/saturation/``
-add two bench runs, ``saturation`` and ``saturation_reset``, and extend the
-ring run. The workload run is unchanged, so its stimulus, power window and
+the specification, at the ports only. Release 1.2 added two bench runs,
+``saturation`` and ``saturation_reset``, and extended the ring run; from
+release 1.3 they are part of the source. The control unit test reads the
+register after reset, after one gain and one output event, and after two
+clears, and checks that 0x0005 is still rejected. The workload run is unchanged, so its stimulus, power window and
 figures are those of release 1.1.
 
 How the tests work

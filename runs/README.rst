@@ -61,6 +61,12 @@ network-64e         64     routed    +0.126   0        +0.073  0        0       
 saturation-64c      64     ECO       +0.122   0        +0.072  0        0       same make signoff, SIGNOFF PASS, same DEF as 64a
 release-1.1d        64     routed    +0.126   0        +0.073  0        0       release bars on network-64e, SIGNOFF PASS
 release-1.2b        64     ECO       +0.122   0        +0.072  0        0       release bars on saturation-64c, SIGNOFF PASS
+spares-64a tree     64     tree      +0.06    0        +0.02   not run  not run 1.3 source, 86 spare groups (flow parasitics)
+spares-64a GRT      64     global    not run                   637      not run stopped after 100 extra iterations; 637 in 3
+spares-64b GRT      64     global    not run                   361      not run 83 groups; scratch route, 3 iterations
+spares-64c tree     64     tree      +0.03    0        +0.03   not run  not run halo and strip blockages (flow parasitics)
+spares-64c GRT      64     global    +0.02    0        +0.07   0        not run 4 extra iterations; stopped in detailed routing
+spares-64d          64     routed    +0.201   0        +0.075  0        0       clean make signoff of d6f9b33; DRC unfinished here
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its
@@ -74,6 +80,12 @@ byte. Release 1.0's file, from release-64e and
 release-64f, is that of commit ``4ca14b4``.
 
 Records:
+
+* ``spares.rst``: release 1.3, the SATURATION register in the source and
+  the spare groups: spares-64a, whose global routing did not converge,
+  the scratch routes that traced the overflow to the strip above
+  ``u_obuf_even``, spares-64b and spares-64c with the halo and strip
+  blockages, and the clean ``make signoff`` (spares-64d).
 
 * ``saturation-eco.rst``: release 1.2, the SATURATION register as a
   functional ECO on release 1.1's final database: the development trials
@@ -120,7 +132,9 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64_saturation_a.png`` and
+Pictures: ``img/route_n64_spares_d.png`` (routed layout of spares-64d with
+the spare groups marked), ``img/route_n64_spares_d_gap.png`` (the west
+middle-row gap and its group), ``img/route_n64_saturation_a.png`` and
 ``img/route_n64_saturation_a_zoom.png`` (routed layout of saturation-64a,
 release 1.2, with every cell that the ECO added marked by a black square,
 and the area around them), ``img/route_n64_network_a.png`` (routed layout of network-64a,

@@ -79,3 +79,138 @@ Setup / hold after the tree     -0.02 / +0.04 ns +0.05 / +0.04 ns +0.03 / +0.03 
 Global route extra iterations   7                over 100         4
 Overflow after global route     0                not reached      0
 =============================== ================ ================ ================
+
+spares-64c was stopped in detailed routing to give its cores to the clean
+build below, which runs the same flow from the same commit's sources.
+
+Floorplan check and pins
+------------------------
+
+The floorplan check of spares-64c's placed database passed: 83 groups
+(4 query, 4 edge, 72 grid, 1 ring, 2 gap) with no faults, a gap group in
+both middle-row gaps, and the worst of 880,477 row sites 126.5 um from a
+group's centre, at (844.56, 326.97) um. With ``spare_query_0`` removed in
+the check's session the worst site was 180.2 um away, at (543.12, 164.43)
+um, and the check failed::
+
+    FAIL  spare reach            880477 row sites, the worst at (543.12, 164.43) is 180.2 um from a group centre, at most 150 um
+
+The floorplan stage reported ``place_pins put 0 of 466 pins elsewhere than
+constraints/stowe_scr_frame_1.2.def``. In a scratch session that moved
+``core_clk`` by 4.8 um and ``pt_in_data[0]`` by 4.2 um after the pin
+placer, the stage put both back from the frame, and with ``scan_en``
+renamed in the netlist it stopped on the port difference. The frozen check
+passed with this frame as its start on release 1.2's final database
+(saturation-64c) and on release 1.1's (network-64e), 4 of 4 items each. A
+frame without the macros was refused by the check (``start.v holds no cell
+in stowe_scr``), so the frame holds the seven SRAMs as well.
+
+Equivalence with the spares in
+------------------------------
+
+A run of ``--only equiv,rtl,structure,crossings,gatesim`` on a copy of
+spares-64a's tree database (scan stitched, spares connected) passed
+structure (6 of 6), equiv (6 of 6), crossings (7 of 7), rtl (6 of 6) and
+gatesim (24 of 24), before any layout check ran on that build.
+
+spares-64d: clean make signoff of the spare flow
+-------------------------------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone of commit ``d6f9b33`` with
+an empty build folder. It built the same placement, tree and global route as
+spares-64c (4 extra iterations, no overflow, +0.02 ns setup and +0.07 ns
+hold after repair at global route), and the final database in 1 h 37 min
+(15:05 to 16:42). Detailed routing ended with no marker and 20 antenna
+violations, which the first ECO round mended with 54 diodes in two rounds;
+that round started at +0.01 ns setup and +0.06 ns hold on the sign-off
+parasitics, and the second round found +0.201 ns setup and +0.077 ns hold
+and resized three clock tap buffers for clock-pin slew.
+
+The final database holds the 83 groups and 2,168 spare cells, with all 166
+spare flip-flops stitched: chains of 966, 966, 966, 966, 965, 965, 965 and
+64 flip-flops, and the scan shift simulation passed on all eight. The gating
+check counted 6,661 of 6,823 flip-flops behind a gate (97.6%), the 166
+spares among them, 83 of those gated. An excerpt of the spare list
+(``build/flow/spare_list.txt``, written by ``flow/spare_list.tcl``)::
+
+    # flop NAME MASTER GROUP X Y CLOCK STAGES GATE ENABLE CHAIN POSITION
+    group spare_gap_0 gap 700.32 253.26
+    group spare_ring_0 ring 814.08 449.82
+    cell spare_gap_0_buf_1 sg13g2_buf_4 spare_gap_0 694.56 253.26
+    cell spare_gap_0_delay sg13g2_dlygate4sd3_1 spare_gap_0 690.24 253.26
+    cell spare_gap_0_diode_0 sg13g2_antennanp spare_gap_0 709.92 253.26
+    flop spare_gap_0_flop_free sg13g2_sdfrbpq_1 spare_gap_0 671.04 249.48 core_clk 8 none none 2 920
+    flop spare_gap_0_flop_gated sg13g2_sdfrbpq_1 spare_gap_0 687.84 249.48 core_clk 8 u_engine.u_gate_port.u_cell_clone_2 net12176 2 923
+    cell spare_gap_0_tie_high sg13g2_tiehi spare_gap_0 725.28 253.26
+
+The routed layout with the groups marked is ``img/route_n64_spares_d.png``,
+and the west middle-row gap with its group ``img/route_n64_spares_d_gap.png``.
+
+Two own checks failed on this build:
+
+* ``check-final``: the floorplan check found ``spare_grid_2_flop_free``
+  PLACED instead of FIRM in the final database. It stood where placement
+  had put it and kept its master, but its status had changed during repair
+  at global route, so a later legalization could have moved it. The flow
+  now fixes the spare cells again before every legalization and at the end
+  of the tree, global-route and ECO stages (``flow/spare_fix.tcl``, commit
+  ``9c76b7f``).
+* ``power``: full load 60.561 mW against the 60.0 mW target of the
+  release, and idle 9.195 mW, 15.2% of full load, over the limit of 15%.
+  One pair took 23.801 mW (39.3%). Against release 1.2 (saturation-64a) idle
+  rose by 1.84 mW, and the instances of the power report put it on the
+  spares' clocking:
+
+  ======================== ============= ============= ==========================
+  Instances                1.2 idle (mW) 1.3 idle (mW) Cells, 1.2 and 1.3
+  ======================== ============= ============= ==========================
+  clock leaf buffers       0.511         1.015         1,105 and 1,229
+  clock drive buffers      0.306         0.770         358 and 393
+  clock tap buffers        0.637         0.811         69 and 77
+  spare flip-flops         not present   0.495         166 in 1.3
+  gate clones              0.111         0.200         191 and 225
+  ======================== ============= ============= ==========================
+
+  The 83 leaves, 9 drives and 9 heads that reach only spare flip-flops took
+  0.747 mW at idle, 0.366 mW of it the internal power of the
+  ``sg13g2_buf_4`` leaves, each of which drives one free-running spare.
+  Those leaves are now ``sg13g2_buf_1`` and those drives ``sg13g2_buf_4``
+  (commit ``c5070a9``); from the Liberty energies that should save about
+  0.3 mW at idle and at full load, enough for the idle limit (about 14.7%)
+  but not for the 60.0 mW target. The change was checked through the tree
+  stage only (83 ``sg13g2_buf_1`` leaves, setup and hold +0.03 ns).
+
+The whole sign-off run (``--record``, ``-j 7``) started at 16:42 beside the
+own checks. By 18:00 every check but DRC had passed, among them frozen (4
+of 4), equiv and rtl (6 of 6 each), gatesim (24 of 24), mutants (27 of 30
+and 19 of 20, the same survivors as release 1.2), slack (39 of 39), clocks,
+electrical, routing, antenna, grid, power, ir and lvs. DRC, with the kit's
+extra rule sets, was still running when these records were committed, so
+the run has no verdict here and ``runs/signoff.csv`` was not renewed. The
+sign-off timing and the own checks gave:
+
+==================================== ============================ ============================
+Figure                               Release 1.2 (saturation-64a) Release 1.3 (spares-64d)
+==================================== ============================ ============================
+Setup slack at slow, func            +0.122 ns                    +0.201 ns
+Hold slack at slow, typ, fast        +0.224, +0.142, +0.072 ns    +0.228, +0.129, +0.075 ns
+``core_clk`` registers at 8 stages   6,595                        6,759 (164 spares)
+``core_clk`` mean arrival, views     1.645, 1.043, 0.695 ns       1.655, 1.053, 0.704 ns
+Power at typical, full load          58.575 mW                    60.561 mW
+Idle, one pair (shares of full)      12.6%, 37.4%                 15.2%, 39.3%
+Gating share                         98.8%                        97.6%
+Full load at slow, fast              not run                      51.139, 74.192 mW
+VDD drop at slow, fast               not run                      0.37%, 0.34%
+Scan chains                          941, 941, 953, 940 x 4, 62   966 x 4, 965 x 3, 64
+Crossbar latency                     5 cycles                     5 cycles
+Own checks                           8 of 8                       6 of 8 (check-final, power)
+==================================== ============================ ============================
+
+The corner power and drop figures are estimates (typical activity without
+cell delays, drop fed over every supply pin). The view check passed and,
+with ``ARRIVAL_REFERENCE`` 0.2 ns below release 1.2's, failed at every
+corner. The clock report was run on this build's sign-off parasitics by
+hand at 17:53, ahead of the ``make signoff`` step that runs it after the
+sign-off run: every ``core_clk`` register, the 164 spares included, is 8
+stages from the pin, and the two ring group flip-flops are 5 stages from
+``ring_clk``.
