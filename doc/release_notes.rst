@@ -68,8 +68,9 @@ end:
 * Idle power was 15.2% of full load, over the 15% limit, and full load
   60.56 mW against the release's target of 60.0 mW. The clock branches
   that reach only spare flip-flops now use smaller buffers (commit
-  ``c5070a9``), which should bring idle to about 14.7%; full load stays
-  about 0.2 mW over the target.
+  ``c5070a9``). Timed on spares-64d's database with those cells swapped,
+  idle is 14.7% of full load and full load 60.20 mW, still 0.2 mW over the
+  target (estimates, ``runs/spares.rst``).
 
 On spares-64d every sign-off check but DRC passed, frozen included, with
 setup +0.201 ns at slow and hold +0.228, +0.129 and +0.075 ns at slow,

@@ -175,10 +175,17 @@ Two own checks failed on this build:
   0.747 mW at idle, 0.366 mW of it the internal power of the
   ``sg13g2_buf_4`` leaves, each of which drives one free-running spare.
   Those leaves are now ``sg13g2_buf_1`` and those drives ``sg13g2_buf_4``
-  (commit ``c5070a9``); from the Liberty energies that should save about
-  0.3 mW at idle and at full load, enough for the idle limit (about 14.7%)
-  but not for the 60.0 mW target. The change was checked through the tree
-  stage only (83 ``sg13g2_buf_1`` leaves, setup and hold +0.03 ns).
+  (commit ``c5070a9``). The change was checked through the tree stage
+  (83 ``sg13g2_buf_1`` leaves and 9 ``sg13g2_buf_4`` drives, setup and
+  hold +0.03 ns as before). To estimate its effect, the masters of those
+  92 cells were swapped in a scratch copy of spares-64d's final database,
+  and both databases were timed in OpenSTA with the sign-off run's typical
+  SPEF, port constraints and activity of the idle and full-load runs. The
+  unchanged database gave the sign-off figures exactly (9.1953 and
+  60.5607 mW), and the swapped one 8.8416 and 60.1978 mW: idle 14.7% of
+  full load, within the limit, and full load still 0.20 mW over the
+  target. These are estimates on unchanged wires; a build of the changed
+  flow has not run.
 
 The whole sign-off run (``--record``, ``-j 7``) started at 16:42 beside the
 own checks. By 18:00 every check but DRC had passed, among them frozen (4

@@ -41,10 +41,10 @@ Each release rebuilds from its commit with `make signoff THREADS=8` in a clean c
 
 Release 1.2 (commit `6bc778c`) is the signed-off release, and nothing of it is open.
 
-Release 1.3 is open. Closed so far: the SATURATION change is in the source and the locked testbench passes on it (LOCK PASS); the spare groups are placed, tied, fixed, clocked and stitched, and the floorplan check passes their content and reach (spares-64c); the pins and outline match release 1.2 (`[frozen]`); the core_clk arrival is within 0.010 ns of release 1.2. Open:
+Release 1.3 is open. Closed: the SATURATION change is in the source and passes the locked testbench; the spare groups pass the floorplan check; pins and outline match release 1.2; arrival is within 0.010 ns of it. Open:
 
-* Idle power was 15.2% of full load on spares-64d, over the 15% limit. The clock branches that reach only spare flip-flops now use smaller buffers (commit `c5070a9`, about 0.3 mW estimated), which no complete build has yet measured.
-* Full load was 60.56 mW against the release's 60.0 mW target, about 0.2 mW over after that change by estimate. It is one attempt so far.
+* Idle power was 15.2% of full load on spares-64d, over the 15% limit. The clock branches that reach only spare flip-flops now use smaller buffers (commit `c5070a9`); timed on spares-64d's database with those cells swapped, idle is 14.7% (estimate), not yet built.
+* Full load was 60.56 mW against the release's 60.0 mW target, and 60.20 mW in that estimate. It is one attempt so far.
 * A spare flip-flop was left PLACED by repair at global route; the flow now fixes spares before every legalization (commit `9c76b7f`), also not yet built.
 * The clean `make signoff` of release 1.3 and its `--release` run have not run on the changed flow.
 
