@@ -72,9 +72,9 @@ end:
   idle is 14.7% of full load and full load 60.20 mW, still 0.2 mW over the
   target (estimates, ``runs/spares.rst``).
 
-On spares-64d every sign-off check but DRC passed, frozen included, with
-setup +0.201 ns at slow and hold +0.228, +0.129 and +0.075 ns at slow,
-typical and fast; DRC was still running when this was written. The
+The whole sign-off run of spares-64d ended in SIGNOFF PASS with 30
+checks, frozen and DRC included, with setup +0.201 ns at slow and hold
++0.228, +0.129 and +0.075 ns at slow, typical and fast. The
 SATURATION change passed the locked testbench on the source (run
 function-13a) and on the netlist, with mutants 27 of 30 and 19 of 20 as in
 release 1.2.

@@ -66,7 +66,7 @@ spares-64a GRT      64     global    not run                   637      not run 
 spares-64b GRT      64     global    not run                   361      not run 83 groups; scratch route, 3 iterations
 spares-64c tree     64     tree      +0.03    0        +0.03   not run  not run halo and strip blockages (flow parasitics)
 spares-64c GRT      64     global    +0.02    0        +0.07   0        not run 4 extra iterations; stopped in detailed routing
-spares-64d          64     routed    +0.201   0        +0.075  0        0       clean make signoff of d6f9b33; DRC unfinished here
+spares-64d          64     routed    +0.201   0        +0.075  0        0       clean make signoff of d6f9b33, SIGNOFF PASS; 2 own checks fail
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its

@@ -187,14 +187,15 @@ Two own checks failed on this build:
   target. These are estimates on unchanged wires; a build of the changed
   flow has not run.
 
-The whole sign-off run (``--record``, ``-j 7``) started at 16:42 beside the
-own checks. By 18:00 every check but DRC had passed, among them frozen (4
-of 4), equiv and rtl (6 of 6 each), gatesim (24 of 24), mutants (27 of 30
-and 19 of 20, the same survivors as release 1.2), slack (39 of 39), clocks,
-electrical, routing, antenna, grid, power, ir and lvs. DRC, with the kit's
-extra rule sets, was still running when these records were committed, so
-the run has no verdict here and ``runs/signoff.csv`` was not renewed. The
-sign-off timing and the own checks gave:
+The whole sign-off run (``--record``, ``-j 7``) ran from 16:42 to 18:23
+beside the own checks and ended in SIGNOFF PASS with 30 checks, among them
+frozen (4 of 4), equiv and rtl (6 of 6 each), gatesim (24 of 24), mutants
+(27 of 30 and 19 of 20, the same survivors as release 1.2), slack (39 of
+39), clocks, electrical, routing, antenna, grid, power, ir, lvs and DRC
+with the kit's extra rule sets (6,058 s, no item). Its ``--record`` rewrote
+``runs/signoff.csv`` in the clone; that file is not committed, since two
+own checks failed and the flow has changed since, so the committed file
+stays release 1.2's. The sign-off timing and the own checks gave:
 
 ==================================== ============================ ============================
 Figure                               Release 1.2 (saturation-64a) Release 1.3 (spares-64d)

@@ -24,7 +24,7 @@ Release 1.3 is not yet signed off. Its first complete build, spares-64d (a clean
 | North band density at placement | at most 60% | at most 60% | 53.0% |
 | Crossbar latency, transmit rate | 5, 12 | 5, 12 | 5, 12 |
 | Scan chains | 8, chain 2 at 953 | 8, spares stitched, shift simulation passes | 966, 966, 966, 966, 965, 965, 965, 64; passes |
-| Sign-off | SIGNOFF PASS | one clean `make signoff`, every own check; `--release` | whole run (`--record`): every check passed but DRC, which was still running when this commit landed; own checks 6 of 8, **check-final and power failed**; `--release` not run |
+| Sign-off | SIGNOFF PASS | one clean `make signoff`, every own check; `--release` | whole run (`--record`): SIGNOFF PASS, 30 checks, DRC clean; own checks 6 of 8, **check-final and power failed**; `--release` not run |
 
 ## Releases
 
