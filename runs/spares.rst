@@ -211,7 +211,8 @@ Full load at slow, fast              not run                      51.139, 74.192
 VDD drop at slow, fast               not run                      0.37%, 0.34%
 Scan chains                          941, 941, 953, 940 x 4, 62   966 x 4, 965 x 3, 64
 Crossbar latency                     5 cycles                     5 cycles
-Own checks                           8 of 8                       6 of 8 (check-final, power)
+Own checks                           8 of 8                       6 of 8 (check-final, power
+                                                                  failed)
 ==================================== ============================ ============================
 
 The corner power and drop figures are estimates (typical activity without
@@ -219,6 +220,7 @@ cell delays, drop fed over every supply pin). The view check passed and,
 with ``ARRIVAL_REFERENCE`` 0.2 ns below release 1.2's, failed at every
 corner. The clock report was run on this build's sign-off parasitics by
 hand at 17:53, ahead of the ``make signoff`` step that runs it after the
-sign-off run: every ``core_clk`` register, the 164 spares included, is 8
-stages from the pin, and the two ring group flip-flops are 5 stages from
-``ring_clk``.
+sign-off run, and that step passed too: every ``core_clk`` register, the
+164 spares included, is 8 stages from the pin, and the two ring group
+flip-flops are 5 stages from ``ring_clk``. ``make signoff`` took 3 h 16 min
+in all and exited with status 2, for the two failed own checks.
