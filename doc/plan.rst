@@ -606,10 +606,19 @@ Spare flip-flops
    runs whenever the clock runs. ``flop_gated`` hangs on the gated clock of
    the nearest register in its band that is behind a clock gate, and stops
    with that gate's enable. Every ``core_clk`` spare is reached over the
-   network's 8 stages. A branch that reaches only spare flip-flops has a
-   ``sg13g2_buf_1`` leaf and a ``sg13g2_buf_4`` drive, because each free
-   spare stands alone on its leaf and the network's own cells there put
-   idle power over its limit (run spares-64d). RESET_B comes from the reset tree net of the nearest
+   network's 8 stages. The network plans each gate's branches from its
+   registers alone and then joins each gated spare to a leaf with fewer
+   than 8 registers (the kit's fanout limit): the nearest of its own gate
+   within 80 um, else the nearest of any gate within 80 um, else the
+   nearest of any gate. A spare thus adds no gate clone, drive or leaf, and
+   the gate that it ends on, which the spare list names, may differ from
+   the one that placement gave it. The free
+   spares form a group of their own under buffers in a gate's place, whose
+   branches have ``sg13g2_buf_1`` leaves and ``sg13g2_buf_4`` drives: each
+   free spare stands alone on its leaf, and in run spares-64d, where the
+   spares shared branches with the registers and had the network's own
+   cells, the branches that they reached took 1.4 mW at full load and put
+   idle power over its limit. RESET_B comes from the reset tree net of the nearest
    register on the domain's reset tree (``core_rst_int_n`` or
    ``ring_rst_int_n``), so a spare is reset with its band. A spare
    flip-flop captures 0 in functional mode and drives only the scan input

@@ -75,6 +75,72 @@ proc network_branches {points} {
   return $result
 }
 
+# Split a group's points into branches of leaves
+proc network_clusters {points span} {
+  set clusters {}
+  foreach cluster [network_split $points $::network_clone_size $span] {
+    lappend clusters {*}[network_branches $cluster]
+  }
+  return $clusters
+}
+
+# List the planned leaves of the gate groups as {group branch leaf x y size}
+# with the place in database units
+proc network_leaves {plans groups} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaves {}
+  foreach plan $plans group $groups group_index [network_range [llength $groups]] {
+    if {[lindex $group 1] eq ""} {
+      continue
+    }
+    foreach branch [lindex $plan 1] branch_index [network_range [llength [lindex $plan 1]]] {
+      foreach leaf $branch leaf_index [network_range [llength $branch]] {
+        lassign [network_centre $leaf] x y
+        lappend leaves [list $group_index $branch_index $leaf_index \
+          [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [llength $leaf]]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc network_range {count} {
+  set result {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend result $i
+  }
+  return $result
+}
+
+# Index of the nearest planned leaf within a reach (microns) of a pin that
+# has fewer registers than the leaf size, of one group or of any (-1), or -1
+proc network_nearest {leaves iterm group reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set nearest -1
+  foreach leaf $leaves index [network_range [llength $leaves]] {
+    lassign $leaf group_index branch_index leaf_index leaf_x leaf_y size
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {($group < 0 || $group == $group_index) && $size < $::network_leaf_size
+        && $distance <= $reach * $dbu && ($nearest < 0 || $distance < $nearest_distance)} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
+# List a dictionary of lists as key and item pairs
+proc network_pairs {lists} {
+  set pairs {}
+  dict for {key items} $lists {
+    foreach item $items {
+      lappend pairs $key $item
+    }
+  }
+  return $pairs
+}
+
 # Tell whether every name is a spare cell's
 proc network_spares_only {names} {
   foreach name $names {
@@ -136,7 +202,114 @@ foreach group $groups {
     }
   }
 }
+
+# Keep the spare flip-flops out of the registers' branches
+# In run spares-64d the spare flip-flops were split into branches together
+# with the registers: the branches that they reached took 1.4 mW of the
+# 60.56 mW full load, and gate clones rose from 191 to 225. The gates'
+# branches are now planned from their registers alone, and a gated spare
+# flip-flop joins a planned leaf that has room (below), so that it adds no
+# clone, drive or leaf. The free spare flip-flops form a group of their own
+# under buffers in a gate's place, so that their branches are built of the
+# spare cells alone and the free registers' branches stay as the registers
+# make them.
+set gated_spares {}
+set free_spares {}
+set register_groups {}
+foreach group $groups {
+  lassign $group trunk gate sinks
+  set registers {}
+  foreach iterm $sinks {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      lappend registers $iterm
+    } elseif {$gate eq ""} {
+      dict lappend free_spares $trunk $iterm
+    } else {
+      dict lappend gated_spares $gate $iterm
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "clock_network: [expr {$gate eq "" ? "the free group of $trunk" : [$gate getName]}] drives spare flip-flops alone"
+  }
+  lappend register_groups [list $trunk $gate $registers clock_free_$trunk]
+}
+dict for {trunk sinks} $free_spares {
+  lappend register_groups [list $trunk "" $sinks clock_free_spare_$trunk]
+}
+set groups $register_groups
 puts "clock_network: [llength $groups] groups, [dict size $free] free groups of [llength [dict get $free rest]] and [llength [dict get $free engine]] registers"
+
+# Plan each group's branches from its registers
+set plans {}
+foreach group $groups {
+  lassign $group trunk gate sinks
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set span [expr {$gate eq "" ? $network_free_span : $network_clone_span}]
+  lappend plans [list $points [network_clusters $points $span] $span]
+}
+
+# Find each gated spare flip-flop a planned leaf
+# A gated spare joins a planned leaf that has fewer registers than the leaf
+# size, which is the kit's fanout limit: the nearest such leaf of its own
+# gate within the leaf span, else the nearest of any gate within the leaf
+# span, else the nearest of any gate. Every leaf is at the network's stage
+# count, and the spare list names the gate that each spare ends on. A leaf of
+# a pass-through stage's gate, for one, holds 8 of its 128 registers, and
+# where the spares were split with their own gates' registers when no leaf
+# within the leaf span had room, 14 of them raised the gate clones by 10 (a
+# trial build of the tree stage). A spare left with no such leaf at all is
+# split with its own gate's registers, and the search is made again, since
+# that gate's leaves change.
+set group_of {}
+foreach group $groups group_index [network_range [llength $groups]] {
+  if {[lindex $group 1] ne ""} {
+    dict set group_of [lindex $group 1] $group_index
+  }
+}
+set split_spares 0
+set joining [network_pairs $gated_spares]
+while 1 {
+  set leaves [network_leaves $plans $groups]
+  set joins {}
+  set foreign_spares 0
+  set unplaced {}
+  foreach {gate iterm} $joining {
+    set index [network_nearest $leaves $iterm [dict get $group_of $gate] $network_leaf_span]
+    if {$index < 0} {
+      set index [network_nearest $leaves $iterm -1 $network_leaf_span]
+    }
+    if {$index < 0} {
+      set index [network_nearest $leaves $iterm -1 1e9]
+    }
+    if {$index >= 0 && [lindex $leaves $index 0] != [dict get $group_of $gate]} {
+      incr foreign_spares
+    }
+    if {$index < 0} {
+      lappend unplaced $gate $iterm
+      continue
+    }
+    lset leaves $index 5 [expr {[lindex $leaves $index 5] + 1}]
+    lappend joins [list $iterm [join [lrange [lindex $leaves $index] 0 2] ,]]
+  }
+  if {[llength $unplaced] == 0} {
+    break
+  }
+  foreach {gate iterm} $unplaced {
+    set group_index [dict get $group_of $gate]
+    lassign [lindex $plans $group_index] points clusters span
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+    lset plans $group_index [list $points [network_clusters $points $span] $span]
+    lset groups $group_index 2 [concat [lindex $groups $group_index 2] [list $iterm]]
+    incr split_spares
+    set position [lsearch -exact $joining $iterm]
+    set joining [lreplace $joining [expr {$position - 1}] $position]
+  }
+}
 
 # Take every sink off the old nets
 set sink_count 0
@@ -145,6 +318,13 @@ foreach group $groups {
   foreach iterm $sinks {
     $iterm disconnect
     incr sink_count
+  }
+}
+dict for {gate iterms} $gated_spares {
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
   }
 }
 
@@ -156,18 +336,10 @@ set leaf_count 0
 set drive_count 0
 set clone_count 0
 set free_count 0
-foreach group $groups {
-  lassign $group trunk gate sinks
-  set points {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y $iterm]
-  }
-  set clusters {}
-  set span [expr {$gate eq "" ? $network_free_span : $network_clone_span}]
-  foreach cluster [network_split $points $network_clone_size $span] {
-    lappend clusters {*}[network_branches $cluster]
-  }
+set leaf_nets {}
+foreach group $groups plan $plans group_index [network_range [llength $groups]] {
+  lassign $group trunk gate sinks prefix
+  lassign $plan points clusters
   set index 0
   foreach leaves $clusters {
     set leaf_points {}
@@ -177,8 +349,8 @@ foreach group $groups {
     }
     lassign [network_centre $leaf_points] head_x head_y
     if {$gate eq ""} {
-      set head [odb::dbInst_create $block [[ord::get_db] findMaster $network_free_cell] clock_free_${trunk}_$index]
-      set head_net [odb::dbNet_create $block clock_free_${trunk}_${index}_clk]
+      set head [odb::dbInst_create $block [[ord::get_db] findMaster $network_free_cell] ${prefix}_$index]
+      set head_net [odb::dbNet_create $block ${prefix}_${index}_clk]
       $head_net setSigType CLOCK
       [$head findITerm X] connect $head_net
       set input [$head findITerm A]
@@ -215,20 +387,40 @@ foreach group $groups {
     set drive_cell [expr {[network_spares_only $cluster_cells] ? $network_spare_drive_cell : $network_drive_cell}]
     set drive_net [network_cell $drive_cell clock_drive_$drive_count $head_net $head_x [expr {$head_y + $row_height}]]
     incr drive_count
-    foreach leaf_point $leaf_points {
+    foreach leaf_point $leaf_points leaf_index [network_range [llength $leaf_points]] {
       lassign $leaf_point x y leaf
       set leaf_cells [lmap point $leaf {[[lindex $point 2] getInst] getName}]
       set leaf_cell [expr {[network_spares_only $leaf_cells] ? $network_spare_leaf_cell : $network_leaf_cell}]
       set leaf_net [network_cell $leaf_cell clock_leaf_$leaf_count $drive_net \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       network_move [lmap point $leaf {lindex $point 2}] $leaf_net
+      dict set leaf_nets $group_index,$index,$leaf_index $leaf_net
       incr leaf_count
     }
     dict lappend heads $trunk [list [expr {round($head_x * $dbu)}] [expr {round($head_y * $dbu)}] $input]
     incr index
   }
 }
-puts "clock_network: $sink_count registers on $leaf_count leaf buffers, $clone_count gate clones, $free_count buffers in place of a gate"
+
+# Join the gated spare flip-flops to the leaves found for them
+set farthest_join 0.0
+foreach join $joins {
+  lassign $join iterm key
+  set leaf_net [dict get $leaf_nets $key]
+  $iterm connect $leaf_net
+  if {[llength [$leaf_net getITerms]] > $network_leaf_size + 1} {
+    error "clock_network: [$leaf_net getName] drives more than $network_leaf_size registers"
+  }
+  lassign [$iterm getAvgXY] found x y
+  foreach leaf_iterm [$leaf_net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      lassign [$leaf_iterm getAvgXY] found leaf_x leaf_y
+    }
+  }
+  set farthest_join [expr {max($farthest_join, (abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu))}]
+  incr sink_count
+}
+puts "clock_network: $sink_count registers on $leaf_count leaf buffers, $clone_count gate clones, $free_count buffers in place of a gate, [llength $joins] gated spare flip-flops joined to leaves ($foreign_spares of another gate, farthest [format %.0f $farthest_join] um away), $split_spares split with their gates' registers"
 
 # Lay out the tap points and the trunk points above them
 # The taps sit at the centres of a grid of equal tiles over the core, and each
