@@ -224,3 +224,53 @@ sign-off run, and that step passed too: every ``core_clk`` register, the
 164 spares included, is 8 stages from the pin, and the two ring group
 flip-flops are 5 stages from ``ring_clk``. ``make signoff`` took 3 h 16 min
 in all and exited with status 2, for the two failed own checks.
+
+spares-64e-tree: the spare flip-flops out of the registers' branches
+--------------------------------------------------------------------
+
+The estimate above left full load 0.20 mW over its target, and the power
+report of spares-64d showed where the rest of the rise from release 1.2
+lay: in the sign-off power reports the clock network took 12.95 mW against
+11.58 mW for saturation-64a (leaves, drives, taps and gate clones), the
+spare flip-flops 0.75 mW, and the other logic
+and registers 0.16 mW less. The gate clones rose from 191 to 225 and the
+leaves from 1,098 to 1,222, because the clock network split each gate's
+registers into branches together with the spare flip-flops on that gate,
+and the free spares, 150 um apart, into branches with the free registers.
+Of the gates that gained clones, 15 clones were on gates that hold a gated
+spare. The free spares stand 257 um (median) from the nearest leaf of a
+free register, so they keep branches of their own.
+
+``flow/clock_network.tcl`` now plans each gate's branches from its
+registers alone and joins each gated spare to a leaf that has room, and
+gives the free spares a group of their own. Each variant was run through
+the tree stage in a scratch build folder on spares-64d's synthesis and
+placement (``make cts THREADS=8``), and the clock network's power was
+estimated in OpenSTA with placement parasitics, the typical library and
+spares-64d's full-load activity, with the same script for every database:
+
+=========================================================== ====== ====== ========== ===============
+Tree stage                                                  Clones Leaves Clock (mW) Outcome
+=========================================================== ====== ====== ========== ===============
+spares-64d (spares split with the registers)                225    1,222  13.57      built
+Gated spares on the nearest leaf of their gate              211    1,199  12.94      24 leaves at 9
+Only a leaf of the own gate with fewer than 8 registers     --     --     not run    stopped
+Own gate's leaf with room, else split with the gate         218    1,216  not run    one 433 um away
+Own gate's leaf with room within 80 um, else split          222    1,222  not run    46 split
+Own gate within 80 um, any gate within 80 um, else split    221    1,220  13.37      14 split
+Own gate within 80 um, any gate within 80 um, else nearest  211    1,199  12.95      kept
+=========================================================== ====== ====== ========== ===============
+
+The third variant stopped because the 16 leaves of a pass-through stage's
+gate each hold 8 of its 128 registers. A leaf with 9 registers is over the
+kit's fanout limit of 8.
+
+In the kept variant (commit ``ca8b024``) all 81 gated ``core_clk`` spares
+joined a leaf, 17 of them a leaf of another gate, the farthest 79 um from
+its leaf within the 80 um reach and 345 um beyond it; no leaf drives more
+than 8 registers, and the tree stage ended at +0.05 ns setup and +0.03 ns
+hold on the flow's parasitics. The fanout repair found the same 28 fanout,
+4 slew and 1 capacitance violations on data nets as spares-64d's. The
+estimate's total for the database was 59.24 mW against 59.88 mW for
+spares-64d's tree database; both are estimates on placement parasitics,
+not the sign-off figure.
