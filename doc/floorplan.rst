@@ -368,8 +368,17 @@ Stage Cell                                           Placed at
 6     the group's gate or a clone of it, or an       centre of its cluster
       sg13g2_buf_1 in a gate's place
 7     gate driver, sg13g2_buf_8                      beside the gate
-8     leaf, sg13g2_buf_4, up to 8 registers          centre of its registers
+8     leaf, sg13g2_buf_2, up to 8 registers, or      centre of its registers
+      sg13g2_buf_1 for a single register
 ===== ============================================== ========================
+
+Up to release 1.3's build spares-64e the leaves were sg13g2_buf_4. There
+they took 5.63 mW of the 60.31 mW at full load, and a leaf's load (at most
+8 registers within 80 um, about 40 fF) is well within the reach of
+sg13g2_buf_2 at the clock-pin slew limit. OpenSTA on spares-64e's final
+database with its typical sign-off parasitics and full-load activity, the
+leaves swapped, gave 58.81 mW at full load and 8.78 mW at idle, with the
+worst clock-pin slew at 128 ps at typical (estimates, ``runs/spares.rst``).
 
 The engine and the rest of the block get a trunk each, so that the engine's
 distribution stops whenever ``u_gate_engine`` is closed. Each trunk is an H

@@ -420,6 +420,23 @@ foreach join $joins {
   set farthest_join [expr {max($farthest_join, (abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu))}]
   incr sink_count
 }
+# A leaf that drives a single register, spare or not, stands beside it and
+# takes the smallest buffer (flow/settings.tcl)
+set single_leaves 0
+set single_master [[ord::get_db] findMaster $network_single_leaf_cell]
+foreach leaf_net [dict values $leaf_nets] {
+  if {[llength [$leaf_net getITerms]] != 2} continue
+  foreach leaf_iterm [$leaf_net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_inst [$leaf_iterm getInst]
+    }
+  }
+  if {[[$leaf_inst getMaster] getName] eq $network_leaf_cell} {
+    $leaf_inst swapMaster $single_master
+    incr single_leaves
+  }
+}
+puts "clock_network: $single_leaves leaves of a single register on $network_single_leaf_cell"
 puts "clock_network: $sink_count registers on $leaf_count leaf buffers, $clone_count gate clones, $free_count buffers in place of a gate, [llength $joins] gated spare flip-flops joined to leaves ($foreign_spares of another gate, farthest [format %.0f $farthest_join] um away), $split_spares split with their gates' registers"
 
 # Lay out the tap points and the trunk points above them

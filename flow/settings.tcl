@@ -132,7 +132,16 @@ set network_tap_columns 8
 set network_tap_rows 4
 set network_tap_buffers 4
 set network_drive_cell sg13g2_buf_8
-set network_leaf_cell sg13g2_buf_4
+# Leaf buffers: in run spares-64e the 1,116 sg13g2_buf_4 leaves took 5.63 mW
+# of the 60.31 mW at full load, 2.60 mW of it internal. A leaf drives at
+# most 8 registers within 80 um (about 40 fF), which sg13g2_buf_2 drives
+# within the clock-pin slew limit; a leaf of a single register stands beside
+# it and takes sg13g2_buf_1. OpenSTA on spares-64e's final database, with its
+# typical sign-off parasitics and full-load activity and the leaves swapped,
+# gave 58.81 mW and a worst clock-pin slew of 128 ps at typical (estimates,
+# runs/spares.rst).
+set network_leaf_cell sg13g2_buf_2
+set network_single_leaf_cell sg13g2_buf_1
 set network_spare_drive_cell sg13g2_buf_4
 set network_spare_leaf_cell sg13g2_buf_1
 set network_fanout 8
