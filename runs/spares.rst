@@ -274,3 +274,86 @@ hold on the flow's parasitics. The fanout repair found the same 28 fanout,
 estimate's total for the database was 59.24 mW against 59.88 mW for
 spares-64d's tree database; both are estimates on placement parasitics,
 not the sign-off figure.
+
+spares-64e: clean ``make signoff`` with the branches planned from the registers
+-------------------------------------------------------------------------------
+
+Spares-64e is ``make signoff THREADS=8`` in a fresh clone of ``a83ce99``
+(the flow of ``ca8b024``) with an empty build folder, on a host where the
+stages ran faster than for spares-64d. It took 1 h 38 min and exited with
+status 0: the build 52 min (synthesis 32 s, placement 74 s, tree 91 s,
+global route 292 s, detailed route 1,001 s, the two ECO rounds 872 s and
+622 s), the sign-off run beside the own checks 45 min, the clock report
+1 min.
+
+* Tree stage: 211 gate clones and 1,199 leaves, all 81 joined gated spares
+  on a leaf (17 of another gate, the farthest 345 um away), none split, as
+  in the trial above; setup +0.05 and hold +0.03 ns on the flow's
+  parasitics.
+* Global route: the repair ended at +0.038 ns with 4 endpoints left, and
+  its legalization (largest move 108.7 um) left setup at -0.12 ns and hold
+  at -0.03 ns on the flow's parasitics; the repair's first worst endpoint
+  was the SCE pin of ``spare_grid_71_flop_gated``. Spares-64d ended this
+  stage at +0.02 and +0.07 ns.
+* ECO rounds on the sign-off extraction: setup +0.210 ns and hold +0.073
+  ns before the last round, two tap buffers raised from ``sg13g2_buf_4``
+  to ``sg13g2_buf_8`` for 14 clock pins over 140 ps at typical, and one
+  antenna round of 5 diodes.
+* Whole sign-off run (``--record``): SIGNOFF PASS, 30 checks passed, not
+  applicable rebuilt, levels, faults and record; setup +0.212 ns at slow
+  (func), hold +0.220, +0.137 and +0.066 ns at slow, typical and fast;
+  worst clock-pin slew 79 ps at typical; DRC 0 markers in 2,701 s, the kit's
+  extra rule sets included; ``frozen`` 4 of 4.
+* Own checks: all eight passed. The floorplan check of ``check-final``
+  passed with every spare cell fixed; gating 6,661 of 6,823 flip-flops
+  (97.6%), 166 spares counted; the scan shift simulation passed on chains
+  of 966, 966, 966, 966, 965, 965, 965 and 64; the view check gave a mean
+  ``core_clk`` register arrival of 1.661, 1.056 and 0.705 ns against
+  release 1.2's 1.645, 1.043 and 0.695 ns; the clock report put all 6,759
+  ``core_clk`` registers at 8 stages and the two ring spares at 5.
+* Power at typical: full load 60.312 mW, idle 8.951 mW (14.8%), one pair
+  23.572 mW (39.1%); full load at slow and fast 50.951 and 73.870 mW with
+  a static VDD drop of 0.38% (4.13 mV) and 0.35% (4.67 mV), estimates.
+
+Idle thus passes its limit, and full load is 0.25 mW below spares-64d's but
+still 0.31 mW over the release's 60.0 mW target; the tree estimate had
+promised 0.64 mW. In the sign-off power report (``instances.tsv``) the
+registers took 29.37 mW, the SRAMs 5.28 mW, the
+1,116 ``sg13g2_buf_4`` leaves 5.63 mW (2.60 mW of it internal), the 380
+``sg13g2_buf_8`` drives 2.26 mW, the taps 1.51 mW, the 364 clock gates and
+clones 1.26 mW, the trunks 1.12 mW and the spare flip-flops 0.74 mW; the
+other logic took 12.21 mW.
+
+Leaf buffers sized to their load
+--------------------------------
+
+The leaves are the largest part of the clock network, and a leaf drives at
+most 8 registers within 80 um. ``scripts/estimate_leaf_swap.tcl`` reads a
+power workload of spares-64e (its final database, typical sign-off SPEF,
+port constraints and activity) and gives the total power with the leaves
+swapped; the wires stay as extracted, so these are estimates. The as-built
+rows equal the sign-off figures. The rows for leaves of up to 3 and 5
+registers, every leaf on ``buf_2`` and the last two rows came from an
+uncommitted variant of the same script that also swaps the other cells:
+
+================================================ ========== ========== ======= ======================
+Cells swapped (spares-64e, typical)               Full (mW)  Idle (mW)  Idle    Worst slew
+================================================ ========== ========== ======= ======================
+None (as built)                                  60.312     8.952      14.8%   79 ps (sign-off)
+Leaves of up to 3 registers to ``buf_2``         60.132     not run            not run
+Leaves of up to 5 registers to ``buf_2``         59.967     not run            not run
+Every leaf to ``buf_2``                          58.858     8.809      15.0%   128 ps
+Every leaf to ``buf_2``, one register ``buf_1``  58.814     8.785      14.9%   128 ps
+The same and the spare-only drives to ``buf_2``  58.761     8.735      14.9%   535 ps at a leaf input
+The same and the rest trunk's taps to ``buf_2``  58.644     8.618      14.7%   242 ps at a gate clone
+================================================ ========== ========== ======= ======================
+
+One pair came to 23.050 mW (39.2%) with every leaf on ``buf_2`` and a
+single register's leaf on ``buf_1``. The idle share rises, because most
+leaves sit behind gates that are closed at idle, so their saving falls on
+full load alone. Smaller spare-only drives and taps would lower idle too,
+but their slews rule them out. The flow now sizes the leaves so
+(``d6a5daf``): ``sg13g2_buf_2`` for a leaf of 2 to 8 registers and
+``sg13g2_buf_1`` for a single register, which the tree stage on the same
+placement gave to 103 leaves, with setup +0.11 and hold +0.04 ns on the
+flow's parasitics (scratch build, not recorded further).
