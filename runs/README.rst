@@ -67,6 +67,10 @@ spares-64b GRT      64     global    not run                   361      not run 
 spares-64c tree     64     tree      +0.03    0        +0.03   not run  not run halo and strip blockages (flow parasitics)
 spares-64c GRT      64     global    +0.02    0        +0.07   0        not run 4 extra iterations; stopped in detailed routing
 spares-64d          64     routed    +0.201   0        +0.075  0        0       clean make signoff of d6f9b33, SIGNOFF PASS; 2 own checks fail
+spares-64e tree     64     tree      +0.05    0        +0.03   not run  not run branches planned from the registers (flow parasitics)
+spares-64e GRT      64     global    -0.12    -0.73    -0.03   0        not run after the repair's legalization (flow parasitics)
+spares-64e          64     routed    +0.212   0        +0.066  0        0       clean make signoff of a83ce99, SIGNOFF PASS; 60.31 mW
+release-1.3a        64     routed    +0.212   0        +0.066  0        0       release bars on spares-64e, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its

@@ -357,3 +357,14 @@ but their slews rule them out. The flow now sizes the leaves so
 ``sg13g2_buf_1`` for a single register, which the tree stage on the same
 placement gave to 103 leaves, with setup +0.11 and hold +0.04 ns on the
 flow's parasitics (scratch build, not recorded further).
+
+Release bars on spares-64e (release-1.3a)
+-----------------------------------------
+
+Release-1.3a is ``signoff run signoff/stowe_scr.toml -j 7 --release --out
+build/signoff/release-1.3a`` in spares-64e's checkout, with the
+``runs/signoff.csv`` that its whole run had just written: SIGNOFF PASS, 31
+checks passed, nothing open, ``record`` 18 of 18 items, in 13 minutes. As
+in earlier release runs, the command left the kit's extra DRC rule sets out
+of this release run of over 10,000 cells; they passed in spares-64e's whole
+run.
