@@ -38,29 +38,28 @@ the sign-off command's frozen check against
 ``constraints/stowe_scr_frame_1.2.def``, and the register map is unchanged.
 Use the release 1.3 views (``make views``) with a release 1.3 block.
 
-The figures below come from build spares-64d (``runs/spares.rst``), the
-first complete build of release 1.3, whose views passed ``make
-check-views``. The release build will differ in the clock branches that
-reach only spare flip-flops, so its figures can move slightly.
+The figures below come from build spares-64f (``runs/spares.rst``), the
+release build of release 1.3, whose views passed ``make check-views``.
 
 ============================================= ============================ ============================
-Figure                                        Release 1.2 (saturation-64a) Release 1.3 (spares-64d)
+Figure                                        Release 1.2 (saturation-64a) Release 1.3 (spares-64f)
 ============================================= ============================ ============================
-``core_clk`` mean register arrival, slow,     1.645, 1.043, 0.695 ns       1.655, 1.053, 0.704 ns
+``core_clk`` mean register arrival, slow,     1.645, 1.043, 0.695 ns       1.659, 1.054, 0.703 ns
 typical, fast (views)
-``ring_clk`` mean register arrival            0.673, 0.439, 0.306 ns       0.676, 0.442, 0.308 ns
+``ring_clk`` mean register arrival            0.673, 0.439, 0.306 ns       0.691, 0.454, 0.317 ns
 ``core_clk`` registers                        6,595                        6,759, 164 of them spares
 ``ring_clk`` registers                        62                           64, 2 of them spares
-Power at typical: full, idle, one pair        58.575, 7.358, 21.928 mW     60.561, 9.195, 23.801 mW
+Power at typical: full, idle, one pair        58.575, 7.358, 21.928 mW     58.822, 8.796, 23.058 mW
 (estimates)
-Full load at slow and fast (estimates)        not run                      51.139 and 74.192 mW
-Static VDD drop at slow and fast (estimates)  not run                      0.37% (4.05 mV) and 0.34%
-                                                                           (4.54 mV)
+Full load at slow and fast (estimates)        not run                      49.761 and 72.155 mW
+Static VDD drop at slow and fast (estimates)  not run                      0.42% (4.53 mV) and 0.39%
+                                                                           (5.12 mV)
 Scan chain lengths                            941, 941, 953, 940, 940,     966, 966, 966, 966, 965,
                                               940, 940, 62                 965, 965, 64
 ============================================= ============================ ============================
 
-A chip balanced to release 1.2 stays balanced within 0.010 ns. Test
+A chip balanced to release 1.2 stays balanced within 0.014 ns on
+``core_clk`` and 0.018 ns on ``ring_clk``. Test
 patterns must be made again for the new chain lengths. The corner power
 figures use the typical run's activity and each corner's cell and wire
 views, and the drop is fed over every supply pin of the block, so budget

@@ -8,10 +8,12 @@ Release 1.3 is the block's next base-layer revision. The SATURATION register
 of release 1.2 is now in the RTL, and spare cells are placed across the
 block so that a later change can be made in Metal1 to Metal5 and their vias
 alone. The block is built again from RTL at the same outline, pins and
-targets, with ``make signoff`` building ``stowe_scr`` alone. The run records
-are in ``runs/spares.rst``, and the routed layout of build spares-64d with
-the spare groups marked in ``runs/img/route_n64_spares_d.png``. The figures
-below are spares-64d's.
+targets, with ``make signoff`` building ``stowe_scr`` alone. The release is
+build spares-64f, a clean ``make signoff THREADS=8`` of commit ``d6a5daf``;
+the commits after it change only the README, ``doc/``, ``runs/`` and the
+renewed ``runs/signoff.csv``. The run records are in ``runs/spares.rst``,
+and the routed layout with the spare groups marked in
+``runs/img/route_n64_spares_f.png``.
 
 Content
 ~~~~~~~
@@ -28,7 +30,12 @@ Spare groups                   83 groups of 26 cells (31 in a middle-row gap), 2
                                ``flow/spares.tcl``; list in ``stowe_scr_spares.txt``
 Spare flip-flops               166, one free-running and one gated in each group, at 8
                                stages on ``core_clk`` (5 on ``ring_clk`` for the ring group),
-                               stitched by place into the chains
+                               stitched by place into the chains; a gated spare joins a
+                               leaf of the registers, and the free spares have branches of
+                               their own with ``sg13g2_buf_1`` leaves
+Clock leaves                   ``sg13g2_buf_2`` for a leaf of 2 to 8 registers and
+                               ``sg13g2_buf_1`` for a single register, in place of
+                               ``sg13g2_buf_4`` (``flow/settings.tcl``)
 Placement                      blockages over the macro halos and the output buffer strips
                                during global placement (``flow/place_bands.tcl``)
 Pins                           placed by the pin placer and checked against the frame of
@@ -53,32 +60,45 @@ Release 1.2     941  941  953  940  940  940  940  62
 Release 1.3     966  966  966  966  965  965  965  64
 =============== ==== ==== ==== ==== ==== ==== ==== ================
 
-State
-~~~~~
+What was run
+~~~~~~~~~~~~
 
-Release 1.3 is not yet signed off. Its first complete build, spares-64d,
-came from ``make signoff`` in a clean clone of commit ``d6f9b33``
-(``runs/spares.rst``). Two own checks failed on it, and the flow has been
-changed for both since, but no build of the changed flow has run to the
-end:
+* ``make signoff THREADS=8`` in a fresh clone of ``d6a5daf`` with an empty
+  build folder (spares-64f): the build, the whole sign-off run with
+  ``--record`` (SIGNOFF PASS, 30 checks, DRC with the kit's extra rule
+  sets) and all eight own checks, which passed, in 1 h 39 min.
+* The release bars on that build (release-1.3b, ``signoff run
+  signoff/stowe_scr.toml -j 7 --release``) with the ``runs/signoff.csv``
+  that its whole run wrote: SIGNOFF PASS, 31 checks, nothing open,
+  ``record`` 18 of 18 items, in 14 minutes.
+* The builds before it: spares-64d (``d6f9b33``; idle 15.2% and a spare
+  flip-flop left unfixed), spares-64e (``a83ce99``; every check passed,
+  full load 60.31 mW) and the release bars on spares-64e (release-1.3a,
+  SIGNOFF PASS).
 
-* A spare flip-flop was left PLACED instead of fixed by repair at global
-  route (the floorplan check of ``check-final``). The flow fixes the spare
-  cells again before every legalization (commit ``9c76b7f``).
-* Idle power was 15.2% of full load, over the 15% limit, and full load
-  60.56 mW against the release's target of 60.0 mW. The clock branches
-  that reach only spare flip-flops now use smaller buffers (commit
-  ``c5070a9``). Timed on spares-64d's database with those cells swapped,
-  idle is 14.7% of full load and full load 60.20 mW, still 0.2 mW over the
-  target (estimates, ``runs/spares.rst``).
+Figures of spares-64f: setup +0.358 ns at slow; hold +0.205, +0.125 and +0.067 ns at slow,
+typical and fast; mean ``core_clk`` register arrival 1.659, 1.054 and
+0.703 ns in the views, within 0.014 ns of release 1.2; full load 58.822 mW,
+idle 8.796 mW (14.95% of full load), one pair 23.058 mW (39.2%), gating
+97.6% with the spares counted (estimates at typical from the bench's
+activity). Full load at slow and fast is 49.761 and 72.155 mW, with a static
+VDD drop of 0.42% (4.53 mV) and 0.39% (5.12 mV) (estimates).
 
-The whole sign-off run of spares-64d ended in SIGNOFF PASS with 30
-checks, frozen and DRC included, with setup +0.201 ns at slow and hold
-+0.228, +0.129 and +0.075 ns at slow, typical and fast. The
-SATURATION change passed the locked testbench on the source (run
-function-13a) and on the netlist, with mutants 27 of 30 and 19 of 20 as in
-release 1.2.
+What was not run
+~~~~~~~~~~~~~~~~
 
+* The chip-level checks and scan test patterns listed under release 1.0
+  below; a spare cell has not been used in a change yet, so no metal-only
+  change has been routed or signed off on this base.
+* The SPICE or glitch-aware power: the power figures rest on zero-delay
+  activity, and the slow and fast figures reuse the typical activity.
+* No review row was written for the leaf sizing (``d6a5daf``), which came
+  after the review of the spare plan (rows E1 to E7); its effect on slew,
+  arrival and power is in ``runs/spares.rst``.
+
+Idle power stands at 14.95% of full load, 0.05 points under its limit. A
+later change that adds free-running logic, or removes gated load, can take
+it over.
 
 How to reproduce
 ~~~~~~~~~~~~~~~~

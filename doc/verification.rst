@@ -249,7 +249,8 @@ The view check compares the ``core_clk`` mean register arrival at each
 corner with release 1.2's (1.645, 1.043 and 0.695 ns, run saturation-64c)
 and fails beyond 0.1 ns. ``ARRIVAL_REFERENCE`` replaces the three figures.
 On spares-64d's views it passed at +0.010, +0.010 and +0.009 ns, and with
-``ARRIVAL_REFERENCE="1.445 0.843 0.495"`` it failed at every corner.
+``ARRIVAL_REFERENCE="1.445 0.843 0.495"`` it failed at every corner. On the
+release build spares-64f it passed at +0.014, +0.011 and +0.008 ns.
 
 ``scripts/power_workloads.sh`` (``make power``) also runs the full load with
 its static drop at the slow and fast corners, each from a run-time copy of

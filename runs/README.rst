@@ -71,16 +71,21 @@ spares-64e tree     64     tree      +0.05    0        +0.03   not run  not run 
 spares-64e GRT      64     global    -0.12    -0.73    -0.03   0        not run after the repair's legalization (flow parasitics)
 spares-64e          64     routed    +0.212   0        +0.066  0        0       clean make signoff of a83ce99, SIGNOFF PASS; 60.31 mW
 release-1.3a        64     routed    +0.212   0        +0.066  0        0       release bars on spares-64e, SIGNOFF PASS
+spares-64f tree     64     tree      +0.11    0        +0.04   not run  not run leaves sized to their load (flow parasitics)
+spares-64f GRT      64     global    +0.01    0        -0.03   0        not run after the repair's legalization (flow parasitics)
+spares-64f          64     routed    +0.358   0        +0.067  0        0       clean make signoff of d6a5daf, SIGNOFF PASS; release 1.3
+release-1.3b        64     routed    +0.358   0        +0.067  0        0       release bars on spares-64f, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its
-``stowe_scr_saturation`` rows hold the figures of the whole sign-off run of
-the release 1.2 ECO on saturation-64a. Its ``stowe_scr`` rows hold the
-figures of the whole sign-off run of network-64c, the clean build
-of release 1.1, which ended in SIGNOFF PASS; network-64a and network-64d wrote the
-same file byte for byte. The clean ``make signoff`` of release 1.2
-(network-64e and saturation-64c) wrote both names' rows again byte for
-byte. Release 1.0's file, from release-64e and
+``stowe_scr`` rows hold the figures of the whole sign-off run of
+spares-64f, the release build of release 1.3, which ended in SIGNOFF PASS.
+Its ``stowe_scr_saturation`` rows hold the figures of the whole sign-off
+run of the release 1.2 ECO on saturation-64a; release 1.3 has no
+configuration of that name, so no run reads them. Up to release 1.2 the
+``stowe_scr`` rows were those of network-64c, the clean build of release
+1.1, which network-64a, network-64d and the clean ``make signoff`` of
+release 1.2 (network-64e and saturation-64c) wrote byte for byte. Release 1.0's file, from release-64e and
 release-64f, is that of commit ``4ca14b4``.
 
 Records:
@@ -89,7 +94,9 @@ Records:
   the spare groups: spares-64a, whose global routing did not converge,
   the scratch routes that traced the overflow to the strip above
   ``u_obuf_even``, spares-64b and spares-64c with the halo and strip
-  blockages, and the clean ``make signoff`` (spares-64d).
+  blockages, the clean ``make signoff`` runs spares-64d, spares-64e and
+  spares-64f (the release build), the clock branch and leaf estimates
+  between them, and the release bars release-1.3a and release-1.3b.
 
 * ``saturation-eco.rst``: release 1.2, the SATURATION register as a
   functional ECO on release 1.1's final database: the development trials
@@ -136,7 +143,9 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64_spares_d.png`` (routed layout of spares-64d with
+Pictures: ``img/route_n64_spares_f.png`` (routed layout of spares-64f,
+release 1.3, with the spare groups marked), ``img/route_n64_spares_f_gap.png``
+(its west middle-row gap and group), ``img/route_n64_spares_d.png`` (routed layout of spares-64d with
 the spare groups marked), ``img/route_n64_spares_d_gap.png`` (the west
 middle-row gap and its group), ``img/route_n64_saturation_a.png`` and
 ``img/route_n64_saturation_a_zoom.png`` (routed layout of saturation-64a,

@@ -2,19 +2,19 @@ name,figure,value
 stowe_scr,bench_tx_cycles_per_sample,12
 stowe_scr,bench_window_end_ns,354502
 stowe_scr,bench_window_start_ns,319942
-stowe_scr,cell_area_um2,859576
+stowe_scr,cell_area_um2,885839
 stowe_scr,core_area_um2,2.21176e+06
 stowe_scr,die_area_um2,2.29778e+06
-stowe_scr,excepted_endpoints,3794
+stowe_scr,excepted_endpoints,4254
 stowe_scr,exceptions,16
-stowe_scr,hold_slack_ns,0.073367
+stowe_scr,hold_slack_ns,0.06685
 stowe_scr,max_delays_ns,17.5
 stowe_scr,period_ns,7.5
-stowe_scr,power_mw,58.4541
-stowe_scr,setup_slack_ns,0.125914
-stowe_scr,synth_cells,53041
-stowe_scr,timed_endpoints,31036
-stowe_scr,wire_length_um,2.59139e+06
+stowe_scr,power_mw,58.8217
+stowe_scr,setup_slack_ns,0.358498
+stowe_scr,synth_cells,53200
+stowe_scr,timed_endpoints,31812
+stowe_scr,wire_length_um,2.64675e+06
 stowe_scr_saturation,bench_tx_cycles_per_sample,12
 stowe_scr_saturation,bench_window_end_ns,354502
 stowe_scr_saturation,bench_window_start_ns,319942

@@ -303,7 +303,8 @@ global route 292 s, detailed route 1,001 s, the two ECO rounds 872 s and
   applicable rebuilt, levels, faults and record; setup +0.212 ns at slow
   (func), hold +0.220, +0.137 and +0.066 ns at slow, typical and fast;
   worst clock-pin slew 79 ps at typical; DRC 0 markers in 2,701 s, the kit's
-  extra rule sets included; ``frozen`` 4 of 4.
+  extra rule sets included (the command noted that density was not
+  checked); ``frozen`` 4 of 4.
 * Own checks: all eight passed. The floorplan check of ``check-final``
   passed with every spare cell fixed; gating 6,661 of 6,823 flip-flops
   (97.6%), 166 spares counted; the scan shift simulation passed on chains
@@ -368,3 +369,84 @@ checks passed, nothing open, ``record`` 18 of 18 items, in 13 minutes. As
 in earlier release runs, the command left the kit's extra DRC rule sets out
 of this release run of over 10,000 cells; they passed in spares-64e's whole
 run.
+
+spares-64f: the release build, leaves sized to their load
+---------------------------------------------------------
+
+Spares-64f is ``make signoff THREADS=8`` in a fresh clone of ``d6a5daf``
+with an empty build folder, started beside the release bars on spares-64e.
+It took 1 h 39 min and exited with status 0: the build 48 min (tree 108 s,
+global route 334 s, detailed route 1,069 s, the ECO rounds 666 s and
+400 s), then the sign-off run beside the own checks, then the clock report.
+
+* Tree stage: 211 gate clones and 1,199 leaves as in spares-64e, 103 of
+  them for a single register on ``sg13g2_buf_1``; setup +0.11 and hold
+  +0.04 ns on the flow's parasitics.
+* Global route: +0.01 ns setup and -0.03 ns hold after the repair's
+  legalization on the flow's parasitics, against -0.12 and -0.03 ns in
+  spares-64e.
+* ECO rounds on the sign-off extraction: setup +0.362 ns and hold +0.067
+  ns before the last round, the same two tap buffers raised to
+  ``sg13g2_buf_8`` for clock pins over 140 ps at typical, no antenna round.
+* Whole sign-off run (``--record``): SIGNOFF PASS, 30 checks passed, not applicable rebuilt, levels, faults and record; setup +0.358 ns at slow
+  (func), hold +0.205, +0.125 and +0.067 ns at slow, typical and fast; worst clock-pin slew
+  128 ps at typical; DRC 0 markers in 3,042 s, the kit's extra rule sets included (the command noted that density was not checked); ``frozen`` 4 of 4.
+* Own checks: all eight passed. The floorplan check passed with every spare
+  fixed (83 groups, worst row site 126.5 um from a group); gating 6,661 of
+  6,823 flip-flops (97.6%), 166 spares counted; the scan shift simulation
+  passed on the same chain lengths as spares-64e; the view check gave a
+  mean ``core_clk`` register arrival of 1.659, 1.054 and 0.703 ns (+0.014,
+  +0.011 and +0.008 ns against release 1.2); the clock report put all
+  6,759 ``core_clk`` registers at 8 stages and the two ring spares at 5.
+* Power at typical: full load 58.822 mW, idle 8.796 mW (14.95%), one pair
+  23.058 mW (39.2%); full load at slow and fast 49.761 and 72.155 mW with
+  a static VDD drop of 0.42% (4.53 mV) and 0.39% (5.12 mV), estimates. The
+  leaves took 4.64 mW at full load against 5.83 mW in spares-64e, and the
+  estimate on spares-64e's database (58.814 mW, 14.9%) held within
+  0.01 mW.
+
+The placement report (``make place THREADS=8`` in the same build folder
+after ``make signoff``, which ran only the report) gave a north band
+density of 53.0% and a worst placed setup slack of +0.440 ns.
+
+Release-1.3b is ``signoff run signoff/stowe_scr.toml -j 7 --release --out
+build/signoff/release-1.3b`` in spares-64f's checkout, with the
+``runs/signoff.csv`` that its whole run had written: SIGNOFF PASS, 31
+checks passed, nothing open, ``record`` 18 of 18 items, in 14 minutes. The
+command left the kit's extra DRC rule sets out of this release run, as in
+release-1.3a; they passed in spares-64f's whole run. This file is the
+committed ``runs/signoff.csv`` of release 1.3.
+
+The spare list excerpt, from ``build/flow/spare_list.txt`` of spares-64f
+(the ring group's flip-flops and the gated flip-flop whose leaf has the
+slowest clock pin in the leaf estimate)::
+
+    flop spare_ring_0_flop_free sg13g2_sdfrbpq_1 spare_ring_0 789.60 446.04 ring_clk 5 none none 7 14
+    flop spare_ring_0_flop_gated sg13g2_sdfrbpq_1 spare_ring_0 806.40 446.04 ring_clk 5 u_ring.u_addr_high_gate.u_cell u_ring.u_addr_high_gate.enable 7 48
+    flop spare_grid_4_flop_free sg13g2_sdfrbpq_1 spare_grid_4 1808.16 230.58 core_clk 8 none none 6 834
+    flop spare_grid_4_flop_gated sg13g2_sdfrbpq_1 spare_grid_4 1824.96 230.58 core_clk 8 u_engine.u_lanes.g_pair\[1\].g_twiddle.u_rotator.u_gate_product.u_cell_clone_7 u_engine.u_lanes.g_pair\[1\].g_twiddle.u_rotator.in_valid 6 833
+
+The routed layout with the groups marked is ``img/route_n64_spares_f.png``,
+and the west middle-row gap with its group ``img/route_n64_spares_f_gap.png``.
+
+Before and after against release 1.2
+------------------------------------
+
+========================================== ======================= ======================= =======================
+Figure                                     saturation-64a (1.2)    spares-64e              spares-64f (1.3)
+========================================== ======================= ======================= =======================
+Commit                                     ``6bc778c``             ``a83ce99``             ``d6a5daf``
+Synthesised cells                          53,200                  53,200                  53,200
+Cell area                                  861,671 um2             892,217 um2             885,839 um2
+Setup at slow, whole run                   +0.122 ns               +0.212 ns               +0.358 ns
+Hold at slow, typical, fast                +0.224, +0.142, +0.072  +0.220, +0.137, +0.066  +0.205, +0.125, +0.067
+Mean core_clk arrival, slow, typ, fast     1.645, 1.043, 0.695 ns  1.661, 1.056, 0.705 ns  1.659, 1.054, 0.703 ns
+Gate clones, leaves                        191, 1,098              211, 1,199              211, 1,199
+Full load, idle, one pair (mW)             58.575, 7.358, 21.928   60.312, 8.951, 23.572   58.822, 8.796, 23.058
+Idle, one pair of full load                12.6%, 37.4%            14.8%, 39.1%            14.95%, 39.2%
+Gating                                     98.8%                   97.6%                   97.6%
+Scan chains                                941 to 953, 62          965 to 966, 64          965 to 966, 64
+Spare groups                               none                    83                      83
+Sign-off, own checks                       SIGNOFF PASS, all       SIGNOFF PASS, 8 of 8    SIGNOFF PASS, 8 of 8
+Release bars                               release-1.2a, pass      release-1.3a, pass      release-1.3b, pass
+========================================== ======================= ======================= =======================
