@@ -657,3 +657,103 @@ Spare list
                                                                 net (none when free-running), scan chain
                                                                 and position from ``scan_in`` (1)
    ============================================================ ==========================================
+
+
+Release 1.4: REVISION in spare cells
+------------------------------------
+
+Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as a
+metal-only change on release 1.3's final database. The RTL change is a
+constant in ``scr_config``'s read decode, which synthesis folds, so no tool
+can map it onto spares. The change in gates is therefore written by hand in
+``eco/revision/gates.txt``, and ``flow/eco_revision.tcl`` builds each of its
+gates from the nearest free spare of the gate's master, leaving the ring
+group's cells free for later changes in the ring domain.
+
+Taps
+   The patch reads only register pins, found by query. In the execute state
+   the ring node's address and command registers hold the request, and the
+   acknowledge registers load the read value on the execute cycle's edge.
+
+   ================================= ========================= ==============
+   Tap                               Signal                    Loads
+   ================================= ========================= ==============
+   ``u_ring.addr_high[7:0]_reg`` Q   request address [15:8]    3 to 5, one
+                                                               more
+   ``u_ring.addr_low[7:0]_reg`` Q    request address [7:0]     2 to 5, one
+                                                               more
+   ``u_ring.command[1:0]_reg`` Q     command (01 is write)     4, one more
+   ``u_config.state[2]_reg`` Q       execute state, the        4, one more
+                                     one-hot code that
+                                     synthesis gives it
+   ``u_config.ack_code[1]_reg`` D    rejection code            moves to the
+                                                               patch
+   ``u_config.ack_rdata[8:0]_reg`` D read data                 moves to the
+                                                               patch
+   ================================= ========================= ==============
+
+   No tapped net exceeds 6 loads after the change, against the kit's
+   fanout limit of 8.
+
+Select
+   The select is high in the execute state of a read of 0x0005. Seven
+   ``nor2`` gates find the address bits [15:3] and [1] low in pairs, five
+   ``nand2`` and three further ``nor2`` and ``nand2`` levels join them with
+   bits 2 and 0 and the execute state, and an ``o21ai`` with an inverted
+   ``command[0]`` adds the read command and gives the select low-active.
+   Two ``inv_2`` copies drive five loads each. Because the execute state is
+   in the select, the gain data that the acknowledge register loads at the
+   end of a gain wait is never touched.
+
+Data and code
+   In release 1.3 a read of 0x0005 is rejected in the execute state, so its
+   code bit 1 is 1 and its read data 0. Each changed register input takes
+   a gate that passes the old value when the select is low.
+
+   ==================== ============================== ======================
+   Register input       Gate                           Value when selected
+   ==================== ============================== ======================
+   ``ack_code[1]``      ``xor2`` (old, select)         0, so the code is 00
+   ``ack_rdata[8]``     ``xor2`` (old, select)         1, major number 0x01
+   ``ack_rdata[2:0]``   ``mux2`` (S select, A0 old,    constant on A1
+                        A1 constant)
+   ``ack_rdata[5:3]``   ``and2`` (select, constant)    constant on B
+                        into ``or2`` with the old
+                        value
+   ``ack_rdata[7:6]``   ``a21oi`` (select, constant,   constant on A2
+                        old) into ``inv_2``
+   ==================== ============================== ======================
+
+Minor number
+   Each minor bit has one constant pin. For a 0 it stays on the tie-low
+   net that it had as a spare. For a 1 it is moved to the output of an
+   ``inv_2`` of the same group whose input stays on its tie-low net. Each
+   group that holds a minor bit keeps one such ``inv_2`` for this purpose,
+   so the next metal revision sets any minor number by moving pins between
+   these two nets and takes no further gate. Release 1.4 moves bit 2 alone.
+   The tie-high cells stay open, because a cell that had no connection
+   would be compared as added. The spare list of 1.4 names each bit's pin,
+   its tie-low net and its ``inv_2``.
+
+Rules of the change
+   Every tie-low cell keeps at least one load, because a tie-low whose net
+   loses its last load would be compared as removed, and the spare
+   assignment refuses a spare that would leave one empty. The script lifts
+   dont_touch from the cells and nets that it changes and sets it again.
+   An antenna over the ratio is mended with a free spare diode beside each
+   gate input of the net, and the net is rerouted.
+
+   ============================ ========= =====================================================
+   Figure                       Estimate  Made up of
+   ============================ ========= =====================================================
+   Spares used                  38        10 ``nor2``, 6 ``nand2``, 8 ``inv_2`` (3 of them
+                                          constant ones), 1 ``o21ai``, 2 ``xor2``, 3 ``mux2``,
+                                          3 ``and2``, 3 ``or2`` and 2 ``a21oi``
+   Cells added, removed, moved  0         every cell keeps its master and place
+   Nets rerouted                80        36 new nets, 19 tapped nets, 10 nets that drove the
+                                          changed register inputs and about 15 tie-low nets
+                                          that lose a load
+   ============================ ========= =====================================================
+
+   The detailed router can also move wires of neighbouring nets, which the
+   estimate does not count.
