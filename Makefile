@@ -9,13 +9,24 @@ POINTS ?=
 STUBS ?=
 EXTRA_RTL ?=
 
-# Functional ECO on the release database
+# ECO on a routed database
 # ECO names a change under eco/ and builds it in build/eco/ECO; without it the
-# block is built from its own sources.
+# block is built from its own sources. ECO_START is the folder of the final
+# database that the change starts from: the block's own by default, or that of
+# an earlier change (build/eco/NAME/flow). eco/ECO/eco.mk may set ECO_KIND to
+# metal, for a change made in spare cells from a gate-level patch; any other
+# change is functional and takes its patch from the netlist difference.
 ECO ?=
 ECO_NAME := $(ECO)
 ECO_DIR := build/eco/$(ECO_NAME)
-ECO_BASE := build/flow
+ECO_START ?= build/flow
+ECO_BASE := $(ECO_START)
+ECO_KIND := functional
+ECO_FINGERPRINT :=
+ECO_CHECKS :=
+ifneq ($(ECO),)
+-include eco/$(ECO)/eco.mk
+endif
 
 ifeq ($(ECO),)
 ifeq ($(POINTS),)
@@ -91,8 +102,9 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish gds check-floorplan early images final-image spare-image views check-views ci-flow clean FORCE \
+  check-revision-ties eco-test \
   test model-test unit-test function check-final check-gating scan-sim four-state power crossbar-latency clock-report clock-report-tree clock-image clock-power-tree signoff \
-  eco-source function-eco signoff-run own-checks eco-image
+  eco-source function-eco signoff-run own-checks eco-image print-eco-checks
 
 ifeq ($(ECO),)
 all: place
@@ -240,18 +252,47 @@ else
 # release synthesis, then the physical change, with the outputs of finish
 ECO_DIFF ?= flow/eco_diff.py
 ECO_SCRIPT ?= flow/eco_$(ECO).tcl
+ECO_GATES := eco/$(ECO_NAME)/gates.txt
+ifeq ($(ECO_KIND),metal)
+ECO_STAGE_INPUTS := $(ECO_BASE)/7_final.odb $(ECO_BASE)/spare_list.txt $(ECO_BASE)/scan_chains.txt $(ECO_GATES) \
+  $(ECO_FINGERPRINT) $(ECO_SCRIPT) scripts/base_fingerprint.tcl flow/settings.tcl
+ECO_OUTPUTS := eco_report.txt eco_cells.txt spare_list.txt 7_final.def 7_final.v 7_final_pg.v stowe_scr.lef stowe_scr.spef scan_chains.txt
+else
 ECO_STAGE_INPUTS := $(ECO_BASE)/7_final.odb $(ECO_BASE)/7_final.v $(ECO_BASE)/scan_chains.txt $(BUILD_DIR)/1_synth.v \
   design.json $(ECO_DIR)/rtl.mk $(ECO_SCRIPT) $(ECO_DIFF) flow/settings.tcl
 ECO_OUTPUTS := eco_patch.txt eco_report.txt 7_final.def 7_final.v 7_final_pg.v stowe_scr.lef stowe_scr.spef scan_chains.txt
+endif
 ECO_LIBERTY = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(ECO_BASE)/7_final.odb $(ECO_BASE)/7_final.v $(ECO_BASE)/scan_chains.txt &:
+# The start database, made by its own build
+ECO_START_NAME := $(patsubst build/eco/%/flow,%,$(ECO_BASE))
+ifeq ($(ECO_BASE),build/flow)
+$(ECO_BASE)/7_final.odb $(ECO_BASE)/7_final.v $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/spare_list.txt &:
 	$(MAKE) --no-print-directory ECO= finish
+else
+$(ECO_BASE)/7_final.odb $(ECO_BASE)/7_final.v $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/spare_list.txt &:
+	$(MAKE) --no-print-directory ECO=$(ECO_START_NAME) finish
+endif
 
 $(BUILD_DIR)/7_final.hash: $(ECO_STAGE_INPUTS) FORCE
 	$(call hash_inputs,$(ECO_STAGE_INPUTS))
 
+ifeq ($(ECO_KIND),metal)
+# Metal-only change: the start is compared with the fingerprint of the
+# released database whose base layers are on the wafers, then the gate-level
+# patch is made in spare cells.
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
+	rm -f $@ $(BUILD_DIR)/start.fingerprint $(addprefix $(BUILD_DIR)/,$(ECO_OUTPUTS))
+	@test -n "$(ECO_FINGERPRINT)" || { echo "== 7_final: eco/$(ECO_NAME)/eco.mk names no ECO_FINGERPRINT"; exit 1; }
+	$(call run_stage,7_fingerprint,FINGERPRINT_ODB=$(ECO_BASE)/7_final.odb FINGERPRINT_OUT=$(BUILD_DIR)/start.fingerprint \
+	  $(OPENROAD) scripts/base_fingerprint.tcl)
+	@if diff $(ECO_FINGERPRINT) $(BUILD_DIR)/start.fingerprint; then echo "== 7_fingerprint: the start equals $(ECO_FINGERPRINT)"; \
+	  else echo "== 7_fingerprint: $(ECO_BASE)/7_final.odb differs from $(ECO_FINGERPRINT)"; exit 1; fi
+	$(call run_stage,7_final,ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) $(OPENROAD) $(ECO_SCRIPT))
+	@for file in $(notdir $@) $(ECO_OUTPUTS); do \
+	  test -s $(BUILD_DIR)/$$file || { echo "== 7_final: $(BUILD_DIR)/$$file was not written"; exit 1; }; done
+else
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
 	rm -f $@ $(addprefix $(BUILD_DIR)/,$(ECO_OUTPUTS))
 	$(call run_stage,7_diff,python3 $(ECO_DIFF) --base-design design.json --eco-design $(ECO_DIR)/design.json \
@@ -260,6 +301,7 @@ $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/7_final.hash
 	$(call run_stage,7_final,ECO_BASE=$(ECO_BASE) ECO_PATCH=$(BUILD_DIR)/eco_patch.txt $(OPENROAD) $(ECO_SCRIPT))
 	@for file in $(notdir $@) $(ECO_OUTPUTS); do \
 	  test -s $(BUILD_DIR)/$$file || { echo "== 7_final: $(BUILD_DIR)/$$file was not written"; exit 1; }; done
+endif
 endif
 
 # GDS from the final DEF with the kit's cell and SRAM layouts
@@ -344,6 +386,10 @@ grt: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/7_final.odb
 gds: $(BUILD_DIR)/final.gds
+ifneq ($(ECO),)
+# The resynthesized RTL is the change's netlist for equivalence
+gds: $(BUILD_DIR)/1_synth.v
+endif
 
 # Checks
 check-floorplan: place
@@ -392,10 +438,15 @@ four-state:
 power: gds
 	scripts/power_workloads.sh --out $(RESULT_DIR)/power --jobs $(THREADS) $(SIGNOFF_CONFIG) 2>&1 | tee $(RESULT_DIR)/power.log
 
-OWN_CHECKS := check-final check-gating scan-sim four-state power crossbar-latency check-views clock-report
+OWN_CHECKS := check-final check-gating scan-sim four-state power crossbar-latency check-views clock-report $(ECO_CHECKS)
 
 crossbar-latency:
 	$(CHECK_SOURCE) $(XBAR_WORK) scripts/check_crossbar_latency.sh
+
+# Each tie move of the REVISION minor number, read back by gate-level simulation
+check-revision-ties: finish
+	scripts/check_revision_ties.sh --work $(BUILD_DIR)/revision_ties $(BUILD_DIR)/7_final.v $(BUILD_DIR)/spare_list.txt \
+	  $(ECO_DIR)/design.json 2>&1 | tee $(BUILD_DIR)/revision_ties.log
 
 # Clock arrival and slew by group, one session a corner, on the sign-off parasitics
 clock-report: finish
@@ -441,32 +492,60 @@ own-checks:
 	  if $(MAKE) --no-print-directory $$check > $(RESULT_DIR)/$$check.out 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($(RESULT_DIR)/$$check.out)"; status=1; fi; done; exit $$status
 
-# Block from a clean checkout, with its sign-off run and own checks
-# Flow stages and own checks run at THREADS and the sign-off run at
-# SIGNOFF_THREADS, side by side. The clock report reads the sign-off run's
-# parasitics, so it runs once that run has ended.
+# Block and its metal change from a clean checkout, with their sign-off runs and own checks
+# The block is built first. Its sign-off run, without --record so that the
+# record check compares it with the committed figures, and its own checks
+# then run beside the build of SIGNOFF_ECO on its final database, whose
+# sign-off run records its figures. Flow stages and own checks run at THREADS
+# and the sign-off runs at SIGNOFF_THREADS. The clock report reads the
+# sign-off run's parasitics, so it runs once that run has ended.
+SIGNOFF_ECO ?= revision
+SIGNOFF_ECO_DIR := build/eco/$(SIGNOFF_ECO)
+
+define signoff_verdict
+echo; echo "$(1)"; \
+verdict=$$(tail -1 $(2)/signoff.log 2> /dev/null); \
+echo "$${verdict:-no sign-off verdict}"; \
+[[ $$verdict == "SIGNOFF PASS"* ]] || status=1; \
+grep -E '^(PASS|FAIL) ' $(2)/own-checks.out 2> /dev/null | sed 's/^/  /' || echo "  no own checks"; \
+for check in $(3); do \
+  grep -qE "^PASS $$check$$" $(2)/own-checks.out 2> /dev/null || status=1; done
+endef
+
 signoff:
-	@start=$$(date +%s); mkdir -p build; \
-	rm -f build/signoff.log build/signoff-run.out build/own-checks.out; \
+	@start=$$(date +%s); mkdir -p build $(SIGNOFF_ECO_DIR); \
+	rm -f build/signoff.log build/signoff-run.out build/own-checks.out \
+	  $(SIGNOFF_ECO_DIR)/signoff.log $(SIGNOFF_ECO_DIR)/signoff-run.out $(SIGNOFF_ECO_DIR)/own-checks.out; \
 	echo "signoff: building stowe_scr $$(date +%T)"; \
 	$(MAKE) --no-print-directory ECO= gds || exit 1; \
-	echo "signoff: sign-off run and own checks of stowe_scr $$(date +%T)"; \
-	$(MAKE) --no-print-directory ECO= signoff-run > build/signoff-run.out 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory ECO= own-checks CHECKS="$(filter-out clock-report,$(OWN_CHECKS))" 2>&1 | \
-	  tee build/own-checks.out; \
-	wait $$run; \
+	echo "signoff: sign-off run and own checks of stowe_scr, build of $(SIGNOFF_ECO) $$(date +%T)"; \
+	$(MAKE) --no-print-directory ECO= signoff-run SIGNOFF_FLAGS= > build/signoff-run.out 2>&1 & base_run=$$!; \
+	$(MAKE) --no-print-directory ECO= own-checks CHECKS="$(filter-out clock-report,$(OWN_CHECKS))" > build/own-checks.out 2>&1 & base_checks=$$!; \
+	if $(MAKE) --no-print-directory ECO=$(SIGNOFF_ECO) gds > $(SIGNOFF_ECO_DIR)/build.out 2>&1; then \
+	  echo "signoff: sign-off run and own checks of $(SIGNOFF_ECO) $$(date +%T)"; \
+	  $(MAKE) --no-print-directory ECO=$(SIGNOFF_ECO) signoff-run > $(SIGNOFF_ECO_DIR)/signoff-run.out 2>&1 & eco_run=$$!; \
+	  wait $$base_checks; \
+	  $(MAKE) --no-print-directory ECO=$(SIGNOFF_ECO) own-checks \
+	    CHECKS="$(filter-out clock-report,$(OWN_CHECKS)) $$($(MAKE) --no-print-directory -s ECO=$(SIGNOFF_ECO) print-eco-checks)" \
+	    > $(SIGNOFF_ECO_DIR)/own-checks.out 2>&1; \
+	  wait $$eco_run; \
+	  echo "signoff: clock report of $(SIGNOFF_ECO) $$(date +%T)"; \
+	  $(MAKE) --no-print-directory ECO=$(SIGNOFF_ECO) own-checks CHECKS=clock-report >> $(SIGNOFF_ECO_DIR)/own-checks.out 2>&1; \
+	else \
+	  echo "signoff: the build of $(SIGNOFF_ECO) failed ($(SIGNOFF_ECO_DIR)/build.out)"; tail -5 $(SIGNOFF_ECO_DIR)/build.out; \
+	fi; \
+	wait $$base_run $$base_checks; \
 	echo "signoff: clock report of stowe_scr $$(date +%T)"; \
-	$(MAKE) --no-print-directory ECO= own-checks CHECKS=clock-report 2>&1 | tee -a build/own-checks.out; \
+	$(MAKE) --no-print-directory ECO= own-checks CHECKS=clock-report >> build/own-checks.out 2>&1; \
 	status=0; \
-	echo; echo stowe_scr; \
-	verdict=$$(tail -1 build/signoff.log 2> /dev/null); \
-	echo "$${verdict:-no sign-off verdict}"; \
-	[[ $$verdict == "SIGNOFF PASS"* ]] || status=1; \
-	grep -E '^(PASS|FAIL) ' build/own-checks.out 2> /dev/null | sed 's/^/  /' || echo "  no own checks"; \
-	for check in $(OWN_CHECKS); do \
-	  grep -qE "^PASS $$check$$" build/own-checks.out 2> /dev/null || status=1; done; \
+	$(call signoff_verdict,stowe_scr,build,$(OWN_CHECKS)); \
+	$(call signoff_verdict,$(SIGNOFF_ECO),$(SIGNOFF_ECO_DIR),$(OWN_CHECKS) $$($(MAKE) --no-print-directory -s ECO=$(SIGNOFF_ECO) print-eco-checks)); \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo; echo "signoff: $$(( seconds / 3600 )) h $$(( seconds % 3600 / 60 )) min in all"; exit $$status
+
+# Own checks that an ECO adds
+print-eco-checks:
+	@echo $(ECO_CHECKS)
 
 # Model, generated files and unit tests
 model-test:
@@ -500,8 +579,15 @@ function-eco: $(ECO_DIR)/design.json
 	tail -1 $(ECO_DIR)/function.log | grep -q 'SIGNOFF PARTIAL'
 	! grep -qE '^(FAIL|ERROR)' $(ECO_DIR)/function.log
 
+# Patches of every change under eco/ apply, and the patched model passes its self-tests
+eco-test:
+	@for dir in $(dir $(wildcard eco/*/eco.mk)); do \
+	  change=$$(basename $$dir); echo "eco-test: $$change"; \
+	  $(MAKE) --no-print-directory ECO=$$change eco-source || exit 1; \
+	  ( cd build/eco/$$change/src && python3 model/test_model.py ) || exit 1; done
+
 # Everything that CI runs
-test: model-test unit-test four-state function ci-flow
+test: model-test unit-test four-state function eco-test ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -450,3 +450,161 @@ fixes below are built into ``flow/spares.tcl``, ``flow/spare_list.tcl``,
        chain lengths.
      - The view check against release 1.2's arrivals; the scan shift
        simulation.
+
+Flow change after the release 1.3 review
+----------------------------------------
+
+The leaf sizing of commit ``d6a5daf`` came after the review of the spare
+plan and was not reviewed by reading. Its row gives the case that led to
+it, the change and the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E8
+     - minor
+     - With ``sg13g2_buf_4`` at every leaf of the ``core_clk`` network,
+       build spares-64e drew 60.31 mW at full load, 0.31 mW over its
+       target, because a leaf drives 1 to 8 registers and most of the
+       leaves' power went into their own input and output.
+     - Leaves are ``sg13g2_buf_2``, and ``sg13g2_buf_1`` for a leaf with a
+       single register (``flow/settings.tcl``, ``flow/clock_network.tcl``).
+       The clock-pin slew limit of 150 ps and the 8 stages still hold.
+     - The power check of spares-64f (58.822 mW, idle 14.95%); its clock
+       report (every register at 8 stages) and sign-off run (worst
+       clock-pin slew 128 ps at typical); the view check (mean arrival
+       within 0.014 ns of release 1.2).
+
+Findings on the release 1.4 metal-only change
+---------------------------------------------
+
+The plan of release 1.4 (the REVISION register, made in spare cells on
+release 1.3's routed database) was reviewed by reading, against the patch,
+the spares, the frozen check and the rest of the block in operation, at
+resets and mode changes, and against the timing, fanout, power and
+sign-off budgets. The fixes below are built into ``eco/revision/``,
+``flow/eco_revision.tcl``, ``scripts/check_floorplan.tcl``,
+``scripts/check_revision_ties.sh``, ``scripts/base_fingerprint.tcl``,
+``signoff/stowe_scr_revision.toml`` and the Makefile. The review found no
+fault in idle power, hold on the new paths, the crossings, the scan chains
+or the run time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - REVISION bit 2 is a 1. Every spare ``sg13g2_tiehi`` is open, and the
+       frozen check counts a cell with no connection as absent from the
+       start, so connecting one gives one added cell. A tie-low whose last
+       load moves off counts as removed.
+     - A constant 1 is the output of a spare ``sg13g2_inv_2`` whose input
+       stays on its tie-low net. No tie-high is connected, and the spare
+       assignment refuses a spare that would leave a tie-low without a
+       load.
+     - ``--only frozen,goals`` on the first ECO database, then the whole
+       run of the ECO: cells added and removed 0.
+   * - F2
+     - serious
+     - The floorplan check failed a group whenever a spare input was off
+       its tie-low net, so every used group would fail after the change.
+     - The check reads the spare list of the change: a used cell must carry
+       exactly the connections of its ``use`` line, and a free one must
+       still be tied low.
+     - ``check-final`` on the base and on the ECO in the clean ``make
+       signoff``; seen to fail on a scratch copy with one free spare's
+       input moved off its tie net.
+   * - F3
+     - serious
+     - Synthesis folds the constant, so equivalence, the RTL match, the
+       gate-level simulation and the bench all see only 0x0104. A netlist
+       with no gate on a minor bit, or a constant pin on the wrong net,
+       passes them all, and the next revision would need new gates.
+     - ``check-revision-ties`` makes each bit's tie move in a copy of the
+       final netlist and reads 0x0005 by gate-level simulation, expecting
+       0x0104 with that bit alone changed.
+     - That check in the clean ``make signoff`` of the ECO; seen to fail
+       with one bit's gate disconnected.
+   * - F4
+     - serious
+     - The ECO's start and the frozen start are both the base that the
+       same ``make signoff`` rebuilds, so nothing compared it with the
+       release 1.3 layout whose base layers are on the wafers, and with
+       ``--record`` on both runs the base's figures were rewritten rather
+       than compared.
+     - ``eco/revision/base_1.3.fingerprint``, written by
+       ``scripts/base_fingerprint.tcl`` from release 1.3's final database
+       (spares-64f), holds every instance's master, place and orientation,
+       fill and diodes included. The ECO stage stops when the rebuilt base
+       differs. The base's sign-off run has no ``--record``.
+     - The fingerprint comparison and the base's record check in the clean
+       ``make signoff``.
+   * - F5
+     - serious
+     - The acknowledge data register loads the read value in the execute
+       state and the gain read data at the end of a gain wait, under one
+       clock gate. A select made of the address and write flag alone also
+       changes the gain data after a ring reset abandons a gain wait and
+       the host reads 0x0005, and equivalence fails on ``ack_rdata[8]``
+       and ``ack_rdata[2]``.
+     - ``u_config.state[2]``, the one-hot execute state, is a tap, and the
+       select includes it.
+     - Equivalence of the ECO netlist; the bench case of a ring reset
+       during a gain wait followed by a REVISION read, on the RTL and the
+       ECO netlist.
+   * - F6
+     - minor
+     - ``flow/spares.tcl`` sets every spare but the flip-flops, and every
+       tie net, dont_touch, so connecting a spare pin is refused.
+     - The ECO script lifts dont_touch from exactly the cells and nets that
+       it changes and sets it again afterwards.
+     - The ECO stage log; the frozen check.
+   * - F7
+     - minor
+     - One select net feeding nine data gates and the code gate has 10
+       loads, and a tap on an address register whose output repair already
+       filled to 8 loads makes 9, over the kit's fanout limit.
+     - The plan counts the loads of every touched net. The select is split
+       into an ``inv_2`` with 5 loads and a ``buf_4`` with 6, and the ECO
+       script stops on any touched net over 8 loads.
+     - The load table of ``eco_report.txt``; the electrical check of the
+       ECO's whole run.
+   * - F8
+     - minor
+     - A read during a core reset is answered with code 01 for every
+       address, and a rejected write cannot change a constant, so the two
+       planned tests pass on a broken netlist.
+     - The tests read in the first access after each reset, after a ring
+       reset during a gain wait, and at 0x0105 and 0x1005, which differ
+       from 0x0005 in the map and in the upper address bits.
+     - Those bench cases, on the RTL and the ECO netlist.
+   * - F9
+     - minor
+     - The ring group stands among the ring registers that the decode
+       reads, so a nearest-spare rule takes its logic first, and it is the
+       only group with ``ring_clk`` flip-flops.
+     - The ECO script leaves the ring group's cells free for ring-domain
+       changes.
+     - The spare list of release 1.4.
+   * - F10
+     - minor
+     - The ECO path of make started from the base database only and always
+       ran the netlist difference, so the next metal revision could not
+       start from release 1.4's database.
+     - ``ECO_START`` names the database folder that a change starts from,
+       and ``eco/NAME/eco.mk`` sets ``ECO_KIND = metal`` for a change made
+       from a gate-level patch, which skips the netlist difference.
+     - A dry run (``make -n``) of a second metal change on top of release
+       1.4, in the run record.

@@ -697,13 +697,15 @@ Taps
 
 Select
    The select is high in the execute state of a read of 0x0005. Seven
-   ``nor2`` gates find the address bits [15:3] and [1] low in pairs, five
-   ``nand2`` and three further ``nor2`` and ``nand2`` levels join them with
-   bits 2 and 0 and the execute state, and an ``o21ai`` with an inverted
-   ``command[0]`` adds the read command and gives the select low-active.
-   Two ``inv_2`` copies drive five loads each. Because the execute state is
-   in the select, the gain data that the acknowledge register loads at the
-   end of a gain wait is never touched.
+   ``nor2`` gates find the address bits [15:3] and [1] low in pairs, and
+   ``nand2`` and ``nor2`` levels join them with bits 2 and 0 and the
+   execute state. Two of those ``nor2`` levels are ``o21ai`` cells with a
+   constant one on B1, because the three groups nearest the taps hold only
+   six ``nor2``. An ``o21ai`` with an inverted ``command[0]`` (an ``xnor2``
+   with one input tied low) adds the read command and gives the select
+   low-active. An ``inv_2`` drives it to five loads and a ``buf_4`` copy to
+   six. Because the execute state is in the select, the gain data that the
+   acknowledge register loads at the end of a gain wait is never touched.
 
 Data and code
    In release 1.3 a read of 0x0005 is rejected in the execute state, so its
@@ -746,13 +748,16 @@ Rules of the change
    ============================ ========= =====================================================
    Figure                       Estimate  Made up of
    ============================ ========= =====================================================
-   Spares used                  38        10 ``nor2``, 6 ``nand2``, 8 ``inv_2`` (3 of them
-                                          constant ones), 1 ``o21ai``, 2 ``xor2``, 3 ``mux2``,
-                                          3 ``and2``, 3 ``or2`` and 2 ``a21oi``
+   Spares used                  38        8 ``nor2``, 6 ``nand2``, 6 ``inv_2`` (3 of them
+                                          constant ones), 3 ``o21ai``, 1 ``xnor2``,
+                                          1 ``buf_4``, 2 ``xor2``, 3 ``mux2``, 3 ``and2``,
+                                          3 ``or2`` and 2 ``a21oi``, in the four groups
+                                          nearest the taps
    Cells added, removed, moved  0         every cell keeps its master and place
    Nets rerouted                80        36 new nets, 19 tapped nets, 10 nets that drove the
                                           changed register inputs and about 15 tie-low nets
-                                          that lose a load
+                                          that lose a load, with the nets of the constant
+                                          ones
    ============================ ========= =====================================================
 
    The detailed router can also move wires of neighbouring nets, which the

@@ -332,6 +332,65 @@ proc clock_source {iterm} {
   return [list none $gated]
 }
 
+# Spare list and the cells a metal change uses
+# The list beside a final database, or CHECK_SPARES, may hold use lines:
+# use CELL MASTER GROUP GATE PIN:NET ..., with - for an open pin. Lines are
+# split on blanks, not read as Tcl lists, since net names keep their
+# backslashes. Other keywords are left to the flow that reads them.
+set spare_list ""
+if {[info exists ::env(CHECK_SPARES)]} {
+  set spare_list $::env(CHECK_SPARES)
+} elseif {!$at_placement} {
+  set spare_list [file join [file dirname $database] spare_list.txt]
+}
+set uses [dict create]
+set use_faults {}
+if {$spare_list ne ""} {
+  puts "check_floorplan: reading $spare_list"
+  if {[catch {open $spare_list} file]} {
+    lappend use_faults "no readable spare list $spare_list"
+  } else {
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      set fields [regexp -all -inline {\S+} $line]
+      if {[lindex $fields 0] ne "use"} {
+        continue
+      }
+
+      # Read the cell, its master and group, then each pin's net
+      set where "[file tail $spare_list] line $number"
+      if {[llength $fields] < 5} {
+        lappend use_faults "$where: unreadable use line, CELL MASTER GROUP GATE expected: $line"
+        continue
+      }
+      lassign $fields keyword cell master group gate
+      set pins [dict create]
+      set readable 1
+      foreach field [lrange $fields 5 end] {
+        if {![regexp {^([^:]+):(.+)$} $field -> pin net]} {
+          lappend use_faults "$where: unreadable connection $field, PIN:NET expected"
+          set readable 0
+        } elseif {[dict exists $pins $pin]} {
+          lappend use_faults "$where: pin $pin given twice"
+          set readable 0
+        } else {
+          dict set pins $pin $net
+        }
+      }
+      if {[dict exists $uses $cell]} {
+        lappend use_faults "$where: $cell has a use line already, line [dict get $uses $cell line]"
+        set readable 0
+      }
+      if {$readable} {
+        dict set uses $cell [dict create master $master group $group gate $gate pins $pins line $number]
+      }
+    }
+    close $file
+    puts "check_floorplan: [dict size $uses] use lines"
+  }
+}
+
 # Content, ties, clocks and placement of each group
 set expected_logic {
   sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_and2_2 1 sg13g2_or2_2 1 sg13g2_xor2_1 1
@@ -343,6 +402,8 @@ set centres {}
 set kinds [dict create]
 set flop_clocks [dict create]
 set tie_nets 0
+set used_masters [dict create]
+set free_masters [dict create]
 dict for {group insts} $groups {
   regexp {^spare_([a-z]+)_} $group -> kind
   dict incr kinds $kind
@@ -352,9 +413,16 @@ dict for {group insts} $groups {
   set y0 1e18
   set x1 -1e18
   set y1 -1e18
+  set used_flops {}
   foreach inst $insts {
     set master [[$inst getMaster] getName]
     dict incr counts $master
+    set used [dict exists $uses [$inst getName]]
+    if {$used} {
+      dict incr used_masters $master
+    } else {
+      dict incr free_masters $master
+    }
     set box [$inst getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
     set y0 [expr {min($y0, [$box yMin])}]
@@ -364,7 +432,7 @@ dict for {group insts} $groups {
       lappend problems "[$inst getName] not fixed"
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || $master eq $spare_flop_cell} {
+      if {$used || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || $master eq $spare_flop_cell} {
         continue
       }
       if {$master eq "sg13g2_antennanp"} {
@@ -383,7 +451,21 @@ dict for {group insts} $groups {
         lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not tied low within $spare_tie_loads loads"
       }
     }
-    if {$master eq $spare_flop_cell} {
+
+    # Keep a load on every tie-low
+    # A tie-low whose last load moved to a new net would count as a removed
+    # cell in the layout comparison of a metal change.
+    if {$master eq [lindex $tie_low 0]} {
+      set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend problems "[$inst getName] drives no load"
+      }
+    }
+
+    # Check a free flip-flop's data, reset and clock
+    if {$master eq $spare_flop_cell && $used} {
+      lappend used_flops [$inst getName]
+    } elseif {$master eq $spare_flop_cell} {
       set data [[$inst findITerm D] getNet]
       set reset [[$inst findITerm RESET_B] getNet]
       if {$data eq "NULL" || ![string match spare_*_low_* [$data getName]] || $reset eq "NULL"} {
@@ -403,10 +485,19 @@ dict for {group insts} $groups {
       lappend problems "$master [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] of $count"
     }
   }
-  set clocks [lsort [dict get $flop_clocks $group]]
+  set clocks [expr {[dict exists $flop_clocks $group] ? [lsort [dict get $flop_clocks $group]] : {}}]
   set domain [expr {$kind eq "ring" ? "ring_clk" : "core_clk"}]
-  if {$clocks ne [list [list $domain 0] [list $domain 1]]} {
+
+  # Leave a used flip-flop's clock to its use line
+  set free_clocks [list [list $domain 0] [list $domain 1]]
+  foreach name $used_flops {
+    set gated [string match *_flop_gated $name]
+    set free_clocks [lsearch -all -inline -exact -not $free_clocks [list $domain $gated]]
+  }
+  if {$clocks ne $free_clocks && [llength $used_flops] == 0} {
     lappend problems "flip-flop clocks $clocks, one free and one gated $domain expected"
+  } elseif {$clocks ne $free_clocks} {
+    lappend problems "free flip-flop clocks $clocks, [join $free_clocks {, }] expected"
   }
   if {$y1 - $y0 > 2 * round($row_height * $dbu) || $x1 - $x0 > round(100 * $dbu)} {
     lappend problems [format "spread over %.1f x %.1f um" [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
@@ -422,6 +513,65 @@ foreach line [lrange $bad_groups 0 4] {
 result "spare groups" [expr {[dict size $groups] > 0 && [llength $bad_groups] == 0}] \
   "[dict size $groups] groups ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]), [llength $bad_groups] with faults"
 result "spare ring group" [expr {[dict exists $kinds ring] && [dict get $kinds ring] == 1}] "one group on ring_clk expected"
+
+# Used spares against their use lines
+# A used cell carries exactly the nets of its line; the free cells were held
+# to their ties with the groups above.
+if {$spare_list ne ""} {
+  dict for {name use} $uses {
+    set where "[file tail $spare_list] line [dict get $use line]"
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(spare_[a-z]+_\d+)_} $name -> group]} {
+      lappend use_faults "$where: $name is not a spare cell of the database"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $use master]} {
+      lappend use_faults "$where: $name is $master, not [dict get $use master]"
+      continue
+    }
+    if {$group ne [dict get $use group]} {
+      lappend use_faults "$where: $name belongs to $group, not [dict get $use group]"
+    }
+
+    # Compare every signal pin, then look for pins the cell lacks
+    set pins [dict get $use pins]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      if {![dict exists $pins $pin]} {
+        lappend use_faults "$where: $name/$pin, on $net, missing from the line"
+        continue
+      }
+      if {[dict get $pins $pin] ne $net} {
+        lappend use_faults "$where: $name/$pin on $net, [dict get $pins $pin] on the line"
+      }
+      dict unset pins $pin
+    }
+    foreach pin [dict keys $pins] {
+      lappend use_faults "$where: $name has no signal pin $pin"
+    }
+  }
+
+  # Report the cells by master and each fault
+  foreach {label masters} [list "spare cells used" $used_masters "spare cells free" $free_masters] {
+    set total 0
+    set parts {}
+    foreach master [lsort [dict keys $masters]] {
+      incr total [dict get $masters $master]
+      lappend parts "[dict get $masters $master] $master"
+    }
+    figure $label [expr {$total ? "$total: [join $parts {, }]" : "none"}]
+  }
+  foreach line $use_faults {
+    puts "      $line"
+  }
+  result "spare use" [expr {[llength $use_faults] == 0}] \
+    "[dict size $uses] use lines, [llength $use_faults] faults"
+}
 
 # One group with extra buffers in each middle-row gap
 set middle {}

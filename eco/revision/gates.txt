@@ -25,24 +25,27 @@ gate rev_zero_5_4 sg13g2_nor2_2 A=tap:u_ring.addr_low[5]_reg/Q B=tap:u_ring.addr
 gate rev_zero_3_1 sg13g2_nor2_2 A=tap:u_ring.addr_low[3]_reg/Q B=tap:u_ring.addr_low[1]_reg/Q
 
 # Address 0x0005 in the execute state
+# An o21ai with a constant one on B1 is a nor2, which keeps the tree within
+# the nearest groups.
 gate rev_miss_15_12 sg13g2_nand2_2 A=rev_zero_15_14 B=rev_zero_13_12
 gate rev_miss_11_8 sg13g2_nand2_2 A=rev_zero_11_10 B=rev_zero_9_8
 gate rev_miss_7_4 sg13g2_nand2_2 A=rev_zero_7_6 B=rev_zero_5_4
 gate rev_miss_3_1 sg13g2_nand2_2 A=rev_zero_3_1 B=tap:u_ring.addr_low[2]_reg/Q
 gate rev_miss_0 sg13g2_nand2_2 A=tap:u_ring.addr_low[0]_reg/Q B=tap:u_config.state[2]_reg/Q
-gate rev_match_15_8 sg13g2_nor2_2 A=rev_miss_15_12 B=rev_miss_11_8
+gate rev_match_15_8 sg13g2_o21ai_1 A1=rev_miss_15_12 A2=rev_miss_11_8 B1=one
 gate rev_match_7_1 sg13g2_nor2_2 A=rev_miss_7_4 B=rev_miss_3_1
 gate rev_miss_15_1 sg13g2_nand2_2 A=rev_match_15_8 B=rev_match_7_1
-gate rev_hit sg13g2_nor2_2 A=rev_miss_15_1 B=rev_miss_0
+gate rev_hit sg13g2_o21ai_1 A1=rev_miss_15_1 A2=rev_miss_0 B1=one
 
 # Read command
 # The write flag is command 01, so a read is command[1] or not command[0].
-gate rev_command_0_n sg13g2_inv_2 A=tap:u_ring.command[0]_reg/Q
+# An xnor2 with one input tied low inverts command[0].
+gate rev_command_0_n sg13g2_xnor2_1 A=tap:u_ring.command[0]_reg/Q B=tie
 gate rev_read_n sg13g2_o21ai_1 A1=tap:u_ring.command[1]_reg/Q A2=rev_command_0_n B1=rev_hit
 
 # Select, split for the fanout limit
 gate rev_read_a sg13g2_inv_2 A=rev_read_n
-gate rev_read_b sg13g2_inv_2 A=rev_read_n
+gate rev_read_b sg13g2_buf_4 A=rev_read_a
 
 # Acknowledge code and major number
 # A REVISION read was rejected in release 1.3, so its code bit 1 was 1 and
@@ -58,7 +61,7 @@ gate rev_minor_1 sg13g2_mux2_2 A0=data:u_config.ack_rdata[1]_reg A1=tie S=rev_re
 gate rev_minor_2 sg13g2_mux2_2 A0=data:u_config.ack_rdata[2]_reg A1=one S=rev_read_a
 gate rev_term_3 sg13g2_and2_2 A=rev_read_a B=tie
 gate rev_minor_3 sg13g2_or2_2 A=data:u_config.ack_rdata[3]_reg B=rev_term_3
-gate rev_term_4 sg13g2_and2_2 A=rev_read_a B=tie
+gate rev_term_4 sg13g2_and2_2 A=rev_read_b B=tie
 gate rev_minor_4 sg13g2_or2_2 A=data:u_config.ack_rdata[4]_reg B=rev_term_4
 gate rev_term_5 sg13g2_and2_2 A=rev_read_b B=tie
 gate rev_minor_5 sg13g2_or2_2 A=data:u_config.ack_rdata[5]_reg B=rev_term_5
