@@ -444,7 +444,7 @@ crossbar-latency:
 	$(CHECK_SOURCE) $(XBAR_WORK) scripts/check_crossbar_latency.sh
 
 # Each tie move of the REVISION minor number, read back by gate-level simulation
-check-revision-ties: finish
+check-revision-ties: finish $(ECO_DIR)/design.json
 	scripts/check_revision_ties.sh --work $(BUILD_DIR)/revision_ties $(BUILD_DIR)/7_final.v $(BUILD_DIR)/spare_list.txt \
 	  $(ECO_DIR)/design.json 2>&1 | tee $(BUILD_DIR)/revision_ties.log
 

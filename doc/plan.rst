@@ -754,11 +754,17 @@ Rules of the change
                                           3 ``or2`` and 2 ``a21oi``, in the four groups
                                           nearest the taps
    Cells added, removed, moved  0         every cell keeps its master and place
-   Nets rerouted                80        36 new nets, 19 tapped nets, 10 nets that drove the
-                                          changed register inputs and about 15 tie-low nets
-                                          that lose a load, with the nets of the constant
-                                          ones
+   Nets rerouted                210       80 nets whose pins change (36 new nets, 19 tapped
+                                          nets, 10 nets that drove the changed register inputs
+                                          and about 15 tie-low nets that lose a load), and about
+                                          130 nets that the detailed router moves
    ============================ ========= =====================================================
 
-   The detailed router can also move wires of neighbouring nets, which the
-   estimate does not count.
+   The first estimate counted only the 80 nets whose pins change. On release
+   1.3's routed database the detailed router finds about 700 markers of its
+   own in the signed-off wiring and reworks the nets around them wherever it
+   is run, so trial runs revision-dev-3 and -4 moved 207 to 209 nets, clock
+   trunks on Metal5 among them. Holding every other net's wires as fixed
+   special wires while the change is routed stopped the router with a crash
+   (run revision-dev-6), so the estimate counts the router's own moves, and
+   the change keeps only the masks of TopVia1 and above.

@@ -396,7 +396,12 @@ dict for {name net} $touched_nets {
 }
 puts "eco: dont_touch lifted from [llength $used_cells] cells and [llength $dont_touch_nets] nets"
 
-# Open the global routes
+# Take the fill out and open the global routes
+# The block was routed without fill, so the change is routed without it too,
+# and the same fill goes back before the database is written. The detailed
+# router also reroutes about 130 nets away from the change, around markers
+# of its own in the signed-off wiring (runs revision-dev-3 and -4).
+remove_fillers
 global_route -start_incremental
 
 # Create the patch nets
@@ -595,6 +600,10 @@ while {[llength [set antenna_list [antenna_pins $build/eco_antenna.rpt]]] > 0 &&
 if {[llength $antenna_list] > 0} {
   error "eco: [llength $antenna_list] pins over the antenna ratio after $antenna_round rounds: $antenna_list"
 }
+
+# Fill again
+filler_placement $fill_cells
+global_connect
 
 # Compare the cells with the start
 set added 0
