@@ -754,10 +754,11 @@ Rules of the change
                                           3 ``or2`` and 2 ``a21oi``, in the four groups
                                           nearest the taps
    Cells added, removed, moved  0         every cell keeps its master and place
-   Nets rerouted                210       80 nets whose pins change (36 new nets, 19 tapped
+   Nets rerouted                250       80 nets whose pins change (36 new nets, 19 tapped
                                           nets, 10 nets that drove the changed register inputs
-                                          and about 15 tie-low nets that lose a load), and about
-                                          130 nets that the detailed router moves
+                                          and about 15 tie-low nets that lose a load), about
+                                          130 nets that the detailed router moves, and the
+                                          38 wide clock trunk nets, which are routed afresh
    ============================ ========= =====================================================
 
    The first estimate counted only the 80 nets whose pins change. On release
@@ -767,4 +768,7 @@ Rules of the change
    trunks on Metal5 among them. Holding every other net's wires as fixed
    special wires while the change is routed stopped the router with a crash
    (run revision-dev-6), so the estimate counts the router's own moves, and
-   the change keeps only the masks of TopVia1 and above.
+   the change keeps only the masks of TopVia1 and above. The incremental
+   router also left 30 of the double-width clock trunk nets open (run
+   revision-dev-7), as it did in the block's own ECO rounds, so the script
+   routes every such net afresh.

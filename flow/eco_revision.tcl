@@ -505,7 +505,10 @@ foreach net $dont_touch_nets {
   $net setDoNotTouch 1
 }
 
-# Reroute the nets whose pins changed
+# Reroute the nets whose pins changed, and every wide clock net
+# The incremental detailed router left 30 trunk nets of the core_clk network
+# open where it reworked their double-width wires (run revision-dev-7), as in
+# the block's own ECO rounds, so those nets are routed afresh each time.
 proc reroute_changed {} {
   set nets {}
   foreach net [$::block getNets] {
@@ -513,7 +516,8 @@ proc reroute_changed {} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net]} {
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net]
+        || [$net getNonDefaultRule] ne "NULL"} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -590,6 +594,11 @@ while {[llength [set antenna_list [antenna_pins $build/eco_antenna.rpt]]] > 0 &&
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -allow_congestion

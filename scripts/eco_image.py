@@ -7,17 +7,17 @@ import pya
 build = globals().get("build", "build/eco/saturation/flow")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 
-# Read the added cells
+# Read the cells that the ECO added or used
 cells = []
 with open(f"{build}/eco_cells.txt") as listing:
     for line in listing:
         name, master, x0, y0, x1, y1 = line.split()
         cells.append((name, master, float(x0), float(y0), float(x1), float(y1)))
 if not cells:
-    raise SystemExit("eco_image: no added cells listed")
-print(f"eco_image: {len(cells)} added cells")
+    raise SystemExit("eco_image: no cells listed")
+print(f"eco_image: {len(cells)} cells to mark")
 
-# Mark each added cell on a layer of its own
+# Mark each cell on a layer of its own
 # A cell is a few microns wide, so each mark is a black square of 16 um
 # around it, to stay visible over the routing in a picture of the whole die.
 view = pya.LayoutView()

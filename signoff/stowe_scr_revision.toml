@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 420
+max = 500
 
 # Modes
 [[mode]]
