@@ -756,9 +756,10 @@ Rules of the change
    Cells added, removed, moved  0         every cell keeps its master and place
    Nets rerouted                250       80 nets whose pins change (36 new nets, 19 tapped
                                           nets, 10 nets that drove the changed register inputs
-                                          and about 15 tie-low nets that lose a load), about
-                                          130 nets that the detailed router moves, and the
-                                          38 wide clock trunk nets, which are routed afresh
+                                          and about 15 tie-low nets that lose a load), the 61
+                                          nets with a wide clock rule, which are routed
+                                          afresh, and about 110 nets that the detailed router
+                                          moves
    ============================ ========= =====================================================
 
    The first estimate counted only the 80 nets whose pins change. On release
@@ -771,4 +772,4 @@ Rules of the change
    the change keeps only the masks of TopVia1 and above. The incremental
    router also left 30 of the double-width clock trunk nets open (run
    revision-dev-7), as it did in the block's own ECO rounds, so the script
-   routes every such net afresh.
+   routes every net with a wide clock rule afresh.

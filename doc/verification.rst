@@ -566,3 +566,62 @@ builds network-64e and saturation-64c, which are byte-identical to
 network-64c and saturation-64a, with the same results (SIGNOFF PASS, 29
 and 30 checks, the same mutant survivors), and every own check passed on
 each.
+
+REVISION (release 1.4)
+----------------------
+
+The REVISION register exists only in the patched copy
+(``eco/revision/``). Its tests are part of two bench runs, because the
+sign-off tool takes at most 12 runs and the bench has 12.
+
+============ =============================================================
+Run          REVISION cases
+============ =============================================================
+workload     With every beam still sending after the power window: STATUS,
+             REVISION, SATURATION, REVISION twice and STATUS again.
+ring         A read, a rejected write (code 10) and a second read; 0x0006
+             and the twelve unmapped neighbours of 0x0005 that differ in
+             one bit (0x1005 among them) rejected on read and write; the
+             mapped neighbours ENABLE, SATURATION, 0x0105 (MAP) and 0x0205
+             (GAIN) each returning its own value, chosen to share no bit
+             with 0x0104; REVISION as the first frame after a ring reset
+             and as the first access after a core reset; a ring reset that
+             abandons a waiting gain read, then a REVISION read that must
+             return exactly 0x0104 with code 00, with the read checked to
+             have been sent inside the gain window.
+============ =============================================================
+
+0x0105 is MAP tx0 slot 5, so a read of it is answered with code 00 and its
+own value rather than rejected. The control unit test in the patched copy
+reads 0x0104 at 0x0005 and rejects 0x0006.
+
+Synthesis folds the constant, so the bench, equivalence and the gate-level
+runs see 0x0104 alone. ``scripts/check_revision_ties.sh`` (``make
+ECO=revision check-revision-ties``) reads the ``minor`` lines of the spare
+list, makes each bit's tie move in a copy of the final netlist and reads
+0x0005 over the ring in Icarus with the kit's cell and SRAM models. The
+baseline must read 0x0104 with code 00 and each move must change its own bit
+alone. An unknown bit in the reply, a missing reply, a time-out, a spare
+list without exactly eight minor lines or an edit that matches nothing fails
+the check. It needs Icarus 13, which leaves the flip-flop models' delayed
+signals driven where version 12 does not.
+
+``scripts/check_floorplan.tcl`` reads the ``use`` lines of the spare list
+next to the final database. A used cell must carry exactly the connections
+of its line, every other spare must still be tied as in release 1.3, and
+every tie-low must keep a load.
+
+Weaknesses
+~~~~~~~~~~
+
+* Ignoring address bit 8 in the RTL decode is not caught, because the MAP
+  value replaces the read value at 0x0105. A netlist that ORs the two values
+  fails the ring run.
+* The first REVISION read after the core reset was answered with code 00, so
+  the code 01 path is not exercised for REVISION.
+* The tie check proves that each bit flips in the netlist, at zero delay.
+  It reads one register after a reset, and does not prove that the metal
+  move routes or meets timing.
+* The floorplan check holds a free spare to release 1.3's rules only on its
+  inputs. A free cell's output, tie-high or diode connected without a
+  ``use`` line is not reported.
