@@ -576,8 +576,8 @@ or the run time.
      - One select net feeding nine data gates and the code gate has 10
        loads, and a tap on an address register whose output repair already
        filled to 8 loads makes 9, over the kit's fanout limit.
-     - The plan counts the loads of every touched net. The select is split
-       into an ``inv_2`` with 5 loads and a ``buf_4`` with 6, and the ECO
+     - The plan counts the loads of every touched net. The data select is
+       split into two ``buf_4`` copies with four and five loads, and the ECO
        script stops on any touched net over 8 loads.
      - The load table of ``eco_report.txt``; the electrical check of the
        ECO's whole run.

@@ -701,21 +701,24 @@ Select
    ``nand2`` and ``nor2`` levels join them with bits 2 and 0 and the
    execute state. Two of those ``nor2`` levels are ``o21ai`` cells with a
    constant one on B1, because the three groups nearest the taps hold only
-   six ``nor2``. An ``o21ai`` with an inverted ``command[0]`` (an ``xnor2``
-   with one input tied low) adds the read command and gives the select
-   low-active. An ``inv_2`` drives it to five loads and a ``buf_4`` copy to
-   six. Because the execute state is in the select, the gain data that the
+   six ``nor2``. This hit of 0x0005 in the execute state is the select of
+   the read data, driven to four and five loads by two ``buf_4`` copies,
+   because the acknowledge register loads the read value on a write as well.
+   An ``o21ai`` with an inverted ``command[0]`` (an ``xnor2`` with one input
+   tied low) adds the read command and gives the read select low-active for
+   the code. Because the execute state is in both, the gain data that the
    acknowledge register loads at the end of a gain wait is never touched.
 
 Data and code
-   In release 1.3 a read of 0x0005 is rejected in the execute state, so its
-   code bit 1 is 1 and its read data 0. Each changed register input takes
-   a gate that passes the old value when the select is low.
+   In release 1.3 an access to 0x0005 is rejected in the execute state, so
+   its code bit 1 is 1 and its read data 0. Each changed register input
+   takes a gate that passes the old value when its select is low.
 
    ==================== ============================== ======================
    Register input       Gate                           Value when selected
    ==================== ============================== ======================
-   ``ack_code[1]``      ``xor2`` (old, select)         0, so the code is 00
+   ``ack_code[1]``      ``xnor2`` (old, low-active     0 on a read, so the
+                        read select)                   code is 00
    ``ack_rdata[8]``     ``xor2`` (old, select)         1, major number 0x01
    ``ack_rdata[2:0]``   ``mux2`` (S select, A0 old,    constant on A1
                         A1 constant)
@@ -748,9 +751,9 @@ Rules of the change
    ============================ ========= =====================================================
    Figure                       Estimate  Made up of
    ============================ ========= =====================================================
-   Spares used                  38        8 ``nor2``, 6 ``nand2``, 6 ``inv_2`` (3 of them
-                                          constant ones), 3 ``o21ai``, 1 ``xnor2``,
-                                          1 ``buf_4``, 2 ``xor2``, 3 ``mux2``, 3 ``and2``,
+   Spares used                  38        8 ``nor2``, 6 ``nand2``, 5 ``inv_2`` (3 of them
+                                          constant ones), 3 ``o21ai``, 2 ``xnor2``,
+                                          2 ``buf_4``, 1 ``xor2``, 3 ``mux2``, 3 ``and2``,
                                           3 ``or2`` and 2 ``a21oi``, in the four groups
                                           nearest the taps
    Cells added, removed, moved  0         every cell keeps its master and place

@@ -118,6 +118,23 @@ revision-dev-8
    Via4 still changed (82 to 124 changes on Metal1 to Metal3, 19 on Via4 and
    Metal5, clock trunks among them).
 
+   Its whole sign-off run (with ``--record``, in the scratch checkout)
+   passed every check that it reached but equivalence::
+
+       FAIL  equiv        5 of 6 items passed, 344 s
+               fail registers: 2 of 6657 registers' next states differ from the synthesised
+               netlist: u_config.ack_rdata[2]_reg, u_config.ack_rdata[8]_reg
+
+   The RTL loads the read value into the acknowledge register on a write as
+   well, and for 0x0005 that value is 0x0104, while the patch selected the
+   data on a read alone. No port shows it, because the ring node takes the
+   read data only for a read, but the registers differ. The patch now
+   selects the data on the hit of 0x0005 in the execute state, through two
+   ``buf_4`` copies, and the code on the read alone, with an ``xnor2`` on
+   the low-active read select. The run was stopped there, with its own
+   checks passed as far as they had run (check-final, check-revision-ties,
+   check-gating, scan-sim, four-state).
+
 Dry run of a second metal change
 --------------------------------
 

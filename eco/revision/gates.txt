@@ -43,31 +43,34 @@ gate rev_hit sg13g2_o21ai_1 A1=rev_miss_15_1 A2=rev_miss_0 B1=one
 gate rev_command_0_n sg13g2_xnor2_1 A=tap:u_ring.command[0]_reg/Q B=tie
 gate rev_read_n sg13g2_o21ai_1 A1=tap:u_ring.command[1]_reg/Q A2=rev_command_0_n B1=rev_hit
 
-# Select, split for the fanout limit
-gate rev_read_a sg13g2_inv_2 A=rev_read_n
-gate rev_read_b sg13g2_buf_4 A=rev_read_a
+# Select of the read data, split for the fanout limit
+# The read value is loaded on a write as well, so the data select leaves the
+# command out.
+gate rev_select_a sg13g2_buf_4 A=rev_hit
+gate rev_select_b sg13g2_buf_4 A=rev_hit
 
 # Acknowledge code and major number
-# A REVISION read was rejected in release 1.3, so its code bit 1 was 1 and
-# its read data 0, and an exclusive OR with the select gives code 00 and bit 8.
-gate rev_code_1 sg13g2_xor2_1 A=data:u_config.ack_code[1]_reg B=rev_read_b
-gate rev_major_0 sg13g2_xor2_1 A=data:u_config.ack_rdata[8]_reg B=rev_read_b
+# Any access to 0x0005 was rejected in release 1.3, so its code bit 1 was 1
+# and its read data 0. An exclusive OR with the read gives code 00 on a read
+# alone, and one with the select gives bit 8.
+gate rev_code_1 sg13g2_xnor2_1 A=data:u_config.ack_code[1]_reg B=rev_read_n
+gate rev_major_0 sg13g2_xor2_1 A=data:u_config.ack_rdata[8]_reg B=rev_select_b
 drive u_config.ack_code[1]_reg/D rev_code_1
 drive u_config.ack_rdata[8]_reg/D rev_major_0
 
 # Minor number
-gate rev_minor_0 sg13g2_mux2_2 A0=data:u_config.ack_rdata[0]_reg A1=tie S=rev_read_a
-gate rev_minor_1 sg13g2_mux2_2 A0=data:u_config.ack_rdata[1]_reg A1=tie S=rev_read_a
-gate rev_minor_2 sg13g2_mux2_2 A0=data:u_config.ack_rdata[2]_reg A1=one S=rev_read_a
-gate rev_term_3 sg13g2_and2_2 A=rev_read_a B=tie
+gate rev_minor_0 sg13g2_mux2_2 A0=data:u_config.ack_rdata[0]_reg A1=tie S=rev_select_a
+gate rev_minor_1 sg13g2_mux2_2 A0=data:u_config.ack_rdata[1]_reg A1=tie S=rev_select_a
+gate rev_minor_2 sg13g2_mux2_2 A0=data:u_config.ack_rdata[2]_reg A1=one S=rev_select_a
+gate rev_term_3 sg13g2_and2_2 A=rev_select_a B=tie
 gate rev_minor_3 sg13g2_or2_2 A=data:u_config.ack_rdata[3]_reg B=rev_term_3
-gate rev_term_4 sg13g2_and2_2 A=rev_read_b B=tie
+gate rev_term_4 sg13g2_and2_2 A=rev_select_b B=tie
 gate rev_minor_4 sg13g2_or2_2 A=data:u_config.ack_rdata[4]_reg B=rev_term_4
-gate rev_term_5 sg13g2_and2_2 A=rev_read_b B=tie
+gate rev_term_5 sg13g2_and2_2 A=rev_select_b B=tie
 gate rev_minor_5 sg13g2_or2_2 A=data:u_config.ack_rdata[5]_reg B=rev_term_5
-gate rev_minor_6_n sg13g2_a21oi_2 A1=rev_read_b A2=tie B1=data:u_config.ack_rdata[6]_reg
+gate rev_minor_6_n sg13g2_a21oi_2 A1=rev_select_b A2=tie B1=data:u_config.ack_rdata[6]_reg
 gate rev_minor_6 sg13g2_inv_2 A=rev_minor_6_n
-gate rev_minor_7_n sg13g2_a21oi_2 A1=rev_read_b A2=tie B1=data:u_config.ack_rdata[7]_reg
+gate rev_minor_7_n sg13g2_a21oi_2 A1=rev_select_b A2=tie B1=data:u_config.ack_rdata[7]_reg
 gate rev_minor_7 sg13g2_inv_2 A=rev_minor_7_n
 drive u_config.ack_rdata[0]_reg/D rev_minor_0
 drive u_config.ack_rdata[1]_reg/D rev_minor_1
