@@ -8,7 +8,8 @@ VSS at 1.2 V) and two clocks. ``core_clk`` runs the datapath at 7.5 ns and
 guide tells you how to place the block in the chip, feed it, clock it and
 time it from its views.
 
-This guide describes release 1.1. Unless a table names another source, the
+This guide describes release 1.1, and the sections on releases 1.4, 1.3
+and 1.2 give what each changed. Unless a table names another source, the
 figures come from run network-64c (RTL of commit ``813e196``, flow of commit
 ``b680b79``): the final database in ``build/flow``, its whole sign-off run in
 ``build/signoff/stowe_scr``, its power runs in ``build/power`` and the views
@@ -26,6 +27,136 @@ outline, the pins, the supply grid, the port budgets, the resets and the scan
 chains are those of release 1.0. Its insertion delay is about half of release
 1.0's, so a chip balanced to release 1.0 must balance again (see Clocks).
 Release 1.0's figures are in this guide as of commit ``4ca14b4``.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the read-only REVISION register at ring address 0x0005. It
+reads 0x0104: the major number 0x01 in bits [15:8] and the minor number 0x04
+in bits [7:0]. A write to it is rejected with code 10, and 0x0006 and up stay
+rejected. Releases 1.0 to 1.3 reject every access to 0x0005 with code 10, so
+ring software reads 0x0005 first and takes code 10 as release 1.3 or
+earlier. Access during a reset, acknowledge timing and the spacing rule are
+those of the other registers.
+
+The change is made in metal alone, on release 1.3's routed database, from
+its spare cells. Every cell keeps its master and place, fill included, so
+release 1.4 fits wafers with release 1.3's base layers. Ports, pin shapes
+and positions, pin order, outline, supply grid, clock tree cells, scan
+chains and the rest of the register map are release 1.3's. Use the views of
+``make ECO=revision views`` (``build/eco/revision/flow/views``) with a
+release 1.4 block.
+
+Changed masks
+~~~~~~~~~~~~~
+
+The change rewires Metal1 to Metal5 and their vias, so a release 1.4 chip
+needs new masks for these nine layers. The sign-off command's frozen check
+held every other layer against release 1.3's database, with every layer held
+in a scratch run of the same check on build revision-64a for the counts.
+
+=============================== ===================================
+Layer                           Nets with changed shapes
+=============================== ===================================
+Metal1, Via1                    81
+Metal2                          118
+Via2                            111
+Metal3                          113
+Via3, Metal4                    61
+Via4, Metal5                    23
+TopVia1, TopMetal1, TopVia2,    unchanged
+TopMetal2
+Base layers (every cell, fill   unchanged
+and diodes included)
+=============================== ===================================
+
+Besides the 81 nets whose pins changed, the detailed router reworked wires
+of nets near markers of its own in the signed-off wiring and rerouted the
+wide clock trunk nets, 120 nets in all.
+
+Figures
+~~~~~~~
+
+The figures below come from build revision-64a, the clean ``make
+signoff`` of commit ``a97e1f2`` (``runs/revision.rst``), whose views passed
+``make check-views``.
+
+============================================= ============================ ============================
+Figure                                        Release 1.3 (spares-64f)     Release 1.4 (revision-64a)
+============================================= ============================ ============================
+``core_clk`` mean register arrival, slow,     1.659, 1.054, 0.703 ns       1.660, 1.054, 0.703 ns
+typical, fast (views)
+Setup slack at slow                           +0.358 ns                    +0.338 ns
+Hold slack at slow, typical, fast             +0.205, +0.125, +0.067 ns    +0.205, +0.125, +0.067 ns
+Power at typical: full, idle, one pair        58.822, 8.796, 23.058 mW     58.842, 8.800, 23.064 mW
+(estimates)
+Full load at slow and fast (estimates)        49.761 and 72.155 mW         49.778 and 72.177 mW
+Scan chain lengths                            966, 966, 966, 966, 965,     unchanged
+                                              965, 965, 64
+============================================= ============================ ============================
+
+A chip balanced to release 1.3 stays balanced, and release 1.3's test
+patterns fit release 1.4.
+
+Spares left
+~~~~~~~~~~~
+
+The change takes 39 spare cells: 36 from ``spare_grid_9``,
+``spare_grid_21`` and ``spare_grid_22``, one ``sg13g2_nor2_2`` each from
+``spare_grid_10`` and ``spare_gap_0``, and one diode of ``spare_grid_1``. The ring group's cells are all free. In the
+spare list of release 1.4 (``stowe_scr_spares.txt``) each used cell has a
+``use`` line with the patch gate that it serves and every pin's net.
+
+=========================== ===== ==== =====
+Master                      Total Used Free
+=========================== ===== ==== =====
+``sg13g2_sdfrbpq_1``        166   0    166
+``sg13g2_inv_2``            166   5    161
+``sg13g2_nand2_2``          166   6    160
+``sg13g2_nor2_2``           166   8    158
+``sg13g2_and2_2``           83    3    80
+``sg13g2_or2_2``            83    3    80
+``sg13g2_xor2_1``           83    1    82
+``sg13g2_xnor2_1``          83    2    81
+``sg13g2_mux2_2``           83    3    80
+``sg13g2_a21oi_2``          83    2    81
+``sg13g2_o21ai_1``          83    3    80
+``sg13g2_buf_4``            91    2    89
+``sg13g2_dlygate4sd3_1``    83    0    83
+``sg13g2_antennanp``        332   1    331
+``sg13g2_tielo``            334   0    334
+``sg13g2_tiehi``            83    0    83
+=========================== ===== ==== =====
+
+Next minor number
+~~~~~~~~~~~~~~~~~
+
+Each minor bit has one constant pin, listed on a ``minor`` line of the spare
+list (``minor BIT CELL PIN ZERO_NET ONE_CELL ONE_PIN``). On its tie-low net
+the bit reads 0; on the output of the group's ``sg13g2_inv_2``, whose input
+stays tied low, it reads 1. To set the next minor number, move the pins of
+the bits that change between those two nets and route the touched nets. No
+further gate is needed. Never connect an open tie-high cell, and keep at
+least one load on every tie-low cell.
+
+=== ======================= ===== ========================= ========================
+Bit Cell                    Pin   Tie-low net (reads 0)     Output net (reads 1)
+=== ======================= ===== ========================= ========================
+0   ``spare_grid_22_mux2``  A1    ``spare_grid_22_low_2``   ``rev_one_spare_grid_22``
+1   ``spare_grid_21_mux2``  A1    ``spare_grid_21_low_2``   ``rev_one_spare_grid_21``
+2   ``spare_grid_9_mux2``   A1    ``spare_grid_9_low_2``    ``rev_one_spare_grid_9``
+3   ``spare_grid_22_and2``  B     ``spare_grid_22_low_1``   ``rev_one_spare_grid_22``
+4   ``spare_grid_21_and2``  B     ``spare_grid_21_low_1``   ``rev_one_spare_grid_21``
+5   ``spare_grid_9_and2``   B     ``spare_grid_9_low_1``    ``rev_one_spare_grid_9``
+6   ``spare_grid_9_a21oi``  A2    ``spare_grid_9_low_3``    ``rev_one_spare_grid_9``
+7   ``spare_grid_22_a21oi`` A2    ``spare_grid_22_low_3``   ``rev_one_spare_grid_22``
+=== ======================= ===== ========================= ========================
+
+In release 1.4 bit 2 is on ``rev_one_spare_grid_9`` and the others on their
+tie-low nets. The constant ones are the outputs of ``spare_grid_9_inv_0``,
+``spare_grid_21_inv_0`` and ``spare_grid_22_inv_0``. For minor number 0x05,
+for example, move ``spare_grid_22_mux2`` A1 from ``spare_grid_22_low_2`` to
+``rev_one_spare_grid_22``.
 
 Release 1.3
 -----------

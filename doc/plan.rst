@@ -754,8 +754,8 @@ Rules of the change
    Spares used                  38        8 ``nor2``, 6 ``nand2``, 5 ``inv_2`` (3 of them
                                           constant ones), 3 ``o21ai``, 2 ``xnor2``,
                                           2 ``buf_4``, 1 ``xor2``, 3 ``mux2``, 3 ``and2``,
-                                          3 ``or2`` and 2 ``a21oi``, in the four groups
-                                          nearest the taps
+                                          3 ``or2`` and 2 ``a21oi``, in the groups nearest
+                                          the taps
    Cells added, removed, moved  0         every cell keeps its master and place
    Nets rerouted                250       80 nets whose pins change (36 new nets, 19 tapped
                                           nets, 10 nets that drove the changed register inputs

@@ -1,6 +1,113 @@
 Stowe-SCR release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as
+the block's first metal-only change: on release 1.3's routed database, in
+its spare cells, with no cell created, removed, moved or resized, fill and
+diodes included. The release is build revision-64a, a clean ``make signoff
+THREADS=8`` of commit ``a97e1f2``, which rebuilt release 1.3's database,
+compared it with the committed fingerprint of spares-64f, made the change
+on it and signed off both. The run records are in ``runs/revision.rst``, and
+the routed layout with the used spares marked in
+``runs/img/route_n64_revision.png``.
+
+Content
+~~~~~~~
+
+============================== ==============================================================
+Change                         Where
+============================== ==============================================================
+REVISION in the RTL            ``eco/revision/rtl.patch`` (``scr_config``), applied to a copy
+                               in ``build/eco/revision/src``; the main RTL is release 1.3's
+Tests and interface            ``eco/revision/test.patch`` (model, bench, control unit test)
+                               and ``interface.patch`` (``doc/interface.rst``)
+Gate-level patch               ``eco/revision/gates.txt``: 35 gates on register taps, made
+                               from 38 spares of four groups by ``flow/eco_revision.tcl``
+Base check                     ``eco/revision/base_1.3.fingerprint``, written by
+                               ``scripts/base_fingerprint.tcl`` from spares-64f
+Sign-off                       ``signoff/stowe_scr_revision.toml``: ``[frozen]`` on the
+                               rebuilt 1.3 database keeps ports, pins, pin order, outline,
+                               base layers and clock tree, and TopVia1 to TopMetal2
+Own checks                     ``check-revision-ties`` (each minor bit's tie move by
+                               gate-level simulation); ``check-final`` reads the used spares
+Review                         rows F1 to F10 in ``doc/design_review.rst``, and row E8 for
+                               release 1.3's leaf sizing, which that release left without one
+============================== ==============================================================
+
+Interface change
+~~~~~~~~~~~~~~~~
+
+REVISION at 0x0005 is the only change. Ports, pin shapes and positions, pin
+order, outline, supply grid, scan chains (966, 966, 966, 966, 965, 965, 965
+and 64) and the rest of the register map are release 1.3's. Releases 1.0 to
+1.3 reject every access to 0x0005 with code 10.
+
+Changed masks
+~~~~~~~~~~~~~
+
+Metal1 to Metal5 and Via1 to Via4 changed, so a release 1.4 chip needs
+nine new masks. TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer
+(each cell's master and place, fill and diodes included) are release 1.3's,
+which the frozen check of the whole run held. The counts of nets with
+changed shapes on each layer are in ``doc/integration.rst``.
+
+What was run
+~~~~~~~~~~~~
+
+* ``make signoff THREADS=8`` in a fresh clone of ``a97e1f2`` with an empty
+  build folder (revision-64a), 2 h 18 min, exit 0. The rebuilt release 1.3
+  database equalled the committed fingerprint, and its whole sign-off run
+  without ``--record`` passed with 31 checks, ``record`` against release
+  1.3's figures included. The change's whole run with ``--record`` passed
+  with 30 checks (bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 6 of
+  6, mutants 27 of 30 and 19 of 20, frozen 10 of 10, DRC with the kit's
+  extra rule sets). Every own check passed on both, nine on the change
+  (``check-revision-ties`` among them).
+* The release bars on that build (release-1.4a, ``signoff run
+  signoff/stowe_scr_revision.toml -j 7 --release``) were running when this
+  was written.
+* The trial runs revision-dev-1 to -9 on spares-64f's database, the rebuild
+  base-64g, and a dry run of a second metal change
+  (``runs/revision.rst``).
+
+Figures of revision-64a: cells added, removed, moved and resized 0, 120
+nets rerouted (estimate 250, goal at most 500); setup +0.338 ns at slow;
+hold +0.205, +0.125 and +0.067 ns at slow, typical and fast; mean
+``core_clk`` register arrival 1.660, 1.054 and 0.703 ns in the views; full
+load 58.842 mW, idle 8.800 mW (14.96%), one pair 23.064 mW (39.2%), gating
+97.6% (estimates at typical from the bench's activity); crossbar latency 5
+cycles and transmit rate 12; scan chains unchanged, with the shift
+simulation passed. Idle stays 0.04 points under its 15% limit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The chip-level checks and scan test patterns listed under release 1.0.
+* The tie moves were simulated in the netlist only, at zero delay; no
+  second metal revision has been routed. Its make path was shown by a dry
+  run only.
+* The power figures rest on the bench's zero-delay activity.
+* The RTL decode's use of address bit 8 is not caught by the bench (see
+  ``doc/verification.rst``).
+
+How to reproduce
+~~~~~~~~~~~~~~~~
+
+From a clean checkout with an empty ``build/``::
+
+    make signoff THREADS=8
+
+builds release 1.3's database in ``build/flow`` and signs it off without
+``--record``, so that its record check compares it with release 1.3's
+figures, builds the change in ``build/eco/revision/flow`` and signs it off
+with ``--record``, and runs every own check on each. ``make ECO=revision
+views`` writes the release 1.4 views. Releases 1.0 to 1.3 build from their
+own commits (``4ca14b4``, ``b93a5b8``, ``6bc778c`` and ``d6a5daf``) with the
+same command.
+
 Release 1.3
 -----------
 

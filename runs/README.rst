@@ -1,8 +1,8 @@
 Stowe-SCR runs
 ==============
 
-Each row is one run of the flow in ``build/flow``, or of the release 1.2 ECO
-in ``build/eco/saturation``. Placement rows are at the
+Each row is one run of the flow in ``build/flow``, or of an ECO in
+``build/eco/NAME``. Placement rows are at the
 slow corner (slow_1p08V_125C) with the func constraints, ideal clocks and
 placement parasitics. Routed rows come from the sign-off tool's timing with
 extracted parasitics, worst over both modes; their DRC column gives the
@@ -75,11 +75,24 @@ spares-64f tree     64     tree      +0.11    0        +0.04   not run  not run 
 spares-64f GRT      64     global    +0.01    0        -0.03   0        not run after the repair's legalization (flow parasitics)
 spares-64f          64     routed    +0.358   0        +0.067  0        0       clean make signoff of d6a5daf, SIGNOFF PASS; release 1.3
 release-1.3b        64     routed    +0.358   0        +0.067  0        0       release bars on spares-64f, SIGNOFF PASS
+base-64g            64     routed    not run           not run 0        0       rebuild of release 1.3, fingerprint equal
+revision-dev-3      64     metal ECO not run           not run 0        0       209 nets rerouted; Metal1 to Metal5 changed
+revision-dev-4      64     metal ECO not run           not run 0        0       fill out while routing; 207 nets rerouted
+revision-dev-6      64     metal ECO not run           not run 0        10      other nets held as special wires; router crash
+revision-dev-7      64     metal ECO passes            passes  0        0       30 clock trunk nets open; parasitics failed
+revision-dev-8      64     metal ECO passes            passes  0        0       equiv failed on ack_rdata[2] and [8]
+revision-dev-9      64     metal ECO not run           not run 0        0       equiv, frozen, parasitics pass; 120 nets
+revision-64a base   64     routed    +0.358   0        +0.067  0        0       clean make signoff of a97e1f2, base SIGNOFF PASS
+revision-64a        64     metal ECO +0.338   0        +0.067  0        0       the change, SIGNOFF PASS; release 1.4
+release-1.4a        64     metal ECO running                                    release bars on revision-64a
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its
 ``stowe_scr`` rows hold the figures of the whole sign-off run of
 spares-64f, the release build of release 1.3, which ended in SIGNOFF PASS.
+Its ``stowe_scr_revision`` rows hold the figures of the change's whole run
+on revision-64a, the release build of release 1.4; the base run of the same
+``make signoff`` compared the ``stowe_scr`` rows and left them as they were.
 Its ``stowe_scr_saturation`` rows hold the figures of the whole sign-off
 run of the release 1.2 ECO on saturation-64a; release 1.3 has no
 configuration of that name, so no run reads them. Up to release 1.2 the
@@ -90,6 +103,10 @@ release-64f, is that of commit ``4ca14b4``.
 
 Records:
 
+* ``revision.rst``: release 1.4, the REVISION register as a metal-only
+  change: the base fingerprint and base-64g, the trial runs revision-dev-1
+  to -9, the release build revision-64a, the release bars release-1.4a and
+  a dry run of a second metal change.
 * ``spares.rst``: release 1.3, the SATURATION register in the source and
   the spare groups: spares-64a, whose global routing did not converge,
   the scratch routes that traced the overflow to the strip above
@@ -143,7 +160,9 @@ Records:
   densities at both lengths, the gain multiplier split that closed placed
   setup timing at POINTS = 64, and the shared tie cells.
 
-Pictures: ``img/route_n64_spares_f.png`` (routed layout of spares-64f,
+Pictures: ``img/route_n64_revision.png`` (routed layout of revision-64a,
+release 1.4, with the used spares marked), ``img/route_n64_revision_zoom.png``
+(the area around them), ``img/route_n64_spares_f.png`` (routed layout of spares-64f,
 release 1.3, with the spare groups marked), ``img/route_n64_spares_f_gap.png``
 (its west middle-row gap and group), ``img/route_n64_spares_d.png`` (routed layout of spares-64d with
 the spare groups marked), ``img/route_n64_spares_d_gap.png`` (the west

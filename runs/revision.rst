@@ -135,6 +135,88 @@ revision-dev-8
    checks passed as far as they had run (check-final, check-revision-ties,
    check-gating, scan-sim, four-state).
 
+revision-dev-9
+   The corrected patch, through make on spares-64f's database (142 nets to
+   reroute, 39 spares with one diode). ``--only equiv,frozen,goals,parasitics``
+   passed equiv (6 of 6), frozen (10 of 10) and parasitics (3 of 3), with 0
+   cells added, removed, moved or resized and 120 nets rerouted. The tie
+   check passed (baseline 0x0104, all eight bits flip, 27 s).
+
+revision-64a: the release build
+--------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of ``a97e1f2`` with an empty
+build folder, 2 h 18 min, exit 0. It rebuilt release 1.3's database in
+``build/flow`` (44 minutes), whose fingerprint equalled the committed one::
+
+    == 7_fingerprint: the start equals eco/revision/base_1.3.fingerprint
+
+and signed it off without ``--record`` beside the build of the change:
+SIGNOFF PASS, 31 checks, ``record`` compared with release 1.3's figures and
+passed, and all eight own checks passed. The change (39 spares, one diode,
+142 nets to reroute, one antenna round) then ran its whole sign-off with
+``--record``: SIGNOFF PASS, 30 checks, DRC with the kit's extra rule sets
+included (3,666 s), and all nine own checks passed. The frozen check's
+items::
+
+    ports 0 changes           pins 0 changes            pin_order 0 changes
+    outline 0 changes         base_layers 0 changes     clock_tree 0 changes
+    layer/TopVia1 0 changes   layer/TopMetal1 0 changes
+    layer/TopVia2 0 changes   layer/TopMetal2 0 changes
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 120
+
+The release bars on it (release-1.4a, ``signoff run
+signoff/stowe_scr_revision.toml -j 7 --release``, with the
+``runs/signoff.csv`` that its whole run wrote): running when this was written.
+
+An excerpt of its spare list (``build/eco/revision/flow/spare_list.txt``,
+handed off as ``stowe_scr_spares.txt``)::
+
+    use spare_grid_21_nand2_1 sg13g2_nand2_2 spare_grid_21 rev_miss_0 A:cfg_map_addr\[0\] B:u_config.execute Y:rev_miss_0
+    use spare_grid_21_o21ai sg13g2_o21ai_1 spare_grid_21 rev_hit A1:rev_miss_15_1 A2:rev_miss_0 B1:rev_one_spare_grid_21 Y:rev_hit
+    use spare_grid_9_o21ai sg13g2_o21ai_1 spare_grid_9 rev_read_n A1:u_ring.command\[1\] A2:rev_command_0_n B1:rev_hit Y:rev_read_n
+    use spare_grid_21_xnor2 sg13g2_xnor2_1 spare_grid_21 rev_code_1 A:_00797_ B:rev_read_n Y:rev_code_1
+    use spare_grid_9_mux2 sg13g2_mux2_2 spare_grid_9 rev_minor_2 A0:_00189_ A1:rev_one_spare_grid_9 S:rev_select_a X:rev_minor_2
+    use spare_grid_9_inv_0 sg13g2_inv_2 spare_grid_9 rev_one_spare_grid_9 A:spare_grid_9_low_0 Y:rev_one_spare_grid_9
+    use spare_grid_1_diode_3 sg13g2_antennanp spare_grid_1 antenna_ring_req_addr\[8\] A:ring_req_addr\[8\]
+    minor 0 spare_grid_22_mux2 A1 spare_grid_22_low_2 spare_grid_22_inv_0 Y
+    minor 2 spare_grid_9_mux2 A1 spare_grid_9_low_2 spare_grid_9_inv_0 Y
+    minor 7 spare_grid_22_a21oi A2 spare_grid_22_low_3 spare_grid_22_inv_0 Y
+
+``img/route_n64_revision.png`` is its routed layout with each used spare
+marked by a black square, and ``img/route_n64_revision_zoom.png`` the area
+around them: the three groups beside ``u_config`` and the ring node, the
+``nor2`` of ``spare_grid_10`` east of them, the ``nor2`` of ``spare_gap_0``
+in the west middle-row gap, and the diode of ``spare_grid_1`` near the
+south edge.
+
+============================================= ============================== ==============================
+Figure                                        spares-64f (release 1.3)       revision-64a (release 1.4)
+============================================= ============================== ==============================
+Cells added, removed, moved, resized                                         0, 0, 0, 0
+Nets rerouted (frozen check)                                                 120 (estimate 250, goal 500)
+Changed masks                                                                Metal1 to Metal5, Via1 to Via4
+Setup slack at slow, whole run                +0.358 ns                      +0.338 ns
+Hold at slow, typical, fast                   +0.205, +0.125, +0.067 ns      +0.205, +0.125, +0.067 ns
+Power at typical: full, idle, one pair        58.822 mW, 14.95%, 39.2%       58.842 mW, 14.96%, 39.2%
+(estimates)
+Clock gating (own check)                      97.6%                          97.6%
+core_clk mean arrival, slow, typ, fast        1.659, 1.054, 0.703 ns         1.660, 1.054, 0.703 ns
+Wire length                                   2,646,748 um                   2,655,399 um
+Scan chains                                   966 to 965, 64                 unchanged; shift simulation
+                                                                             passes
+Crossbar latency, transmit rate               5, 12                          5, 12
+Mutants                                       27 of 30, 19 of 20             27 of 30, 19 of 20
+Sign-off                                      SIGNOFF PASS, 30 checks        base 31 checks, change 30
+                                                                             checks, SIGNOFF PASS each
+============================================= ============================== ==============================
+
+The idle share is 8.800 mW of 58.842 mW, 0.04 points under its 15% limit.
+The setup slack fell by 0.020 ns, on paths whose wires the router reworked,
+and every REVISION path has more than 3 ns to spare (about +3.1 ns on the
+crossing from the address registers, in an OpenSTA estimate on the trial
+database of revision-dev-3).
+
 Dry run of a second metal change
 --------------------------------
 
