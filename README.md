@@ -6,7 +6,7 @@ Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite 
 
 ## Release 1.4
 
-Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as the block's first metal-only change: on release 1.3's routed database, in 38 of its spare cells and one spare diode, with no cell created, removed, moved or resized (`doc/plan.rst`, section Release 1.4). The RTL and test changes are patches in `eco/revision/`, and the gate-level patch is `eco/revision/gates.txt`. `make signoff` rebuilds release 1.3, checks it against the committed fingerprint of its release build and signs off both. Its build is revision-64a (`runs/revision.rst`).
+Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as the block's first metal-only change: on release 1.3's routed database, in 38 spare cells and one spare diode, with no cell created, removed, moved or resized (`doc/plan.rst`). The patches and the gate-level patch are in `eco/revision/`. Its build is revision-64a (`runs/revision.rst`).
 
 | Figure | Release 1.3 (spares-64f) | Target | Release 1.4 (revision-64a) |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Each release rebuilds from its commit with `make signoff THREADS=8` in a clean c
 
 ## What is closed and what is open
 
-Release 1.4 is signed off: built from commit `a97e1f2`, with its runs/signoff.csv rows, docs and records committed after it, and every target above is met; `signoff/pending` is empty. Release 1.3 stays signed off from `d6a5daf`, and the base that `make signoff` rebuilds is checked against it. Still open or weak (`doc/release_notes.rst`, `doc/verification.rst`):
+Release 1.4 is signed off: built from commit `a97e1f2` (later commits change only docs, `runs/` and its `runs/signoff.csv` rows), and every target above is met; `signoff/pending` is empty. Still open or weak (`doc/release_notes.rst`, `doc/verification.rst`):
 
 - The change keeps only the TopVia1 to TopMetal2 masks: the detailed router reworks wires around markers of its own in the signed-off wiring, and holding the other nets as fixed wires crashed it (`runs/revision.rst`).
 - Idle is 14.96% of full load against 15%, and the power figures are zero-delay estimates.
@@ -51,7 +51,7 @@ Release 1.4 is signed off: built from commit `a97e1f2`, with its runs/signoff.cs
 
 `make signoff THREADS=8` builds `stowe_scr` in `build/flow` and signs it off without `--record`, so that its record check compares it with release 1.3's figures, then builds the REVISION change on it in `build/eco/revision/flow` and signs that off with `--record` (both at `SIGNOFF_THREADS=7`), with every own check on each and the clock reports after the runs. Its time is printed at the end. `SIGNOFF_FLAGS=--release` with `ECO=revision` runs the release bars.
 
-Single stages are `make synth` to `gds` and `views`, and `make ECO=revision gds` or `views` for the change; the checks are listed in `doc/verification.rst`, and `spare-image` and `ECO=revision eco-image` draw the layout with the spare groups or the used spares marked. A change under `eco/NAME/` takes `ECO_START` (the folder of the database that it starts from, `build/flow` by default) and, in `eco/NAME/eco.mk`, `ECO_KIND = metal` for a change made in spare cells from a gate-level patch. `make views` needs a `make power` of the same database. Keep `THREADS` the same between calls.
+Single stages are `make synth` to `gds` and `views` (with `ECO=revision` for the change); the checks are listed in `doc/verification.rst`. A change under `eco/NAME/` takes `ECO_START` (the folder of the database that it starts from, `build/flow` by default) and, in `eco/NAME/eco.mk`, `ECO_KIND = metal` for a change made in spare cells from a gate-level patch. `make views` needs a `make power` of the same database. Keep `THREADS` the same between calls.
 
 ## Tools
 
