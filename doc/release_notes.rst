@@ -67,8 +67,9 @@ What was run
   extra rule sets). Every own check passed on both, nine on the change
   (``check-revision-ties`` among them).
 * The release bars on that build (release-1.4a, ``signoff run
-  signoff/stowe_scr_revision.toml -j 7 --release``) were running when this
-  was written.
+  signoff/stowe_scr_revision.toml -j 7 --release``) with the
+  ``runs/signoff.csv`` that its whole run wrote: SIGNOFF PASS, 31 checks,
+  nothing open, ``record`` 18 of 18 items, in 16 minutes.
 * The trial runs revision-dev-1 to -9 on spares-64f's database, the rebuild
   base-64g, and a dry run of a second metal change
   (``runs/revision.rst``).
@@ -90,6 +91,9 @@ What was not run
   second metal revision has been routed. Its make path was shown by a dry
   run only.
 * The power figures rest on the bench's zero-delay activity.
+* ``flow/eco_revision.tcl`` has no step that mends a hold miss with a spare
+  delay cell. The change had none (hold +0.067 ns at fast), so the step was
+  not written, and a later change that misses hold needs it.
 * The RTL decode's use of address bit 8 is not caught by the bench (see
   ``doc/verification.rst``).
 

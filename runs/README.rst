@@ -84,7 +84,7 @@ revision-dev-8      64     metal ECO passes            passes  0        0       
 revision-dev-9      64     metal ECO not run           not run 0        0       equiv, frozen, parasitics pass; 120 nets
 revision-64a base   64     routed    +0.358   0        +0.067  0        0       clean make signoff of a97e1f2, base SIGNOFF PASS
 revision-64a        64     metal ECO +0.338   0        +0.067  0        0       the change, SIGNOFF PASS; release 1.4
-release-1.4a        64     metal ECO running                                    release bars on revision-64a
+release-1.4a        64     metal ECO +0.338   0        +0.067  0        0       release bars on revision-64a, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its

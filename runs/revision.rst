@@ -167,7 +167,8 @@ items::
 
 The release bars on it (release-1.4a, ``signoff run
 signoff/stowe_scr_revision.toml -j 7 --release``, with the
-``runs/signoff.csv`` that its whole run wrote): running when this was written.
+``runs/signoff.csv`` that its whole run wrote): SIGNOFF PASS, 31
+checks, nothing open, ``record`` 18 of 18 items, in 16 minutes.
 
 An excerpt of its spare list (``build/eco/revision/flow/spare_list.txt``,
 handed off as ``stowe_scr_spares.txt``)::

@@ -21,7 +21,7 @@ Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as the b
 | Power at typical: full load, idle, one pair (estimates), gating | 58.82 mW, 14.95%, 39.2%, 97.6% | at most 60.0 mW, 15%, 40%; at least 85% | 58.84 mW, 14.96%, 39.2%, 97.6% |
 | Crossbar latency, transmit rate | 5, 12 | 5, 12 | 5, 12 |
 | Scan chains | 966, 966, 966, 966, 965, 965, 965, 64 | unchanged, shift simulation passes | unchanged, passes |
-| Sign-off | SIGNOFF PASS | one clean `make signoff`; `--release` with nothing open | base 31 checks and change 30 checks, SIGNOFF PASS each, every own check, 2 h 18 min; `--release` (release-1.4a) running |
+| Sign-off | SIGNOFF PASS | one clean `make signoff`; `--release` with nothing open | base 31 checks and change 30 checks, SIGNOFF PASS each, every own check, 2 h 18 min; `--release` (release-1.4a): SIGNOFF PASS, 31 checks, nothing open |
 
 ## Releases
 
@@ -31,7 +31,7 @@ Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as the b
 | 1.1 | `b93a5b8` | network-64c, network-64d, release-1.1, release-1.1b (`runs/clock-network.rst`) | signed off |
 | 1.2 | `6bc778c` | network-64e, saturation-64c, release-1.2b (`runs/saturation-eco.rst`) | signed off |
 | 1.3 | `d6a5daf` | spares-64f, release-1.3b (`runs/spares.rst`) | signed off: `--record` and `--release` |
-| 1.4 | `a97e1f2` | revision-64a, release-1.4a (`runs/revision.rst`) | signed off with `--record`; release bars running |
+| 1.4 | `a97e1f2` | revision-64a, release-1.4a (`runs/revision.rst`) | signed off: `--record` and `--release` |
 
 Each release rebuilds from its commit with `make signoff THREADS=8` in a clean checkout; the commits of releases 1.2 and 1.4 build both their base and the change. The tables and history of releases 1.0 to 1.3 are in `doc/release_notes.rst`.
 
