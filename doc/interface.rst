@@ -75,7 +75,8 @@ Register ring
 The ring port is an 8-bit daisy-chained node on ``ring_clk``. Bytes move
 with ``ring_in_valid`` and ``ring_out_valid`` high, and a frame is five
 bytes in consecutive cycles. A frame whose valid drops before its fifth byte
-is discarded.
+is not executed. The bytes of such a frame for another node have already
+been passed on.
 
 ==== ======================================================================
 Byte Content
@@ -119,19 +120,25 @@ Code Meaning
 ==== ==================================================================
 
 Acknowledgement and spacing rule
-   The node is busy from the last byte of a taken request until the cycle
-   in which the last byte of its response leaves. Every byte that arrives
-   while the node is busy is dropped, whatever frame it belongs to, and the
-   response is given code 11 instead of 00. The overrun mark is cleared when
-   the next request is taken. The host must therefore keep one frame on the ring at a time: it
-   sends the next frame only after the response to the previous one (or the
-   forwarded frame itself) has come back. A response comes back within
-   about 10 ``ring_clk`` cycles, or within about 110 for a gain access that
-   waits for the inverse read window.
+   The node is busy from the cycle after the last byte of a taken request
+   to the cycle before the one in which the last byte of its response is on
+   ``ring_out_data``. Every byte that arrives while the node is busy is
+   dropped, whatever frame it belongs to. A drop at least two cycles before
+   the response header is on ``ring_out_data`` gives the response code 11
+   instead of 00, and a later drop is not reported. The overrun mark is
+   cleared when the next request is taken. The host must therefore keep one
+   frame on the ring at a time: it sends the next frame only after the
+   response to the previous one (or the forwarded frame itself) has come
+   back. At the rated clocks the last byte of a response leaves at most 13
+   ``ring_clk`` cycles after the last byte of its request. A gain access
+   adds its wait for the window, up to 4N ``core_clk`` cycles, and so does
+   an access that follows a ring reset which cut a gain access.
 
 Access during a core reset
-   A request that arrives while the ring side sees the core in reset is
-   answered at once with code 01. A request that is already with the core
+   A reserved command is answered with code 10 at once, also while the core
+   is in reset. Every other request that arrives while the ring side sees
+   the core in reset is answered at once with code 01, whatever its
+   address. A request that is already with the core
    when a core reset starts is executed after the reset ends and answered
    with code 00 (or 11). If it had already been executed before the reset,
    it is executed again, which leaves the same register state. A core reset
@@ -155,10 +162,13 @@ Address        Name       Access Content
 0x0000         POINTS     RO     transform length N
 0x0001         ENABLE     RW     [3:0] receive beams rx0 to rx3, [7:4] transmit beams
                                  tx0 to tx3; 0 after a core reset
-0x0002         COMMIT     RW     write 1 to bit 0 to request a map commit; bit 0 reads
-                                 1 while a commit is pending
+0x0002         COMMIT     RW     write 1 to bit 0 to request a map commit, writing 0
+                                 has no effect; bit 0 reads 1 while a commit is
+                                 pending
 0x0003         STATUS     RO     [3:0] has-block flags of rx0 to rx3, [7:4] transmit
-                                 beams sending, [8] commit pending
+                                 beam t sends a block in this period: set from its
+                                 block start B_t to its next block start, [8] commit
+                                 pending
 0x0004         SATURATION RW1C   from release 1.2: [3:0] gain clamp of tx0 to tx3,
                                  [7:4] output clamp of tx0 to tx3; 0 after a core
                                  reset
@@ -258,7 +268,9 @@ Commit request at the copy edge
 Enable changes
    The live enable of a receive beam takes effect at once: clearing it
    stops acceptance, discards a sample or pair not yet written and clears
-   the has-block flag, and setting it restarts the N-sample count. The sampled enables are copied at the end of cycle
+   the has-block flag, and setting it restarts the N-sample count. Writing a
+   bit with the value that it already holds changes nothing. The sampled
+   enables are copied at the end of cycle
    P - 8 and decide the transforms of the next period. A write at that edge
    or later is seen one period later. A transmit beam's output starts and
    stops only at its block start (cycle B_t), and a block started under an

@@ -270,8 +270,10 @@ Scaling
    factor of 1.4 to spare. The transmit sample is ``sat(y, 12)`` of the
    lane output y, after the I/Q swap. With a gain of 1.0 and a map that
    routes a receive beam to itself, the transmit samples equal the receive
-   samples of the kept part of the block (to within rounding), so a gain
-   of 16 reaches the full 12-bit range from a full-scale 8-bit input.
+   samples of the kept part of the block (to within rounding). The gained
+   bin saturates at 16 bits, so one bin adds at most 32767/N to each
+   transmit component (511 at N = 64). A gain above 1.0 therefore reaches
+   the full 12-bit range only for a signal spread over many bins.
 
 Streaming
    Stage 1 holds the first N/2 points of a block in a delay line and during
@@ -313,8 +315,10 @@ samples.
   its live enable (ENABLE register) is 1 and the core is out of reset. The
   source must leave at least 12 cycles between samples.
 * Even samples wait in the beam's sample register. An odd sample completes
-  a pair, which waits in the pair register for the beam's write phase (0
-  for rx0 and rx2, 6 for rx1 and rx3), at most 12 cycles.
+  a pair, which is written at the macro pins in the first cycle of the
+  beam's write phase (0 for rx0 and rx2, 6 for rx1 and rx3) that comes at
+  least two cycles after the cycle in which the odd sample is presented, 2
+  to 13 cycles later.
 * The first block after a reset or an enable is complete when N samples
   (N/2 pairs) are written, and then one more after each 3N/4 new samples
   (3N/8 pairs). The
@@ -393,9 +397,10 @@ the odd ones, at words t N/2 + p/2 for ring position p (one 24-bit sample
 * Beam t's pacer has a block start at cycle B_t of every period, the first
   cycle at or after ((6 + t)N + N/2 + 64) mod P whose frame phase is 3t
   (480, 555, 42 and 105 at N = 64, and 900, 1035, 6 and 129 at N = 128). At the block start it latches and
-  clears the block-ready flag. If the flag was set, it reads the block's 96
-  samples, ring positions base_t to base_t + 95, one at each phase 3t, the
-  first in the block start cycle itself, and then advances base_t by 96.
+  clears the block-ready flag. If the flag was set, it reads the block's
+  3N/4 samples, ring positions base_t to base_t + 3N/4 - 1, one at each
+  phase 3t, the first in the block start cycle itself, and then advances
+  base_t by 3N/4.
 * A read at cycle r is captured beside the macro at the end of cycle r + 1
   and reaches the port register, so ``tx_t_tvalid`` is high for one cycle,
   cycle r + 3, with the sample on ``tx_t_tdata``. The data output changes
@@ -409,8 +414,16 @@ samples.
 
 The next block of a beam is written one period after its predecessor,
 while the pacer still reads the predecessor. Its writes cover ring positions
-base_t - 32 to base_t + 63, and at least 86 of the predecessor's samples
-have been read by then, so no unread sample is overwritten.
+base_t - N/4 to base_t + N/2 - 1, of which base_t to base_t + N/2 - 1 hold
+the predecessor's first N/2 samples. Counted from the start of the period
+in which inverse tx t enters the engine (cycle (5 + t)N), the predecessor's
+first write at the macro pins is in cycle (6 + t)N + d or later and its
+block start at most 11 cycles after (6 + t)N + N/2 + 64. The next block's
+first write comes P cycles after the predecessor's, so at least
+P - N/2 - 75 + d cycles after that block start. With one read every 12
+cycles, at least 41 of the predecessor's samples have been read by then at
+N = 64, and 86 at N = 128, against the 32 and 64 that the writes reach. No
+unread sample is overwritten.
 
 Register ring
 -------------
