@@ -73,13 +73,17 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # Ring to core handshake
 # The ring holds req_write, req_addr and req_wdata while req is high, and req
 # reaches the core through a two-flop synchronizer, so these paths only need
-# to settle within one core period and have no hold requirement.
+# to settle within one core period and have no hold requirement. A ring reset
+# lasts at least 5 core_clk edges, so it cannot change them while the core
+# still uses them.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Core to ring handshake
 # The core holds ack_code and ack_rdata while ack is high, and ack and
 # core_ready are synchronized on the ring side, so one core period bounds
-# these paths as well and hold is not checked.
+# these paths as well and hold is not checked. A core reset lasts at least
+# 4 ring_clk edges, longer than the ring node takes to load them, so the
+# core cannot reload them under the node's capture.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -608,3 +608,60 @@ or the run time.
        from a gate-level patch, which skips the netlist difference.
      - A dry run (``make -n``) of a second metal change on top of release
        1.4, in the run record.
+
+Findings on the reset lengths after release 1.4
+-----------------------------------------------
+
+Cases worked through the ring handshake at the minimum reset lengths of
+release 1.4 (3 rising edges of the pin's own clock) showed the faults
+below. The fix is a longer minimum, counted in both clocks and derived in
+the specification (Clocks and resets, Minimum lengths). The RTL and the
+layout are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Both resets at their minimum from power-up, with the ring node's
+       ``req`` at 1 and its fields holding a write of 0x00FF to ENABLE. The
+       core leaves reset at 33.75 ns, before the ring domain enters reset at
+       61.3 ns, executes the write, and every transmit beam sends.
+     - Each pin is low for at least 5 rising edges of each clock, both pins
+       from the start at power-up, so ``req`` is low before the core leaves
+       reset.
+     - The four-state run, which fails with ``+old_rule``.
+   * - R2
+     - serious
+     - A core reset of 3 ``core_clk`` edges starting 5 cycles after ``ack``
+       rises on a read. The core executes the read again after the reset and
+       reloads ``ack_rdata`` within 0.35 to 7.35 ns of the ring node's
+       capture edge at every ring phase, so the response can carry a mix of
+       two values.
+     - A core reset spans at least 4 ``ring_clk`` edges, longer than the
+       node takes to load the acknowledge fields.
+     - ``handshake_tb`` ``ack_sweep``, which fails with ``+old_rule``.
+   * - R3
+     - minor
+     - Core 80 ns, ring 5.05 ns: a ring reset of 3 ring edges cuts a gain
+       read. ``req`` is low for less than a core period, the core misses the
+       fall and answers the next request (a read of COMMIT) with the gain.
+     - A ring reset spans at least 5 ``core_clk`` edges, so ``req`` stays low
+       for more than a core period.
+     - ``handshake_tb`` ``gain_cut`` at four clock ratios, of which the two
+       with a slow core fail with ``+old_rule``.
+   * - R4
+     - minor
+     - Core much slower than the ring: a ring reset just after ``req`` rises.
+       The core can still execute the cut request up to 3 core cycles after
+       ``req`` falls, while the node already takes the next frame's fields
+       after a short ring reset, so the core executes a mix of two requests.
+     - The same 5 ``core_clk`` edges keep the fields until the core has used
+       them.
+     - ``handshake_tb`` ``ring_cut``, which fails with ``+old_rule``.

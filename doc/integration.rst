@@ -536,8 +536,9 @@ network-64c.
 
 ``ring_clk`` is independent of ``core_clk``. Every path between the two
 domains inside the block passes a two-flop synchronizer or a held
-handshake field and is bounded to 7.5 ns, so the two clocks need no phase or
-frequency relation and no balance against each other. Only the ring ports
+handshake field and is bounded to 7.5 ns. The reset lengths (Resets) are
+counted in both clocks, so the two clocks need no phase or frequency
+relation and no balance against each other. Only the ring ports
 and chain 7 of the scan are timed to ``ring_clk``. Balance it to your ring
 registers in the same way, with its much smaller insertion delay.
 
@@ -639,21 +640,25 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and independent of each
 other. Each pin feeds a two-flop synchronizer in its own clock domain, which
-asserts and releases the domain's reset just after a clock edge. Keep each
-clock running while its reset is low, because the synchronizer needs clock
-edges to assert the reset as well as to release it.
+asserts and releases the domain's reset just after a clock edge. Hold each
+pin low for at least 5 rising edges of ``core_clk`` and 5 rising edges of
+``ring_clk``, with both clocks running, and hold both pins low from the
+start at power-up. The synchronizer needs its own clock's edges to assert
+the reset as well as to release it, and the ring handshake needs the other
+clock's edges (the specification derives the lengths). At the rated clocks
+a pin held low for 200 ns meets both counts.
 
-========== ========= =================== ==============================================
-Pin        Clock     Minimum low         What it resets alone
-========== ========= =================== ==============================================
-core_rst_n core_clk  3 rising edges      schedule, engine, buffer pointers, pacers,
-                                         beam enables, both map banks (every slot
-                                         unrouted), commit request and the core side
-                                         of the ring handshake
-ring_rst_n ring_clk  3 rising edges      ring node: frame parser, pending request,
-                                         response transmitter and its side of the
-                                         handshake
-========== ========= =================== ==============================================
+========== ========= ==================== =============================================
+Pin        Clock     Minimum low          What it resets alone
+========== ========= ==================== =============================================
+core_rst_n core_clk  5 rising edges of    schedule, engine, buffer pointers, pacers,
+                     each clock           beam enables, both map banks (every slot
+                                          unrouted), commit request and the core side
+                                          of the ring handshake
+ring_rst_n ring_clk  5 rising edges of    ring node: frame parser, pending request,
+                     each clock           response transmitter and its side of the
+                                          handshake
+========== ========= ==================== =============================================
 
 A core reset keeps the contents of every SRAM, the gain table included, and
 no transmit beam sends until a new block has been received and transformed.

@@ -138,12 +138,15 @@ Access during a core reset
    A reserved command is answered with code 10 at once, also while the core
    is in reset. Every other request that arrives while the ring side sees
    the core in reset is answered at once with code 01, whatever its
-   address. A request that is already with the core
-   when a core reset starts is executed after the reset ends and answered
-   with code 00 (or 11). If it had already been executed before the reset,
-   it is executed again, which leaves the same register state. A core reset
-   clears the registers it reaches, so a write answered before the reset
-   may no longer show.
+   address. A request that is already with the core when a core reset
+   starts is answered with code 00 (or 11). If the node had taken the
+   core's acknowledge before the reset, the response carries the result
+   from before the reset, and the request is not executed again. Otherwise
+   the request is executed after the reset ends, and a request that had
+   already been executed before the reset is executed again, which leaves
+   the same register state. A core reset clears the registers it reaches,
+   so a write answered before the reset, or a value read before it, may no
+   longer show.
 
 Access during a ring reset
    A ring reset drops a frame in progress and any response not yet sent.
@@ -236,7 +239,7 @@ Reading and clearing (host rule)
    erase an event that came after the first. After a lost write response
    the host reads SATURATION again and clears only the bits that this read
    shows. A request that is already with the core when a core reset starts
-   is executed again after the reset, which clears flags that the reset
+   may be executed again after the reset, which clears flags that the reset
    has already cleared; no event can come in between, since the datapath
    is empty for at least 5N cycles after a core reset.
 
@@ -278,7 +281,8 @@ Enable changes
 
 Ring access during a core reset
    See the ring section: code 01 if the ring side sees the reset first,
-   otherwise the access is executed after the reset.
+   otherwise the result from before the reset or the access executed after
+   it.
 
 Transmit reads
    Each transmit beam reads its output buffer at its own frame phase (3t),

@@ -92,12 +92,32 @@ Timing of the core reset
    is sampled low.
 
 Minimum lengths
-   ``core_rst_n`` must be low for at least 3 rising edges of ``core_clk``, and
-   ``ring_rst_n`` for at least 3 rising edges of ``ring_clk``. The two-flop
-   synchronizer needs two edges, and the third covers a pin that changes
-   close to an edge. The ring handshake needs no longer reset in either
-   domain (see the interface document for the outcome of an access that
-   meets a reset).
+   Each reset pin must be low for at least 5 rising edges of ``core_clk``
+   and 5 rising edges of ``ring_clk``, with both clocks running. At power-up
+   both pins must be low from the start. Because the lengths are counted in
+   both clocks, the two clocks need no frequency relation. The bounds that
+   set them are these:
+
+   * Within its own domain a reset needs 3 edges. The two-flop synchronizer
+     needs two, and the third covers a pin that changes close to an edge.
+   * The ring node loads ``ack_code`` and ``ack_rdata`` at most 3
+     ``ring_clk`` periods after ``ack`` rises. A core reset that spans 4
+     ``ring_clk`` edges lasts longer than that, so the core cannot execute
+     a request again, and reload those fields, before the node has taken
+     them.
+   * The core can still execute a request up to 3 ``core_clk`` cycles after
+     ``req`` falls, while after a ring reset the node rewrites the request
+     fields from the first cycle after the reset ends. A ring reset that
+     spans 5 ``core_clk`` edges keeps the fields until the core has used
+     them. It also holds ``req`` low for more than a core period, so the core
+     sees the request fall and drops the result of a gain access that the
+     reset cut.
+   * The ring domain enters reset 2 ``ring_clk`` edges after its pin falls.
+     At power-up the core pin is still low then, so ``req`` is low before the
+     core leaves reset, and the core never takes a request that the ring
+     node's power-up state holds.
+
+   The interface document gives the outcome of an access that meets a reset.
 
 What a core reset alone does
    It clears the schedule, the engine, the input and output buffer pointers,
@@ -433,9 +453,11 @@ host's spacing rule are in the interface document. Accesses reach the
 configuration registers in the core domain over a four-phase request and
 acknowledge handshake. Request and acknowledge each cross through a
 two-flop synchronizer. The request fields are held while the request is
-high, and the acknowledge fields while the acknowledge is high. A ready
-flag of the core domain, cleared by the core reset, crosses to the ring
-domain through a third synchronizer.
+high and, when a ring reset drops the request, until the core has used
+them. The acknowledge fields are held while the acknowledge is high and,
+when a core reset drops it, until the ring node has loaded them. The
+minimum reset lengths give both. A ready flag of the core domain, cleared
+by the core reset, crosses to the ring domain through a third synchronizer.
 
 Pass-through
 ------------

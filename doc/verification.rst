@@ -29,8 +29,9 @@ map          Full commit then a one-entry commit, a gain write and a commit
 reset_core   Core reset in mid-traffic, registers cleared, gains kept.
 reset_ring   Ring reset with core traffic going on, a frame in the first
              ring cycle after the reset.
-reset_min    Both resets at their minimum length, alone and together, from
-             random inputs, swept over a ring-to-core transfer.
+reset_min    Both resets at 3 rising edges of their own clock, alone and
+             together, from random inputs, swept over a ring-to-core
+             transfer.
 ring         Every register kind, rejected addresses, forwarding, cut
              frames, overrun, access during a core reset.
 ============ =============================================================
@@ -47,6 +48,50 @@ buffer, crossbar with the spectrum store, output reorder and pacers), the
 control test (ring node, configuration, map and gain table on two clocks) and
 the crossbar latency check. Each was seen to fail on a deliberately wrong
 expectation.
+
+Resets at the minimum length
+----------------------------
+
+The testbench and its cases are locked files of the sign-off configuration
+(``signoff lock``), and they still apply resets of 3 rising edges of the
+pin's own clock, the minimum up to release 1.4. The specification's minimum is now 5 rising
+edges of each clock. The bench's checks hold at the shorter length in a
+simulation without delays, but they cannot see a metastable capture, so the
+tests at the minimum length are these:
+
+* The control unit test holds every reset pin for the minimum.
+* ``tests/unit/control/handshake_tb.sv`` cuts the handshake with
+  minimum-length resets and watches both sets of held fields at the edges
+  that take them (``tests/unit/control/README.md``). ``ack_sweep`` starts a
+  core reset in each of the 25 core cycles from the rise of an acknowledge,
+  at 80 ring phases. ``gain_cut`` cuts a waiting gain read with a ring reset
+  and sends the next access at once, and ``ring_cut`` cuts a map write just
+  after its request rises. They run at the rated clocks, with the core 100
+  times slower than the ring (4000 ns against 40 ns), with the ring 100
+  times slower than the core (750 ns against 7.5 ns), and at 80 ns against
+  5.05 ns. That ring clock is faster than its rating and serves only as a
+  second case of a slow core.
+* The four-state simulation starts from power-up with a request held in the
+  ring node.
+
+With each pin held for 3 edges of its own clock only (``+old_rule``),
+``ack_sweep`` fails with 96 monitor errors at the rated clocks (the first
+at m = 3, the acknowledge fields changing 1.675 ns before the capture
+edge), ``gain_cut`` fails at 20 of 20 points at 4000/40 ns (COMMIT answered
+``80 00 02 00 dd``) and 19 at 80/5.05 ns, and ``ring_cut`` fails with 8
+errors at 4000/40 ns and 10 at 80/5.05 ns. At 7.5/40 ns and 7.5/750 ns the
+two ring reset tests pass with the old rule too. The four-state results are
+in its own section.
+
+These tests have limits. ``ring_cut`` at 4000/40 ns reaches the old fault
+at only 3 neighbouring delays of the 501 it sweeps, where the core's
+execute edge falls inside the next frame. ``gain_cut`` at 7.5/750 ns starts
+the ring reset inside the gain wait at only 3 of its 20 points, because the
+ring's reset synchronizer alone takes about 1.1 us there. The 1.0 ns hold
+window of the monitors is an assumption, not a cell figure. At 80/5.05 ns the
+acknowledge fields are taken two ring periods after they change, which
+leaves 2.6 ns against the 7.5 ns bound with no reset at all, so a ring clock
+faster than about 267 MHz would break the bound by itself.
 
 Gating and operand hold assertions
 ----------------------------------
@@ -200,14 +245,30 @@ Four-state simulation
 ``scripts/sim_four_state.sh`` (``make four-state``) runs
 ``tests/four_state/four_state_tb.sv`` in Icarus Verilog 13 with the kit's cell
 and SRAM models, and every register and SRAM word starts at X. Both clocks
-run, every input is held at a known value, and each reset pin is held low for
-its minimum of three rising edges and then released. From each release on,
-for 400 core cycles, the run fails on any X or Z on ``tx0_tvalid`` to
-``tx3_tvalid``, ``pt_out_valid``, ``ring_out_valid`` and ``scan_out``, on the
-enables of any SRAM macro (and its address while enabled) and on any RTL
-assertion. The macros are checked because the kit's SRAM model treats an X
-enable as no access. Data outputs with X bits are listed as warnings. It was
-seen to fail on a copy of the RTL with the reset removed from ``tx_valid``.
+run, every input is held at a known value, and both reset pins are low from
+time 0 for their minimum of 5 rising edges of each clock and then released.
+The ring node starts with a write of 0x00FF to ENABLE held, with ``req`` at 1,
+because that power-up state would turn every beam on if the core took it.
+From each release on, for 1,800 core cycles, the run fails on any X or Z on
+``tx0_tvalid`` to ``tx3_tvalid``, ``pt_out_valid``, ``ring_out_valid`` and
+``scan_out``, on the state, synchronized request, acknowledge, gain mark and
+ENABLE of ``scr_config``, on the enables of any SRAM macro (and its address
+while enabled) and on any RTL assertion. The configuration state is checked
+because Icarus takes an ``if`` on an X condition as false, so an unknown
+request would otherwise pass unseen. The macros are checked because the
+kit's SRAM model treats an X enable as no access. At the end the run fails
+unless no beam has sent, ENABLE is 0, no commit is pending, every slot of
+both map banks is unrouted, and a ring read of ENABLE after the first enable
+sample (cycle 568) is answered ``80 00 01 00 00``. Data outputs with X bits
+are listed as warnings.
+
+The run was seen to fail on a copy of the RTL with the reset removed from
+``tx_valid``. With ``SIM_PLUSARGS=+old_rule``, which holds each pin for 3
+edges of its own clock only, it fails with ENABLE at 0xFF, a beam sending in
+214 cycles and the ENABLE read answered ``80 00 01 00 ff``. With
+``+old_rule +random_request``, which leaves the held request unknown, it
+fails on an unknown synchronized request in ``scr_config``. With
+``+random_request`` alone it passes.
 
 Icarus 13 cannot read three engine files (continuous assignments into arrays
 that are also written in a procedure in ``scr_engine.sv``, a loop variable

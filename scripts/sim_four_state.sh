@@ -12,6 +12,7 @@ work=${WORK_DIR:-$root/build/four_state}
 bench=$source_dir/tests/four_state/four_state_tb.sv
 limit=${SIM_TIMEOUT:-600}
 engine_rtl=${ENGINE_RTL:-0}
+# SIM_PLUSARGS passes plusargs to the bench, such as +old_rule
 
 fail() {
   echo "FAIL four_state: $1"
@@ -98,7 +99,7 @@ echo "four_state: compiled, $skipped specify paths skipped, $other other compile
 # Simulate
 echo "four_state: simulating, time-out $limit s"
 start=$(date +%s)
-timeout "$limit" vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1
+timeout "$limit" vvp -n "$work/four_state.vvp" ${SIM_PLUSARGS:-} > "$work/sim.log" 2>&1
 status=$?
 grep -v '^ERROR:\|^ *Time:' "$work/sim.log"
 echo "four_state: simulation took $(( $(date +%s) - start )) s"

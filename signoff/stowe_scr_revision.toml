@@ -107,12 +107,12 @@ reason = "req is taken into the core domain, and ack and core_ready into the rin
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.command[*]_reg", "u_ring.addr_high[*]_reg", "u_ring.addr_low[*]_reg", "u_ring.data_high[*]_reg", "u_ring.data_low[*]_reg"]
-reason = "the ring node holds req_write, req_addr and req_wdata while req is high, and the core reads them only in states entered after the synchronized req"
+reason = "the ring node holds req_write, req_addr and req_wdata while req is high, and the core reads them only in states entered after the synchronized req; a ring reset drops req, but it lasts at least 5 core_clk edges, so the node rewrites the fields only after the core has used them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.ack_code[*]_reg", "u_config.ack_rdata[*]_reg"]
-reason = "the core holds ack_code and ack_rdata while ack is high, and the ring node loads them only once the synchronized ack is seen in its REQUEST state"
+reason = "the core holds ack_code and ack_rdata while ack is high, and the ring node loads them only once the synchronized ack is seen in its REQUEST state, at most 3 ring_clk periods after ack rises; a core reset drops ack, but it lasts at least 4 ring_clk edges, so the core reloads the fields only after the node has loaded them"
 
 # Power over the bench's steady window, one run at a time
 [power]

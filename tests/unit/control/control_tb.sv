@@ -553,11 +553,11 @@ module control_tb;
       @(negedge core_clk);
     end
     repeat (5) @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (4) @(negedge core_clk);
-    expect_value("pass-through valid in reset", int'(pt_out_valid), 0);
-    expect_value("pass-through data in reset", int'(pt_out_data != '0), 0);
-    core_rst_n = 1'b1;
+    // Check the pass-through while the pin is low
+    fork
+      hold_reset("core");
+      check_passthrough_in_reset();
+    join
     @(posedge core_rst_int_n);
     while (!core_ack && cycles < 50) begin
       @(posedge core_clk);
@@ -583,10 +583,10 @@ module control_tb;
     int          copies_before;
 
     $display("control: reset");
-    repeat (4) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    fork
+      hold_reset("core");
+      hold_reset("ring");
+    join
 
     // Access in the first cycle after a ring reset
     $display("control: access in the first ring cycle after reset");
@@ -858,18 +858,14 @@ module control_tb;
       @(negedge ring_clk);
     end
     repeat (3) @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    hold_reset("ring");
     @(posedge ring_rst_int_n);
     read_reg("ENABLE first after ring reset", 16'h0001, 16'h003C);
     expect_silence(150);
     read_reg("GAIN completed across the ring reset", gain_address(1, POINTS - 29), 16'h0456);
 
     $display("control: ring reset while idle");
-    ring_rst_n = 1'b0;
-    repeat (3) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    hold_reset("ring");
     @(posedge ring_rst_int_n);
     write_reg("MAP write first after ring reset", map_address(0, 1), 16'h0045);
     read_reg("MAP read after ring reset", map_address(0, 1), 16'h0045);
@@ -890,5 +886,39 @@ module control_tb;
       $fatal(1, "control unit test failed");
     end
   end
+
+  // Pass-through outputs in a core reset
+  task automatic check_passthrough_in_reset();
+    repeat (4) @(negedge core_clk);
+    expect_value("pass-through valid in reset", int'(pt_out_valid), 0);
+    expect_value("pass-through data in reset", int'(pt_out_data != '0), 0);
+  endtask
+
+  // Minimum-length reset
+  // Count the edges of both clocks while the pin is low, and release the pin
+  // on a falling edge of its own clock so its synchronizer sees a clean edge.
+  localparam int RESET_EDGES = 5;
+
+  task automatic hold_reset(input string pin);
+    if (pin != "core" && pin != "ring") begin
+      $fatal(1, "no reset pin %s", pin);
+    end
+    if (pin == "core") begin
+      core_rst_n = 1'b0;
+    end else begin
+      ring_rst_n = 1'b0;
+    end
+    fork
+      repeat (RESET_EDGES) @(posedge core_clk);
+      repeat (RESET_EDGES) @(posedge ring_clk);
+    join
+    if (pin == "core") begin
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end else begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
+  endtask
 
 endmodule
