@@ -8,8 +8,8 @@ VSS at 1.2 V) and two clocks. ``core_clk`` runs the datapath at 7.5 ns and
 guide tells you how to place the block in the chip, feed it, clock it and
 time it from its views.
 
-This guide describes release 1.1, and the sections on releases 1.4, 1.3
-and 1.2 give what each changed. Unless a table names another source, the
+This guide describes release 1.1, and the sections on releases 1.4.1, 1.4,
+1.3 and 1.2 give what each changed. Unless a table names another source, the
 figures come from run network-64c (RTL of commit ``813e196``, flow of commit
 ``b680b79``): the final database in ``build/flow``, its whole sign-off run in
 ``build/signoff/stowe_scr``, its power runs in ``build/power`` and the views
@@ -27,6 +27,21 @@ outline, the pins, the supply grid, the port budgets, the resets and the scan
 chains are those of release 1.0. Its insertion delay is about half of release
 1.0's, so a chip balanced to release 1.0 must balance again (see Clocks).
 Release 1.0's figures are in this guide as of commit ``4ca14b4``.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes no cell or wire. The chip is release 1.4's, with its
+masks and views, and REVISION still reads 0x0104. The release lengthens the
+minimum reset length to 5 rising edges of each clock, with both clocks
+running and both pins low from the start at power-up (Resets). At 3 edges of
+the pin's own clock, release 1.4's minimum, a reset could cut the ring
+handshake. At power-up the core could execute a request that the ring node
+powered up with, a core reset in the acknowledge of a read could change the
+read data while the node took it, and with the core much slower than the
+ring a ring reset could let a cut gain access answer the next request. Hold
+the resets for the new minimum in every chip that uses release 1.4. Its
+build is reset-64a (``runs/reset-lengths.rst``).
 
 Release 1.4
 -----------

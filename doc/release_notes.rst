@@ -1,6 +1,75 @@
 Stowe-SCR release notes
 =======================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes no cell or wire: the chip is release 1.4's, and
+REVISION reads 0x0104. Each reset pin must now be low for at least 5 rising
+edges of each clock, with both clocks running, and both pins low from the
+start at power-up. At release 1.4's minimum, 3 edges of the pin's own clock,
+a reset could cut the ring handshake between ``scr_ring_node`` and
+``scr_config`` (rows R1 to R4 of ``doc/design_review.rst``). The release is
+build reset-64a, a clean ``make signoff THREADS=8`` of commit ``f122907``,
+recorded in ``runs/reset-lengths.rst``.
+
+Content
+~~~~~~~
+
+============================== ==============================================================
+Change                         Where
+============================== ==============================================================
+Minimum reset lengths          ``doc/plan.rst`` (Clocks and resets), derived from the
+                               synchronizers and the handshake; ``doc/integration.rst``
+Outcome of an access during    ``doc/interface.rst``: the result from before the reset
+a core reset                   when the node had taken the acknowledge
+Crossing reasons, SDC          both sign-off configurations; ``stowe_scr_func.sdc``
+comments
+Tests                          ``tests/unit/control/handshake_tb.sv`` (acknowledge and
+                               request fields watched at the edges that take them, resets
+                               swept over the handshake, four clock ratios); the four-state
+                               run from power-up with a request held in the ring node; the
+                               control unit test at the new minimum
+Documents                      the interface document and the specification where they
+                               misstated the design (pacing in terms of N, input pair write,
+                               gain headroom, ring busy window, response time, STATUS,
+                               COMMIT, ENABLE and truncated frames)
+============================== ==============================================================
+
+What was run
+~~~~~~~~~~~~
+
+* ``make signoff THREADS=8`` in a fresh clone of ``f122907`` with an empty
+  build folder (reset-64a), 2 h 43 min, exit 0. The rebuilt release 1.3
+  database equalled the committed fingerprint, and its whole sign-off run
+  without ``--record`` passed with 31 checks, ``record`` against release
+  1.3's figures included. The REVISION change's whole run with ``--record``
+  passed with 30 checks (bench 16 of 16, gatesim 24 of 24, equiv 6 of 6,
+  rtl 6 of 6, crossings 7 of 7, mutants 27 of 30 and 19 of 20, frozen 10
+  of 10, DRC with the kit's extra rule sets in 4,201 s), and wrote the same
+  figures to ``runs/signoff.csv`` as revision-64a. Every own check passed on both.
+* The release bars on that build (release-1.4.1a, ``signoff run
+  signoff/stowe_scr_revision.toml -j 7 --release``) with the
+  ``runs/signoff.csv`` that its whole run wrote: SIGNOFF PASS, 31 checks,
+  nothing open, ``record`` 18 of 18 items, in 14 minutes.
+* The handshake testbench and the four-state run, with the new minimum and
+  with the old one (``+old_rule``), on the RTL of ``f122907``.
+
+Figures of reset-64a, equal to those of revision-64a: cells added,
+removed, moved and resized 0, 120 nets rerouted; setup +0.338 ns at slow;
+hold +0.205, +0.125 and +0.067 ns at slow, typical and fast; mean
+``core_clk`` register arrival 1.660, 1.054 and 0.703 ns in the views; full
+load 58.842 mW, idle 8.800 mW (14.96%), one pair 23.064 mW (39.2%), gating
+97.6% (estimates at typical from the bench's activity).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The top-level testbench and its cases are locked and still apply resets
+  of 3 edges of the pin's own clock. The tests at the new minimum are the
+  unit and four-state benches (``doc/verification.rst`` lists their limits).
+* The rest of release 1.4's list below.
+
 Release 1.4
 -----------
 

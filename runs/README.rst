@@ -85,13 +85,17 @@ revision-dev-9      64     metal ECO not run           not run 0        0       
 revision-64a base   64     routed    +0.358   0        +0.067  0        0       clean make signoff of a97e1f2, base SIGNOFF PASS
 revision-64a        64     metal ECO +0.338   0        +0.067  0        0       the change, SIGNOFF PASS; release 1.4
 release-1.4a        64     metal ECO +0.338   0        +0.067  0        0       release bars on revision-64a, SIGNOFF PASS
+reset-64a base      64     routed    +0.358   0        +0.067  0        0       clean make signoff of f122907, base SIGNOFF PASS
+reset-64a           64     metal ECO +0.338   0        +0.067  0        0       the change, SIGNOFF PASS; release 1.4.1
+release-1.4.1a      64     metal ECO +0.338   0        +0.067  0        0       release bars on reset-64a, SIGNOFF PASS
 =================== ====== ========= ======== ======== ======= ======== ======= ==============================================
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``). Its
 ``stowe_scr`` rows hold the figures of the whole sign-off run of
 spares-64f, the release build of release 1.3, which ended in SIGNOFF PASS.
 Its ``stowe_scr_revision`` rows hold the figures of the change's whole run
-on revision-64a, the release build of release 1.4; the base run of the same
+on revision-64a, the release build of release 1.4, which reset-64a, the
+release build of release 1.4.1, wrote again unchanged; the base run of each
 ``make signoff`` compared the ``stowe_scr`` rows and left them as they were.
 Its ``stowe_scr_saturation`` rows hold the figures of the whole sign-off
 run of the release 1.2 ECO on saturation-64a; release 1.3 has no
@@ -103,6 +107,9 @@ release-64f, is that of commit ``4ca14b4``.
 
 Records:
 
+* ``reset-lengths.rst``: release 1.4.1, the reset lengths in both clocks:
+  the handshake and four-state tests with the old and the new minimum, the
+  release build reset-64a and the release bars release-1.4.1a.
 * ``revision.rst``: release 1.4, the REVISION register as a metal-only
   change: the base fingerprint and base-64g, the trial runs revision-dev-1
   to -9, the release build revision-64a, the release bars release-1.4a and

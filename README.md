@@ -2,26 +2,23 @@
 
 Stowe-SCR is the frequency-domain sub-channel router of a transparent satellite payload processor. It cuts four 8-bit receive beams into overlapping blocks, transforms them with one shared engine, builds four transmit spectra from 8-bin slots of any receive spectrum through a double-buffered routing map and a per-bin gain, and transforms them back into four 12-bit transmit beams by overlap-save. A 128-bit pass-through bus crosses the block in two register stages, and a register ring on its own clock carries the map, gains, enables and status. The block is one flat level, `stowe_scr`, in IHP SG13G2 at 133 MHz, with seven 256x32 SRAMs.
 
-![Routed layout of build revision-64a, release 1.4, with the used spare cells marked in black](runs/img/route_n64_revision.png)
+![Routed layout of build revision-64a, releases 1.4 and 1.4.1, with the used spare cells marked in black](runs/img/route_n64_revision.png)
 
-## Release 1.4
+## Release 1.4.1
 
-Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as the block's first metal-only change: on release 1.3's routed database, in 38 spare cells and one spare diode, with no cell created, removed, moved or resized (`doc/plan.rst`). The patches and the gate-level patch are in `eco/revision/`. Its build is revision-64a (`runs/revision.rst`).
+Release 1.4.1 changes no cell or wire: the chip is release 1.4's, and REVISION (0x0005) reads 0x0104. Each reset pin must now be low for at least 5 rising edges of each clock, with both clocks running, and both pins low from the start at power-up. At 3 edges of the pin's own clock, release 1.4's minimum, a reset could cut the ring handshake (`doc/plan.rst`, Clocks and resets). New tests cut the handshake with resets of the minimum length. Its build is reset-64a, a clean `make signoff THREADS=8` of `f122907` (`runs/reset-lengths.rst`). Release 1.4 itself added REVISION in 38 spare cells and one spare diode on release 1.3's routed database (`eco/revision/`, `runs/revision.rst`).
 
-| Figure | Release 1.3 (spares-64f) | Target | Release 1.4 (revision-64a) |
+| Figure | Release 1.4 (revision-64a) | Target | Release 1.4.1 (reset-64a) |
 |---|---|---|---|
-| Patched testbench on the patched RTL and the ECO netlist, coverage, mutants | pass; mutants 27 of 30 and 19 of 20 | pass with the REVISION tests; no mutant score lower | bench 16 of 16, gate-level 24 of 24, coverage passes, mutants 27 of 30 and 19 of 20 |
-| Equivalence, RTL match | pass | pass | equiv 6 of 6, rtl 6 of 6 |
-| Base against release 1.3 | | fingerprint equal; base's record check passes | equal; base run SIGNOFF PASS, record 18 of 18 |
-| `[frozen]` | ports, pins, pin order, outline | those, base layers, clock tree, layers left alone | 10 of 10 (TopVia1 to TopMetal2 held; Metal1 to Metal5 and Via1 to Via4 changed) |
-| Cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; at most twice the estimate of 250 | 0, 0, 0, 0; 120; ring group's spares free |
-| Minor byte in metal | | each tie move changes its bit alone | all eight bits, `check-revision-ties` |
-| Setup slack at slow, whole run | +0.358 ns | at least +0.05 ns | +0.338 ns |
-| Hold at slow / typ / fast | +0.205 / +0.125 / +0.067 ns | not negative | +0.205 / +0.125 / +0.067 ns |
-| Power at typical: full load, idle, one pair (estimates), gating | 58.82 mW, 14.95%, 39.2%, 97.6% | at most 60.0 mW, 15%, 40%; at least 85% | 58.84 mW, 14.96%, 39.2%, 97.6% |
-| Crossbar latency, transmit rate | 5, 12 | 5, 12 | 5, 12 |
-| Scan chains | 966, 966, 966, 966, 965, 965, 965, 64 | unchanged, shift simulation passes | unchanged, passes |
-| Sign-off | SIGNOFF PASS | one clean `make signoff`; `--release` with nothing open | base 31 checks and change 30 checks, SIGNOFF PASS each, every own check, 2 h 18 min; `--release` (release-1.4a): SIGNOFF PASS, 31 checks, nothing open |
+| Resets at the minimum length, cut across the handshake | 3 edges of the own clock; not tested across the handshake | the handshake tests pass, each seen to fail at the old length | handshake bench 9 of 9 configurations, four-state run; with 3 edges `ack_sweep`, `gain_cut`, `ring_cut` and the four-state run fail |
+| Testbench on the RTL and the ECO netlist, coverage, mutants | bench 16 of 16, gate-level 24 of 24; mutants 27 of 30 and 19 of 20 | pass; no mutant score lower | the same |
+| Equivalence, RTL match, crossings | pass | pass | equiv 6 of 6, rtl 6 of 6, crossings 7 of 7 |
+| Base against release 1.3 | fingerprint equal; record 18 of 18 | the same | fingerprint equal; base run SIGNOFF PASS, record 18 of 18 |
+| `[frozen]`; cells added, removed, moved, resized; nets rerouted | 10 of 10; 0, 0, 0, 0; 120 | 10 of 10; 0, 0, 0, 0; at most 500 | 10 of 10; 0, 0, 0, 0; 120 |
+| Setup slack at slow; hold at slow / typ / fast | +0.338 ns; +0.205 / +0.125 / +0.067 ns | at least +0.05 ns; not negative | +0.338 ns; +0.205 / +0.125 / +0.067 ns |
+| Power at typical: full load, idle, one pair (estimates), gating | 58.84 mW, 14.96%, 39.2%, 97.6% | at most 60.0 mW, 15%, 40%; at least 85% | 58.84 mW, 14.96%, 39.2%, 97.6% |
+| Crossbar latency, transmit rate, scan chains | 5, 12; shift simulation passes | 5, 12; unchanged | 5, 12; unchanged, passes |
+| Sign-off | SIGNOFF PASS; `--release` passes | one clean `make signoff`; `--release` with nothing open | base 31 checks and change 30 checks, SIGNOFF PASS each, every own check, 2 h 43 min; `--release` (release-1.4.1a): SIGNOFF PASS, 31 checks, nothing open, record 18 of 18 |
 
 ## Releases
 
@@ -32,14 +29,16 @@ Release 1.4 adds the read-only REVISION register (0x0005, reads 0x0104) as the b
 | 1.2 | `6bc778c` | network-64e, saturation-64c, release-1.2b (`runs/saturation-eco.rst`) | signed off |
 | 1.3 | `d6a5daf` | spares-64f, release-1.3b (`runs/spares.rst`) | signed off: `--record` and `--release` |
 | 1.4 | `a97e1f2` | revision-64a, release-1.4a (`runs/revision.rst`) | signed off: `--record` and `--release` |
+| 1.4.1 | `f122907` | reset-64a, release-1.4.1a (`runs/reset-lengths.rst`) | signed off: `--record` and `--release`; release 1.4's layout |
 
 Each release rebuilds from its commit with `make signoff THREADS=8` in a clean checkout; the commits of releases 1.2 and 1.4 build both their base and the change. The tables and history of releases 1.0 to 1.3 are in `doc/release_notes.rst`.
 
 ## What is closed and what is open
 
-Release 1.4 is signed off: built from commit `a97e1f2` (later commits change only docs, `runs/` and its `runs/signoff.csv` rows), and every target above is met; `signoff/pending` is empty. Still open or weak (`doc/release_notes.rst`, `doc/verification.rst`):
+Release 1.4.1 is signed off: built from commit `f122907` (later commits change only docs and `runs/`), and every target above is met; `signoff/pending` is empty. Still open or weak (`doc/release_notes.rst`, `doc/verification.rst`):
 
-- The change keeps only the TopVia1 to TopMetal2 masks: the detailed router reworks wires around markers of its own in the signed-off wiring, and holding the other nets as fixed wires crashed it (`runs/revision.rst`).
+- The locked top-level testbench and its cases still apply resets of 3 edges of the pin's own clock. The tests at the new minimum are the unit and four-state benches, and `ring_cut` reaches the old fault at only 3 of its 501 delays at the 100 to 1 clock ratio.
+- The change of release 1.4 keeps only the TopVia1 to TopMetal2 masks, because the detailed router reworks wires around markers of its own in the signed-off wiring (`runs/revision.rst`).
 - Idle is 14.96% of full load against 15%, and the power figures are zero-delay estimates.
 - The tie moves are proven in the netlist at zero delay; no second metal revision has been routed.
 - The floorplan check does not report a free spare whose output, tie-high or diode was connected without a `use` line.
@@ -65,7 +64,7 @@ The project needs the `signoff` command (the project's sign-off tool, which is r
 | `tb/` | top-level testbench |
 | `model/` | reference model, twiddle generator and case generator |
 | `tests/cases/` | cases written by `model/gen_cases.py` |
-| `tests/unit/` | unit tests of the engine, datapath, control and crossbar latency, and the gating and operand assertions |
+| `tests/unit/` | unit tests of the engine, datapath, control, the ring handshake under minimum-length resets and crossbar latency, and the gating and operand assertions |
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's SDC, and the frame of release 1.2 (die, rows, macros, pins), generated by `scripts/extract_frame.tcl` |
 | `flow/`, `Makefile` | Tcl flow by stage |
 | `scripts/` | own checks: floorplan and spare groups, clock gating, crossbar latency, scan shift, four-state, power workloads and corners, timing views, clock report by group, REVISION tie moves; the base fingerprint; a leaf power estimate |
