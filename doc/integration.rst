@@ -661,7 +661,7 @@ pin low for at least 5 rising edges of ``core_clk`` and 5 rising edges of
 start at power-up. The synchronizer needs its own clock's edges to assert
 the reset as well as to release it, and the ring handshake needs the other
 clock's edges (the specification derives the lengths). At the rated clocks
-a pin held low for 200 ns meets both counts.
+a pin held low for 240 ns meets both counts.
 
 ========== ========= ==================== =============================================
 Pin        Clock     Minimum low          What it resets alone

@@ -139,14 +139,14 @@ Access during a core reset
    is in reset. Every other request that arrives while the ring side sees
    the core in reset is answered at once with code 01, whatever its
    address. A request that is already with the core when a core reset
-   starts is answered with code 00 (or 11). If the node had taken the
-   core's acknowledge before the reset, the response carries the result
-   from before the reset, and the request is not executed again. Otherwise
-   the request is executed after the reset ends, and a request that had
-   already been executed before the reset is executed again, which leaves
-   the same register state. A core reset clears the registers it reaches,
-   so a write answered before the reset, or a value read before it, may no
-   longer show.
+   starts is answered with code 00 (or 11). If the node takes the core's
+   acknowledge, before or during the reset, the response carries the
+   result from before the reset, and the request is not executed again.
+   Otherwise the request is executed after the reset ends, and a request
+   that had already been executed before the reset is executed again,
+   which leaves the same register state. A core reset clears the registers
+   it reaches, so a write answered before the reset, or a value read before
+   it, may no longer show.
 
 Access during a ring reset
    A ring reset drops a frame in progress and any response not yet sent.

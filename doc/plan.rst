@@ -291,9 +291,10 @@ Scaling
    lane output y, after the I/Q swap. With a gain of 1.0 and a map that
    routes a receive beam to itself, the transmit samples equal the receive
    samples of the kept part of the block (to within rounding). The gained
-   bin saturates at 16 bits, so one bin adds at most 32767/N to each
-   transmit component (511 at N = 64). A gain above 1.0 therefore reaches
-   the full 12-bit range only for a signal spread over many bins.
+   bin saturates at 16 bits in each of I and Q, so one bin adds at most
+   about 46,341/N to each transmit component (724 at N = 64, 362 at
+   N = 128). A gain above 1.0 therefore reaches the full 12-bit range
+   only for a signal spread over many bins.
 
 Streaming
    Stage 1 holds the first N/2 points of a block in a delay line and during

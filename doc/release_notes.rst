@@ -22,7 +22,7 @@ Change                         Where
 Minimum reset lengths          ``doc/plan.rst`` (Clocks and resets), derived from the
                                synchronizers and the handshake; ``doc/integration.rst``
 Outcome of an access during    ``doc/interface.rst``: the result from before the reset
-a core reset                   when the node had taken the acknowledge
+a core reset                   when the node takes the acknowledge, before or during it
 Crossing reasons, SDC          both sign-off configurations; ``stowe_scr_func.sdc``
 comments
 Tests                          ``tests/unit/control/handshake_tb.sv`` (acknowledge and
